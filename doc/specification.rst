@@ -1,0 +1,473 @@
+Tavistock-QPS specification
+===========================
+
+Tavistock-QPS is the downstream queue-protection engine of one MAC pipe of a CMTS MAC chip.
+It sits between the classifier and the queue manager. For every descriptor it decides whether the
+packet stays in its service flow's low-latency queue or is redirected to the classic queue, following
+DOCSIS queue protection ("The DOCSIS Queue Protection Algorithm to Preserve Low Latency", RFC 9957,
+is the background for the scoring).
+
+The engine takes one 128-bit descriptor per cycle, looks up the service flow's protection settings
+and hands the descriptor to one of four identical slices. Each slice tracks 1,024 microflows in a
+4-way flow table, scores them, and sanctions a microflow whose score and queue delay are both too
+high. A sanctioned microflow is fenced: its later descriptors are held in the slice until dequeue
+events from the queue manager show that its earlier low-latency packets have left, and only then
+are they released to the classic queue, in order. The top merges the slices' verdicts to the queue
+manager and counts sanctions and collisions per service flow.
+
+The design is built for ASAP7 at 900 MHz. The slice ``qps_slice`` is hardened once and placed four
+times under the top ``qps_top``. Ports and registers are in the interface description
+(Tavistock-QPS interface).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk_core``
+     - 1.111 ns (900 MHz) in ``func``, 10 ns in ``shift``
+     - everything but the register side of the register port
+   * - ``clk_reg``
+     - 10 ns (100 MHz), asynchronous to ``clk_core``
+     - register port
+
+Two modes are timed. In ``func`` both ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1
+and both clocks run at 10 ns. Every flip-flop has a synchronous reset or none, because no ASAP7 scan
+flip-flop has an asynchronous one.
+
+Each reset (``rst_core_n``, ``rst_reg_n``, active low) is asserted asynchronously into a two-flop
+synchronizer in its own domain and passes two further plain flip-flops before it drives any
+synchronous reset. Assertion therefore reaches every flip-flop on one timed edge, and a reset that
+falls just before a clock edge cannot leave part of a state machine reset and part not. In
+``test_mode`` the synchronized reset is replaced by the port, so that a tester controls it.
+
+The core domain leaves reset four ``clk_core`` edges after ``rst_core_n`` rises. It then initializes
+for 2,048 cycles: every configuration word is cleared (protection off), every counter word is zeroed
+and every flow-table entry is invalidated. ``in_ready`` stays low until initialization ends.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n`` alone
+     - All core state is cleared and initialization runs again. Descriptors, verdicts, held
+       descriptors and counter events in flight are lost. ``in_ready`` and ``qm_verdict_valid`` are
+       low from the first core edge of the reset until initialization ends, and dequeue events are
+       dropped. A register request that is still high when initialization ends is then carried out
+       and acknowledged. Reads have no side effects and writes are idempotent, so a replay is
+       harmless.
+   * - ``rst_reg_n`` alone
+     - The register side of the handshake returns to idle and ``reg_acknowledge`` goes low. An
+       access that the core has already taken finishes there and its result is discarded. The
+       register side takes no new request until the core reports idle through a synchronizer that
+       resets to busy, so a new access can never receive an old access's acknowledge.
+
+Data formats
+------------
+
+Fields are listed most significant first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Fields
+   * - Descriptor, 128 bits
+     - reserved 18, flow digest 32, low-latency sequence 16, queue delay 16, buffer pointer 20,
+       length 14, service flow 11, low-latency flag 1
+   * - Verdict, 64 bits
+     - buffer pointer 20, length 14, service flow 11, low-latency sequence 16, queue 1, cause 2
+   * - Configuration word, 39 bits
+     - protection enable 1, latency threshold 10, aging rate 12, critical score 16
+   * - Flow-table entry, 64 bits
+     - valid 1, tag 15, score 16, last-update time 16, last low-latency sequence 16
+   * - Counter word, 256 bits
+     - eight service flows, each a 16-bit collision count (upper) and a 16-bit sanction count
+       (lower), service flow ``8*word + lane`` in lane ``lane``, lane 0 least significant
+   * - Hold-buffer entry, 64 bits
+     - 3 unused, buffer pointer 20, length 14, service flow 11, low-latency sequence 16
+
+The reserved descriptor bits are not read. The verdict's queue bit is 0 for the low-latency queue and
+1 for the classic queue. Its cause is 0 passed, 1 sanctioned, 2 released from a fence and 3 not
+protected.
+
+Time and arithmetic
+-------------------
+
+The timebase ``TIME`` is 16 bits wide and advances once every ``PRESCALE`` core cycles (reset value
+900, so one unit is 1 us; 0 acts as 1). ``TIME`` and the prescaler are held at 0 during reset and
+initialization. In the cycle in which ``in_ready`` first rises, ``TIME`` is 0 and the prescaler
+starts. A write to ``PRESCALE`` takes effect from the next increment. Each descriptor is stamped with
+``TIME`` of the cycle in which it is accepted, and the stamp is its time in the slice. The aging sweep
+uses the current time.
+
+All of the following are exact integer operations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+   * - elapsed
+     - (now - last-update time) mod 2^16
+   * - decay
+     - elapsed x aging rate, 28 bits, not scaled
+   * - decayed score
+     - max(0, score - decay)
+   * - charge
+     - (length x queue delay) >> 10, saturated to 65,535
+   * - new score
+     - min(65,535, decayed score + charge)
+   * - sanction
+     - new score > critical score, and queue delay > latency threshold
+   * - at or after
+     - sequence a is at or after b when (a - b) mod 2^16 < 2^15
+
+Queue delay and latency threshold share one unit, and the threshold is compared zero-extended.
+
+A descriptor is scored when its low-latency flag is 1 and its service flow's protection enable is
+1. Every other descriptor is unscored.
+
+Slice
+-----
+
+Hash
+~~~~
+
+The slice hashes the service flow and the digest with its own salt (register ``SALT``) into an 8-bit
+set index and a 15-bit tag::
+
+   m   = digest ^ salt ^ {sf[10:0], sf[10:0], sf[10:1]}
+   set = m[7:0] ^ m[31:24]
+   tag = m[22:8] ^ {6'b0, m[31:23]}
+
+Changing ``SALT`` while entries are valid leaves them under their old set and tag. Write it only
+while no traffic runs, or accept that the old entries age out.
+
+Flow table
+~~~~~~~~~~
+
+Each of the 256 sets has four ways, one per 256x64 SRAM bank. Every descriptor looks up its set.
+A way hits when it is valid and its tag equals the descriptor's. A way is fenced while a busy fence
+context holds its set and way.
+
+A scored descriptor is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Verdict
+     - Entry
+   * - hit on a fenced way
+     - held in that context's list
+     - unchanged
+   * - hit, no sanction
+     - low latency, passed
+     - new score, time = stamp, sequence = descriptor's
+   * - hit, sanction, (descriptor sequence - entry sequence) mod 2^16 >= 2^15
+     - classic, sanctioned, at once
+     - new score, time = stamp, sequence unchanged
+   * - hit, sanction, a context free
+     - held as the first descriptor of a new context
+     - new score, time = stamp, sequence unchanged
+   * - hit, sanction, no context free
+     - low latency, sanctioned
+     - new score, time = stamp, sequence = descriptor's
+   * - miss, a way that is not fenced
+     - low latency, passed
+     - new entry: score = charge, time = stamp, sequence = descriptor's
+   * - miss, all four ways fenced
+     - low latency, passed (untracked)
+     - none written
+
+A miss is never sanctioned. The first packet of a microflow has no history in the table, so a
+sanction on it could not know whether the microflow still has packets in the low-latency queue. The
+descriptor therefore goes to the low-latency queue and its sequence is recorded, so that a later
+fence has a packet to wait for.
+
+The entry's sequence is written only when the packet goes to the low-latency queue. A stale
+sequence, half the sequence space or more behind the descriptor's, means that the recorded packet
+left long ago, so a sanctioned descriptor in that case is redirected at once instead of waiting for a
+dequeue event that will not come.
+
+A miss takes an invalid way first, then the way with the least decayed score (the lowest way on a
+tie), and never a fenced way. All four decayed scores use the incoming descriptor's aging rate,
+because an entry does not record its service flow, so ways of service flows with other rates are
+compared approximately. A miss is a collision when its victim was valid with a decayed score above
+zero, or when every way was fenced.
+
+An unscored descriptor that hits a fenced way is held like any other, so that no packet of a fenced
+microflow overtakes the held ones. Otherwise it receives verdict queue = not(low-latency flag) with
+cause not protected. When it goes to the low-latency queue and hits a way that is not fenced, the
+entry's sequence is set to the descriptor's. An unscored descriptor never allocates an entry and is
+never counted as a collision.
+
+Every sanction and every collision of a descriptor raises one counter event for its service flow.
+
+Aging sweep
+~~~~~~~~~~~
+
+The sweep keeps elapsed times from wrapping. Every 16 time units it visits one entry, so that all
+1,024 entries are visited within 16,384 units (16.4 ms at 1 us). Entry index i is set i[9:2] and way
+i[1:0]. When the visited entry is valid and (now - last-update time) mod 2^16 >= 2^15, the sweep sets
+the time to now - 2^15 and leaves the score alone. Any aging rate of 2 or more has by then decayed
+the largest score to zero, so the next hit computes the exact score, and no elapsed time exceeds
+2^15 + 16,384.
+
+Pipeline
+~~~~~~~~
+
+The slice accepts one operation per two cycles. An operation is a descriptor, a sweep step or a
+table read. Operations enter S1 on even cycles, so every bank is read at the end of an even cycle and
+written at the end of an odd one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - input FIFO of four descriptors, waiting for the even phase
+   * - S1
+     - hash, read of all four banks, charge
+   * - S2
+     - bank data registered, fence lookup of the set
+   * - S3
+     - overlay of the operation two ahead when it wrote the same set, tag compare, decay products
+   * - S4
+     - decayed scores, hit or victim, new score, sanction, context reserved, bank write
+   * - S5
+     - hold-buffer write, counter event
+   * - S6
+     - verdict register into the output FIFO of four verdicts
+
+The same-flow loop is two cycles. The S4 result feeds the S3 overlay of the operation two cycles
+behind, which is the only operation that reads the set before the write lands. A context reserved in
+S4 is forwarded to the fenced-way mask of that same following operation. A sweep step has priority
+over a descriptor, and a table read is taken next.
+
+An operation is issued only when its verdict has a place in the output FIFO, counting verdicts and
+releases already in flight, so the pipeline never stops once an operation is issued. The top
+returns a credit for every verdict it takes from the slice.
+
+Redirect fence
+~~~~~~~~~~~~~~
+
+Each slice has ``FENCE_CONTEXTS`` contexts (16). A context holds the service flow, the fenced
+entry's set and way, the recorded sequence (the entry's sequence at the sanction), a hold timer, the
+head and tail of a list in the 128-entry hold buffer, and a count of its holds that are still between
+lookup and the buffer write. The next pointers and the free list are flip-flops.
+
+1. A sanction with a free context allocates it in S4. The sanctioned descriptor and every later
+   descriptor of the microflow are written to the list instead of being sent.
+2. Each dequeue event is compared with every busy context in one cycle. A context drains when the
+   event's service flow equals its own and the event's sequence is at or after the recorded one.
+3. A drained context releases its list in order, as classic verdicts with cause released, one per
+   two cycles in all (the buffer is read at the end of odd cycles). Among several drained contexts
+   the lowest index goes first. Descriptors that arrive meanwhile join the tail.
+4. A context whose hold timer reaches ``HOLD_LIMIT`` time units drains as in step 2, sets the sticky
+   ``TIMER`` bit and increments ``TIMER_DRAINS``. This recovers from a lost dequeue event.
+5. A sanction with no free context is not redirected and increments ``UNFENCED_SANCTIONS``.
+6. A context frees only when it is drained, its list is empty and none of its holds is still in
+   flight. A descriptor whose lookup lands on the cycle of the last release is therefore still
+   appended and released.
+7. Descriptor issue stops while the free entries of the hold buffer, less the holds in flight, are
+   three or fewer. The three reserve entries absorb the operations that can lie between issue and
+   S5. Dequeue matching and releases go on, sweeps and table reads still issue, and
+   ``RESERVE_STALLS`` counts the cycles in which a descriptor waited.
+
+Step 7 replaces a forced drain of the plan, which released a flow as soon as the buffer reached its
+reserve even though its low-latency packets had not yet left. Requirements allow a release only
+after the dequeue events show the drain, so the slice waits instead. The wait is bounded by the
+hold timer. While it lasts, descriptors for this slice wait at the dispatch bus and descriptors
+for the other slices wait behind them.
+
+A microflow that is sanctioned again after its fence has freed records the same sequence as
+before, whose packet may already have left. Its new context then waits for the next dequeue event
+of its service flow or for its timer. This costs delay, never order.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After reset the slice writes all 256 sets of all four banks invalid, frees every context and fills
+the free list with all 128 buffer entries. No operation issues until this ends, which takes fewer
+cycles than the top's initialization.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ingress
+     - port register and two-entry skid buffer, so ``in_ready`` comes from a flip-flop; stamps each
+       accepted descriptor
+   * - timebase
+     - ``TIME`` and its prescaler, sent to every slice each cycle
+   * - configuration lookup
+     - 2048x39 SRAM read with the service flow as address; a register access to it takes a cycle in
+       which ingress does not advance
+   * - dispatch
+     - one registered broadcast bus to the four slices with a valid each; the owner slice is
+       service flow[1:0]; four credits per slice
+   * - merge
+     - a four-entry verdict FIFO per slice, round robin, two-entry output skid whose state flops
+       alone see ``qm_verdict_ready``
+   * - counters
+     - 256x256 SRAM, read-modify-write at one event per two cycles behind an eight-entry coalescing
+       buffer fed by a four-entry event FIFO per slice
+   * - dequeue routing
+     - port register, then a register stage with a valid to the owner slice
+   * - register port
+     - four-phase handshake on ``clk_reg``, request and busy level through two-flop
+       synchronizers, address and data held stable and crossing as qualified data
+   * - initialization
+     - clears configuration and counters after reset, 2,048 cycles
+
+Dispatch keeps order. A descriptor whose slice has no credit waits at the bus, and later
+descriptors wait behind it. With service flows spread over the slices the engine accepts one
+descriptor per cycle, and each slice takes one per two cycles.
+
+Counter events never stop the data path. Counts are exact while events average one per two cycles
+after coalescing. An event that finds its slice's event FIFO full is dropped, increments
+``LOST_EVENTS`` and sets the sticky ``LOST`` bit.
+
+Every interface between the top and a slice is registered on both sides, so no combinational path
+crosses a slice boundary.
+
+Latency
+~~~~~~~
+
+Without contention an unfenced descriptor takes at most 20 cycles from its acceptance at ``in_`` to
+its verdict at ``qm_``: 5 from ingress to dispatch, 10 in the slice including the wait for the even
+phase, 4 from merge to pin, and one spare.
+
+Floorplan and clocking
+----------------------
+
+Sizes
+~~~~~
+
+Utilization is the area of standard cells and macros over the core area, with a hardened slice
+counted as a macro at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - SRAM
+     - Utilization
+     - Outline
+   * - slice
+     - about 3,000 um2 (21,000 cells)
+     - 4 x 16.72 x 42.0 + 16.72 x 21.6 = 3,170 um2
+     - 53%
+     - 1:1.3, 6,170 / 0.53 = 11,640 um2, about 95 x 123 um
+   * - top
+     - about 2,200 um2 (17,000 cells)
+     - 20.33 x 166.6 + 33.25 x 84.0 = 6,180 um2, plus four slices
+     - 52%
+     - 1.5:1, (4 x 11,640 + 8,380) / 0.52 = 105,700 um2, about 398 x 265 um
+
+These outlines are set again from the measured areas at RTL freeze.
+
+Placement
+~~~~~~~~~
+
+The top has two slices in a column on each side of a spine. Every slice abuts the spine with its pin
+edge, so the dispatch, verdict, event and dequeue buses run straight from spine to slice. The west
+slices are placed R0 and the east ones MY, the south ones mirrored in X as well. The two slices of a
+column are centered vertically with a plain channel of at most 12 um between them, which carries the
+ingress bus from the west edge and the queue-manager bus to the east edge. The ingress and output
+port registers sit at the channel mouths. The configuration SRAM stands upright in the west half of
+the spine and the counter SRAM in the east half, each at least 25 um from every slice edge, so that
+M1 to M4 stay free in front of the channel mouths and the slices' pin bands. The clock enters at
+the north edge at the spine's center on M7.
+
+Inside the slice the pin edge faces the spine. Banks 0 and 1 stand at the far corners and banks 2
+and 3 at the pin-edge corners, all with pins facing the center, and the hold buffer stands between
+banks 0 and 1. SRAMs are placed R0 or MY only, so that their M4 pins keep their direction. The
+slice's signal pins are on M4 and on unreserved M6 tracks in the band between banks 2 and 3, and its
+clock pin is on M6.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers, after 35 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside
+   * - ``in_`` (west)
+     - 500 ps
+     - 1,111 - 500 - 35 = 576 ps
+   * - ``qm_`` (east)
+     - 720 ps
+     - 1,111 - 720 - 35 = 356 ps, so ``qm_verdict*`` leave from flip-flops and ``qm_verdict_ready``
+       reaches only the skid
+   * - ``reg_`` (north)
+     - 5 ns on 10 ns
+     - 4.965 ns
+   * - ``scan_`` in ``shift``
+     - 2 ns on 10 ns
+     - 7.965 ns
+
+Clock tree and power
+~~~~~~~~~~~~~~~~~~~~
+
+The insertion-delay limit of 590 ps is shared as about 250 ps inside the slice and about 250 ps from
+``clk_core`` to the slice pins, with the top's own flip-flops balanced to the slices'. SRAM clock
+pins join the register tree after it is built. Skew stays within 100 ps across the whole engine.
+
+The static IR-drop limit of 3% per rail is shared as 0.5% in the slice and 2.5% at the top, because
+the drops of the two levels add. For the analysis a 256x64 SRAM draws 4 mW, a 128x64 one 2 mW and
+each top SRAM 6 mW. The slice uses M1 and M2 rails, M5 straps and M6 straps with pins. Every fifth
+M6 track is reserved and no strap wider than the minimum fits between two reserved tracks, so the
+M6 straps are groups of minimum-width wires on free tracks. The top adds M8 and M9 over the whole die
+and reaches the slices' M6 pins through via stacks whose M7 landing pads stay off reserved M7
+tracks. Bumps sit on a 50 um grid per rail, each modelled as several source points on the M9
+straps under its pad.
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow applies three rules that only tighten the kit's, and a report on the routed DEF must count
+zero against each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - How
+   * - Clock nets from the root to the last buffer level run on M6-M7 at the top and M5-M6 in the
+       slice
+     - non-default rules and layer ranges on those nets
+   * - Every cell with five or more signal pins, scan flip-flops included, has one site of padding
+       on each side
+     - placement padding on those masters before every legalization
+   * - One M7 track in five at the top and one M6 track in five in the slice stay free of block
+       routing
+     - routing obstructions on those tracks
+
+Test
+----
+
+The design has full scan, with four balanced chains in each slice and four at the top. Each top
+chain passes its own top segment and then chain k of every slice. Only the reset synchronizers stay
+off the chains. The ``clk_reg`` flip-flops sit at the head of top chain 3 behind a lockup latch.
+Clock gates use the ASAP7 ICG cell behind a wrapper, with ``scan_en`` on the test enable.

@@ -1,0 +1,57 @@
+// Flop FIFO
+
+module qps_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic                             clock,
+  input  logic                             reset,
+  input  logic                             push,
+  input  logic [WIDTH-1:0]                 push_data,
+  input  logic                             pop,
+  output logic [WIDTH-1:0]                 pop_data,
+  output logic                             empty,
+  output logic                             full,
+  output logic [$clog2(DEPTH+1)-1:0]       count
+);
+
+  localparam int INDEX_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  logic [WIDTH-1:0]       storage [DEPTH];
+  logic [INDEX_WIDTH-1:0] read_index;
+  logic [INDEX_WIDTH-1:0] write_index;
+
+  assign empty = (count == 0);
+  assign full = (count == DEPTH[$clog2(DEPTH+1)-1:0]);
+  assign pop_data = storage[read_index];
+
+  // Store pushed words
+  always_ff @(posedge clock) begin
+    if (push) begin
+      storage[write_index] <= push_data;
+    end
+  end
+
+  // Advance pointers and occupancy
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      read_index <= '0;
+      write_index <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= (write_index == INDEX_WIDTH'(DEPTH - 1)) ? '0 : write_index + 1'b1;
+      end
+      if (pop) begin
+        read_index <= (read_index == INDEX_WIDTH'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+      end
+      count <= count + {{($clog2(DEPTH+1)-1){1'b0}}, push} - {{($clog2(DEPTH+1)-1){1'b0}}, pop};
+    end
+  end
+
+`ifndef SYNTHESIS
+  overflow_check : assert property (@(posedge clock) disable iff (reset) !(push && full && !pop));
+  underflow_check : assert property (@(posedge clock) disable iff (reset) !(pop && empty));
+`endif
+
+endmodule

@@ -1,0 +1,31 @@
+include = "signoff/qps_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/qps_top/results/1_synth.v"
+odb = "build/qps_top/results/6_final.odb"
+gds = "build/qps_top/results/6_final.gds"
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qps_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qps_top.shift.sdc"]
