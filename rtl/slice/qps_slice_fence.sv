@@ -1,0 +1,248 @@
+// Redirect fence contexts
+
+module qps_slice_fence #(
+  parameter int FENCE_CONTEXTS = 16
+) (
+  input  logic                            clock,
+  input  logic                            reset,
+  input  logic                            scan_enable,
+  input  logic                            lookup_valid,
+  input  logic [7:0]                      lookup_set,
+  output logic [3:0]                      lookup_fenced,
+  output logic [3:0][FENCE_CONTEXTS-1:0]  lookup_context,
+  input  logic [FENCE_CONTEXTS-1:0]       pending_holds,
+  output logic [FENCE_CONTEXTS-1:0]       free_context,
+  output logic                            context_available,
+  input  logic                            allocate,
+  input  logic [10:0]                     allocate_flow,
+  input  logic [7:0]                      allocate_set,
+  input  logic [1:0]                      allocate_way,
+  input  logic [15:0]                     allocate_sequence,
+  input  logic                            append,
+  input  logic [FENCE_CONTEXTS-1:0]       append_context,
+  input  logic [6:0]                      append_entry,
+  output logic                            append_link,
+  output logic [6:0]                      append_tail,
+  input  logic                            dequeue_valid,
+  input  logic [10:0]                     dequeue_flow,
+  input  logic [15:0]                     dequeue_sequence,
+  input  logic                            tick,
+  input  logic [15:0]                     hold_limit,
+  output logic [4:0]                      timer_drains,
+  output logic                            release_request,
+  input  logic                            release_grant,
+  output logic [6:0]                      release_entry,
+  input  logic [6:0]                      release_next,
+  output logic [4:0]                      busy_count
+);
+
+  logic [FENCE_CONTEXTS-1:0]        busy;
+  logic [FENCE_CONTEXTS-1:0]        drained;
+  logic [FENCE_CONTEXTS-1:0]        empty;
+  logic [FENCE_CONTEXTS-1:0][6:0]   head;
+  logic [FENCE_CONTEXTS-1:0][6:0]   tail;
+  logic [FENCE_CONTEXTS-1:0][15:0]  timer;
+  logic [FENCE_CONTEXTS-1:0]        set_match;
+  logic [FENCE_CONTEXTS-1:0]        dequeue_match;
+  logic [FENCE_CONTEXTS-1:0]        timer_expired;
+  logic [FENCE_CONTEXTS-1:0]        counting;
+  logic [FENCE_CONTEXTS-1:0]        allocate_select;
+  logic [FENCE_CONTEXTS-1:0]        append_select;
+  logic [FENCE_CONTEXTS-1:0]        ready;
+  logic [FENCE_CONTEXTS-1:0]        release_select;
+  logic [FENCE_CONTEXTS-1:0]        free_now;
+  logic                             timer_clock;
+  logic [4:0]                       timer_drain_count;
+  logic [FENCE_CONTEXTS-1:0]        release_candidate;
+  logic [FENCE_CONTEXTS-1:0]        lowest_ready;
+  logic [6:0]                       lowest_ready_head;
+  logic                             any_ready;
+
+  // Reserve the lowest free context
+  always_comb begin
+    free_context = '0;
+    context_available = 1'b0;
+    for (int c = 0; c < FENCE_CONTEXTS; c++) begin
+      free_context[c] = ~busy[c] & ~context_available;
+      context_available = context_available | ~busy[c];
+    end
+  end
+
+  assign allocate_select = allocate ? free_context : '0;
+
+  for (genvar c = 0; c < FENCE_CONTEXTS; c++) begin : g_context
+    logic        allocation_clock;
+    logic        list_clock;
+    logic [10:0] flow;
+    logic [7:0]  set;
+    logic [1:0]  way;
+    logic [15:0] recorded;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Serial order needs only the sign of the difference.
+    logic [15:0] sequence_distance;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [6:0]  list_head;
+    logic [6:0]  list_tail;
+    logic        list_empty;
+
+    // Record the fenced entry
+    qps_clock_gate allocation_gate (
+      .clock       (clock),
+      .enable      (allocate_select[c]),
+      .test_enable (scan_enable),
+      .gated_clock (allocation_clock)
+    );
+
+    always_ff @(posedge allocation_clock) begin
+      flow <= allocate_flow;
+      set <= allocate_set;
+      way <= allocate_way;
+      recorded <= allocate_sequence;
+    end
+
+    // Match the looked-up set
+    assign set_match[c] = busy[c] & (set == lookup_set);
+
+    for (genvar w = 0; w < 4; w++) begin : g_way
+      assign lookup_context[w][c] = set_match[c] & (way == 2'(w));
+    end
+
+    // Match the dequeue event
+    assign sequence_distance = dequeue_sequence - recorded;
+    assign dequeue_match[c] = dequeue_valid & busy[c] & ~drained[c] & (flow == dequeue_flow) & ~sequence_distance[15];
+
+    // Expire the hold timer
+    assign counting[c] = tick & busy[c] & ~drained[c];
+    assign timer_expired[c] = counting[c] & ({1'b0, timer[c]} + 17'd1 >= {1'b0, hold_limit});
+
+    // Keep the list head and tail
+    // Appends come at the end of even cycles and releases at the end of odd ones, so at most one of the three updates occurs.
+    qps_clock_gate list_gate (
+      .clock       (clock),
+      .enable      (allocate_select[c] | append_select[c] | release_select[c]),
+      .test_enable (scan_enable),
+      .gated_clock (list_clock)
+    );
+
+    always_ff @(posedge list_clock) begin
+      if (allocate_select[c]) begin
+        list_empty <= 1'b1;
+      end else if (append_select[c]) begin
+        list_tail <= append_entry;
+        if (list_empty) list_head <= append_entry;
+        list_empty <= 1'b0;
+      end else if (list_head == list_tail) begin
+        list_empty <= 1'b1;
+      end else begin
+        list_head <= release_next;
+      end
+    end
+
+    assign head[c] = list_head;
+    assign tail[c] = list_tail;
+    assign empty[c] = list_empty;
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_fenced
+    assign lookup_fenced[w] = |lookup_context[w];
+  end
+
+  // Count time units since allocation
+  qps_clock_gate timer_gate (
+    .clock       (clock),
+    .enable      (tick | allocate),
+    .test_enable (scan_enable),
+    .gated_clock (timer_clock)
+  );
+
+  always_ff @(posedge timer_clock) begin
+    for (int c = 0; c < FENCE_CONTEXTS; c++) begin
+      if (allocate_select[c]) timer[c] <= '0;
+      else if (counting[c]) timer[c] <= timer[c] + 16'd1;
+    end
+  end
+
+  // Drain on a dequeue event or timer expiry
+  always_ff @(posedge clock) begin
+    drained <= (drained | dequeue_match | timer_expired) & ~allocate_select;
+  end
+
+  // Count timer drains a cycle later
+  always_comb begin
+    timer_drain_count = '0;
+    for (int c = 0; c < FENCE_CONTEXTS; c++) begin
+      if (timer_expired[c] & ~dequeue_match[c]) timer_drain_count = timer_drain_count + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      timer_drains <= '0;
+    end else begin
+      timer_drains <= timer_drain_count;
+    end
+  end
+
+  // Append a hold to its list
+  assign append_select = append ? append_context : '0;
+
+  always_comb begin
+    append_tail = '0;
+    for (int c = 0; c < FENCE_CONTEXTS; c++) begin
+      if (append_context[c]) append_tail = append_tail | tail[c];
+    end
+  end
+
+  assign append_link = |(append_context & ~empty);
+
+  // Release from the lowest drained context
+  assign ready = busy & drained & ~empty;
+
+  always_comb begin
+    lowest_ready = '0;
+    lowest_ready_head = '0;
+    any_ready = 1'b0;
+    for (int c = 0; c < FENCE_CONTEXTS; c++) begin
+      lowest_ready[c] = ready[c] & ~any_ready;
+      if (lowest_ready[c]) lowest_ready_head = head[c];
+      any_ready = any_ready | ready[c];
+    end
+  end
+
+  // Choose the release a cycle ahead
+  // Releases are granted on odd cycles. A list that is ready on the even cycle before keeps its head until then, because appends change only the tail of a list that is not empty.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      release_candidate <= '0;
+    end else begin
+      release_candidate <= lowest_ready;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    release_entry <= lowest_ready_head;
+  end
+
+  assign release_request = |release_candidate;
+  assign release_select = release_grant ? release_candidate : '0;
+
+  // Free a drained, empty context with no hold in flight
+  // The set match covers the descriptor in its lookup cycle, whose fence mask is registered at the end of it.
+  assign free_now = busy & drained & empty & ~pending_holds & ~(lookup_valid ? set_match : '0);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      busy <= '0;
+    end else begin
+      busy <= (busy | allocate_select) & ~free_now;
+    end
+  end
+
+  always_comb begin
+    busy_count = '0;
+    for (int c = 0; c < FENCE_CONTEXTS; c++) begin
+      busy_count = busy_count + 5'(busy[c]);
+    end
+  end
+
+endmodule

@@ -1,0 +1,1845 @@
+// Slice testbench
+
+`timescale 1ns/1ps
+
+module qps_slice_tb;
+
+  import qps_model_pkg::*;
+
+  // Slice ports
+  logic         clk_core;
+  logic         rst_core_n;
+  logic         dispatch_valid;
+  logic [109:0] dispatch_descriptor;
+  logic [38:0]  dispatch_config;
+  logic [15:0]  dispatch_stamp;
+  logic         dispatch_credit;
+  logic [15:0]  time_now;
+  logic         verdict_valid;
+  logic [63:0]  verdict_data;
+  logic         verdict_credit;
+  logic         event_valid;
+  logic [10:0]  event_flow;
+  logic         event_sanction;
+  logic         event_collision;
+  logic         dequeue_valid;
+  logic [10:0]  dequeue_flow;
+  logic [15:0]  dequeue_sequence;
+  logic         access_valid;
+  logic         access_write;
+  logic [11:0]  access_address;
+  logic [31:0]  access_write_data;
+  logic         access_done;
+  logic [31:0]  access_read_data;
+  logic         scan_en;
+  logic         test_mode;
+  logic [3:0]   scan_in;
+  logic [3:0]   scan_out;
+
+  qps_slice dut (
+    .clk_core            (clk_core),
+    .rst_core_n          (rst_core_n),
+    .dispatch_valid      (dispatch_valid),
+    .dispatch_descriptor (dispatch_descriptor),
+    .dispatch_config     (dispatch_config),
+    .dispatch_stamp      (dispatch_stamp),
+    .dispatch_credit     (dispatch_credit),
+    .time_now            (time_now),
+    .verdict_valid       (verdict_valid),
+    .verdict_data        (verdict_data),
+    .verdict_credit      (verdict_credit),
+    .event_valid         (event_valid),
+    .event_flow          (event_flow),
+    .event_sanction      (event_sanction),
+    .event_collision     (event_collision),
+    .dequeue_valid       (dequeue_valid),
+    .dequeue_flow        (dequeue_flow),
+    .dequeue_sequence    (dequeue_sequence),
+    .access_valid        (access_valid),
+    .access_write        (access_write),
+    .access_address      (access_address),
+    .access_write_data   (access_write_data),
+    .access_done         (access_done),
+    .access_read_data    (access_read_data),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // Bench limits
+  localparam int SLICE_CREDITS = 4;
+  localparam int TOP_FIFO_DEPTH = 4;
+  localparam int INITIALIZATION_WAIT = 2100;
+  localparam int ACCESS_TIMEOUT = 3000;
+  localparam int MODEL_LIMIT = 64;
+  localparam int LATENCY_LIMIT = 10;
+
+  typedef struct {
+    descriptor_t    descriptor;
+    config_t        configuration;
+    dispatch_time_t dispatched;
+    longint         index;
+    int             microflow;
+  } record_t;
+
+  typedef struct {
+    bit [10:0] service_flow;
+    bit [15:0] ll_sequence;
+  } dequeue_t;
+
+  typedef struct {
+    bit [15:0] ll_sequence;
+    longint    ready;
+  } queued_packet_t;
+
+  typedef struct {
+    bit [10:0] service_flow;
+    bit [31:0] digest;
+  } microflow_t;
+
+  // Run state
+  string           test_name;
+  real             period_ns;
+  longint          cycle;
+  longint          watchdog_cycles;
+  bit              monitor_on;
+  bit              in_reset;
+  longint          reset_cycle;
+  longint          last_activity;
+  bit              verbose;
+  int              failures;
+
+  // Configuration and sequences per service flow
+  config_t         configuration [SERVICE_FLOWS];
+  bit [15:0]       sequence_counter [SERVICE_FLOWS];
+  bit [31:0]       bench_salt;
+  bit [19:0]       next_pointer;
+
+  // Models, one per reading of the races seen so far
+  qps_slice_model  models [$];
+  bit              keep_history;
+
+  // Dispatch
+  descriptor_t     dispatch_queue [$];
+  int              dispatch_credits;
+  longint          dispatched;
+  longint          credits_returned;
+  longint          issue_cycle [longint];
+  record_t         pending [$];
+  record_t         by_pointer [bit [19:0]];
+  verdict_t        seen_verdicts [bit [19:0]];
+  bit [19:0]       flow_order [int][$];
+
+  // Verdict port, acting as the top's four-entry FIFO
+  int              top_fifo;
+  int              credit_owed;
+  int              credit_percent;
+  longint          verdicts_seen;
+  longint          releases_seen;
+
+  // Counter events
+  longint          events_seen;
+  longint          sanctions_seen;
+  longint          collisions_seen;
+
+  // Dequeue port and queue-manager emulation
+  dequeue_t        dequeue_queue [$];
+  longint          dequeues_sent;
+  bit              queue_manager_on;
+  int              queue_delay_min;
+  int              queue_delay_max;
+  queued_packet_t  ll_queue [int][$];
+  int              queue_manager_next;
+
+  // Time
+  longint          time_absolute;
+  longint          ticks;
+  int              time_step;
+  int              time_count;
+
+  // Table reads running beside traffic
+  bit              stop_reads;
+  bit              reads_running;
+  int              reads_done;
+
+  // Workload
+  microflow_t      heavy_flows [$];
+  microflow_t      light_flows [$];
+
+  // Clock
+  initial begin
+    clk_core = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    forever begin
+      #(period_ns / 2.0) clk_core = ~clk_core;
+    end
+  end
+
+  // Stop the run with a reason
+  function automatic void fail_now(string reason);
+    failures++;
+    $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
+    $finish;
+  endfunction
+
+  // Record a failed expectation and go on, so that the rest of the run still reports
+  function automatic void fail_check(string reason);
+    failures++;
+    $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
+  endfunction
+
+  // Drop readings that contradict what was seen
+  function automatic void prune_models();
+    qps_slice_model survivors [$];
+    string first_error;
+    first_error = "";
+    foreach (models[index]) begin
+      if (models[index].error == "") begin
+        survivors.push_back(models[index]);
+      end else if (first_error == "") begin
+        first_error = models[index].error;
+      end
+    end
+    if (survivors.size() == 0) begin
+      fail_now(first_error);
+    end
+    models = survivors;
+  endfunction
+
+  function automatic int microflow_key(bit [10:0] service_flow, bit [31:0] digest);
+    return int'({hash_set(service_flow, digest, bench_salt), hash_tag(service_flow, digest, bench_salt)});
+  endfunction
+
+  // Resolve one dispatched descriptor in every reading
+  function automatic void resolve(record_t record, observe_e observed, verdict_t seen);
+    qps_slice_model additions [$];
+    foreach (models[index]) begin
+      outcome_t outcome;
+      if (observed == OBSERVE_HELD
+          && models[index].hold_is_ambiguous(record.descriptor, record.configuration, record.dispatched)) begin
+        qps_slice_model other;
+        other = models[index].clone();
+        void'(other.process_descriptor(record.descriptor, record.configuration, record.dispatched, OBSERVE_HELD, 1'b1));
+        additions.push_back(other);
+        if (verbose) begin
+          $display("%0d: pointer 0x%05h held with its context possibly free: %0d readings", cycle,
+                   record.descriptor.buffer_pointer, models.size() + additions.size());
+        end
+      end
+      outcome = models[index].process_descriptor(record.descriptor, record.configuration, record.dispatched, observed);
+      if (observed == OBSERVE_SENT && !outcome.held && outcome.verdict != seen) begin
+        string note;
+        note = outcome.uncertain ? " (the sweep's timing leaves the score open)" : "";
+        models[index].fail({"verdict differs", note, ": expected ", verdict_text(outcome.verdict), ", seen ",
+                            verdict_text(seen)});
+      end
+    end
+    foreach (additions[index]) begin
+      models.push_back(additions[index]);
+    end
+    prune_models();
+    if (models.size() > MODEL_LIMIT) begin
+      fail_now($sformatf("more than %0d readings of fence races are open at once", MODEL_LIMIT));
+    end
+  endfunction
+
+  // Judge a verdict
+  function automatic void take_verdict(verdict_t seen);
+    record_t record;
+    bit [19:0] pointer;
+    pointer = seen.buffer_pointer;
+    if (!by_pointer.exists(pointer)) begin
+      fail_now($sformatf("verdict for pointer 0x%05h, which was never dispatched: %s", pointer, verdict_text(seen)));
+    end
+    if (seen_verdicts.exists(pointer)) begin
+      fail_now($sformatf("second verdict for pointer 0x%05h: %s", pointer, verdict_text(seen)));
+    end
+    seen_verdicts[pointer] = seen;
+    record = by_pointer[pointer];
+    verdicts_seen++;
+
+    // Keep order within the microflow
+    if (flow_order[record.microflow][0] != pointer) begin
+      fail_now($sformatf("pointer 0x%05h overtook pointer 0x%05h of the same microflow (set %0d tag 0x%04h)",
+                         pointer, flow_order[record.microflow][0], record.microflow >> 15,
+                         record.microflow & 32'h7FFF));
+    end
+    void'(flow_order[record.microflow].pop_front());
+
+    if (seen.cause == CAUSE_RELEASED) begin
+      releases_seen++;
+      while (pending.size() > 0 && pending[0].index <= record.index) begin
+        resolve(pending.pop_front(), OBSERVE_HELD, '0);
+      end
+      foreach (models[index]) begin
+        models[index].take_release(seen);
+      end
+      prune_models();
+    end else begin
+      while (pending.size() > 0 && pending[0].index < record.index) begin
+        resolve(pending.pop_front(), OBSERVE_HELD, '0);
+      end
+      if (pending.size() == 0 || pending[0].index != record.index) begin
+        fail_now($sformatf("pointer 0x%05h was sent after later descriptors had already been sent: %s",
+                           pointer, verdict_text(seen)));
+      end
+      resolve(pending.pop_front(), OBSERVE_SENT, seen);
+    end
+
+    // Hand low-latency packets to the queue-manager emulation
+    if (queue_manager_on && seen.queue == 1'b0) begin
+      queued_packet_t packet;
+      int flow;
+      flow = seen.service_flow;
+      packet.ll_sequence = seen.ll_sequence;
+      packet.ready = cycle + queue_delay_min + $urandom_range(queue_delay_max - queue_delay_min);
+      if (ll_queue.exists(flow) && ll_queue[flow].size() > 0 && ll_queue[flow][$].ready > packet.ready) begin
+        packet.ready = ll_queue[flow][$].ready;
+      end
+      ll_queue[flow].push_back(packet);
+    end
+  endfunction
+
+  // A descriptor that left the input FIFO long ago and has no verdict is held
+  function automatic void resolve_issued(int age);
+    while (pending.size() > 0 && issue_cycle.exists(pending[0].index)
+           && cycle - issue_cycle[pending[0].index] > age) begin
+      resolve(pending.pop_front(), OBSERVE_HELD, '0);
+    end
+  endfunction
+
+  // Next queue-manager dequeue, round robin over service flows
+  function automatic bit next_dequeue(output dequeue_t event_out);
+    for (int step = 0; step < SERVICE_FLOWS; step++) begin
+      int flow;
+      flow = (queue_manager_next + step) % SERVICE_FLOWS;
+      if (ll_queue.exists(flow) && ll_queue[flow].size() > 0 && ll_queue[flow][0].ready <= cycle) begin
+        event_out.service_flow = flow;
+        event_out.ll_sequence = ll_queue[flow].pop_front().ll_sequence;
+        queue_manager_next = flow + 1;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int queue_manager_backlog();
+    int count;
+    count = 0;
+    foreach (ll_queue[flow]) begin
+      count += ll_queue[flow].size();
+    end
+    return count;
+  endfunction
+
+  // Sample outputs and drive inputs on every edge
+  always @(posedge clk_core) begin
+    cycle++;
+    foreach (models[index]) begin
+      models[index].set_cycle(cycle);
+    end
+    if (cycle > watchdog_cycles) begin
+      fail_now($sformatf("watchdog: run exceeded %0d cycles", watchdog_cycles));
+    end
+
+    // Check quiet outputs in reset
+    if (in_reset && cycle > reset_cycle + 6) begin
+      if (verdict_valid || event_valid || dispatch_credit || access_done) begin
+        fail_now($sformatf("output active in reset: verdict %0d event %0d credit %0d done %0d",
+                           verdict_valid, event_valid, dispatch_credit, access_done));
+      end
+    end
+
+    if (monitor_on) begin
+      // Take dispatch credits
+      if (dispatch_credit) begin
+        issue_cycle[credits_returned] = cycle;
+        credits_returned++;
+        last_activity = cycle;
+        dispatch_credits++;
+        if (dispatch_credits > SLICE_CREDITS) begin
+          fail_now("dispatch credit returned with no descriptor outstanding");
+        end
+      end
+
+      // Take counter events
+      if (event_valid) begin
+        counter_event_t seen_event;
+        seen_event.service_flow = event_flow;
+        seen_event.sanction = event_sanction;
+        seen_event.collision = event_collision;
+        events_seen++;
+        if (verbose) begin
+          $display("%0d: event flow %0d sanction %0d collision %0d", cycle, event_flow, event_sanction, event_collision);
+        end
+        sanctions_seen += event_sanction;
+        collisions_seen += event_collision;
+        last_activity = cycle;
+        foreach (models[index]) begin
+          models[index].observe_event(seen_event);
+        end
+        prune_models();
+      end
+
+      // Take verdicts into the emulated top FIFO
+      if (verdict_valid) begin
+        top_fifo++;
+        if (top_fifo > TOP_FIFO_DEPTH) begin
+          fail_now("verdict sent with no verdict credit: the top's four-entry FIFO would overflow");
+        end
+        last_activity = cycle;
+        if (verbose) begin
+          $display("%0d: verdict %s", cycle, verdict_text(verdict_t'(verdict_data)));
+        end
+        take_verdict(verdict_t'(verdict_data));
+        credit_owed++;
+      end
+    end
+
+    // Advance time
+    if (time_step > 0) begin
+      time_count++;
+      if (time_count >= time_step) begin
+        time_count = 0;
+        advance_time_now();
+      end
+    end
+
+    // Return verdict credits
+    if (credit_owed > 0 && $urandom_range(99) < credit_percent) begin
+      verdict_credit <= 1'b1;
+      credit_owed--;
+      top_fifo--;
+    end else begin
+      verdict_credit <= 1'b0;
+    end
+
+    // Dispatch
+    if (monitor_on && dispatch_queue.size() > 0 && dispatch_credits > 0) begin
+      record_t record;
+      record.descriptor = dispatch_queue.pop_front();
+      record.configuration = configuration[record.descriptor.service_flow];
+      record.dispatched.stamp = time_absolute;
+      record.dispatched.cycle = cycle;
+      record.dispatched.ticks = ticks;
+      record.index = dispatched;
+      record.microflow = microflow_key(record.descriptor.service_flow, record.descriptor.digest);
+      if (verbose) begin
+        $display("%0d: dispatch pointer 0x%05h flow %0d set %0d tag 0x%04h length %0d delay %0d flag %0d sequence %0d stamp %0d",
+                 cycle, record.descriptor.buffer_pointer, record.descriptor.service_flow,
+                 record.microflow >> 15, record.microflow & 32'h7FFF, record.descriptor.length,
+                 record.descriptor.queue_delay, record.descriptor.low_latency, record.descriptor.ll_sequence,
+                 time_absolute);
+      end
+      dispatched++;
+      dispatch_credits--;
+      last_activity = cycle;
+      pending.push_back(record);
+      by_pointer[record.descriptor.buffer_pointer] = record;
+      flow_order[record.microflow].push_back(record.descriptor.buffer_pointer);
+      dispatch_valid <= 1'b1;
+      dispatch_descriptor <= record.descriptor;
+      dispatch_config <= record.configuration;
+      dispatch_stamp <= time_absolute[15:0];
+    end else begin
+      dispatch_valid <= 1'b0;
+      dispatch_descriptor <= {$urandom(), $urandom(), $urandom(), $urandom()};
+    end
+
+    // Dequeue events
+    begin
+      dequeue_t event_out;
+      bit send;
+      send = 0;
+      if (monitor_on && dequeue_queue.size() > 0) begin
+        event_out = dequeue_queue.pop_front();
+        send = 1;
+      end else if (monitor_on && queue_manager_on) begin
+        send = next_dequeue(event_out);
+      end
+      if (send) begin
+        dequeue_valid <= 1'b1;
+        dequeue_flow <= event_out.service_flow;
+        dequeue_sequence <= event_out.ll_sequence;
+        dequeues_sent++;
+        last_activity = cycle;
+        foreach (models[index]) begin
+          models[index].dequeue(event_out.service_flow, event_out.ll_sequence);
+        end
+      end else begin
+        dequeue_valid <= 1'b0;
+        dequeue_flow <= 11'($urandom());
+        dequeue_sequence <= 16'($urandom());
+      end
+    end
+  end
+
+  // Time
+  function automatic void advance_time_now();
+    time_absolute++;
+    ticks++;
+    time_now <= time_absolute[15:0];
+    foreach (models[index]) begin
+      models[index].time_tick();
+    end
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // Move time without ticks, allowed only while no context is busy
+  task automatic jump_time(longint value);
+    wait_quiet(models[0].limbo_cycles + 20);
+    foreach (models[index]) begin
+      models[index].settle();
+    end
+    if (models[0].busy_contexts() != 0) begin
+      fail_now("bench error: time jump while a fence context is busy");
+    end
+    time_absolute = value;
+    time_now = value[15:0];
+    foreach (models[index]) begin
+      models[index].time_now = value;
+    end
+    wait_cycles(4);
+  endtask
+
+  // Step time by one unit now
+  task automatic tick_time();
+    @(negedge clk_core);
+    time_absolute++;
+    ticks++;
+    last_activity = cycle;
+    time_now = time_absolute[15:0];
+    foreach (models[index]) begin
+      models[index].time_tick();
+    end
+  endtask
+
+  // Reset the slice and the bench's view of it
+  task automatic reset_slice(int cycles_low = 8);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    in_reset = 1;
+    reset_cycle = cycle;
+    monitor_on = 0;
+    dispatch_valid = 1'b0;
+    dequeue_valid = 1'b0;
+    access_valid = 1'b0;
+    verdict_credit = 1'b0;
+    wait_cycles(cycles_low);
+    dispatch_queue.delete();
+    dequeue_queue.delete();
+    pending.delete();
+    by_pointer.delete();
+    seen_verdicts.delete();
+    flow_order.delete();
+    ll_queue.delete();
+    dispatch_credits = SLICE_CREDITS;
+    dispatched = 0;
+    credits_returned = 0;
+    issue_cycle.delete();
+    verdicts_seen = 0;
+    releases_seen = 0;
+    events_seen = 0;
+    sanctions_seen = 0;
+    collisions_seen = 0;
+    dequeues_sent = 0;
+    top_fifo = 0;
+    credit_owed = 0;
+    bench_salt = SALT_RESET;
+    models.delete();
+    begin
+      qps_slice_model model;
+      model = new(FENCE_CONTEXTS);
+      model.keep_history = keep_history;
+      model.time_now = time_absolute;
+      model.ticks = ticks;
+      model.set_cycle(cycle);
+      models.push_back(model);
+    end
+    rst_core_n = 1'b1;
+    in_reset = 0;
+    monitor_on = 1;
+    wait_cycles(INITIALIZATION_WAIT);
+    last_activity = cycle;
+  endtask
+
+  // Descriptors
+  function automatic descriptor_t make_descriptor(bit [10:0] service_flow, bit [31:0] digest, int length,
+                                                  int queue_delay, bit low_latency);
+    descriptor_t descriptor;
+    if (low_latency) begin
+      sequence_counter[service_flow]++;
+    end
+    descriptor.digest = digest;
+    descriptor.ll_sequence = sequence_counter[service_flow];
+    descriptor.queue_delay = 16'(queue_delay);
+    descriptor.buffer_pointer = next_pointer;
+    descriptor.length = 14'(length);
+    descriptor.service_flow = service_flow;
+    descriptor.low_latency = low_latency;
+    next_pointer++;
+    return descriptor;
+  endfunction
+
+  task automatic send(descriptor_t descriptor);
+    dispatch_queue.push_back(descriptor);
+  endtask
+
+  function automatic bit [10:0] slice_flow(int number);
+    return {number[8:0], 2'b01};
+  endfunction
+
+  task automatic configure(bit [10:0] service_flow, bit enable, int threshold, int aging_rate, int critical);
+    configuration[service_flow].enable = enable;
+    configuration[service_flow].latency_threshold = 10'(threshold);
+    configuration[service_flow].aging_rate = 12'(aging_rate);
+    configuration[service_flow].critical_score = 16'(critical);
+  endtask
+
+  // Wait until the slice has nothing left to say
+  task automatic wait_quiet(int quiet = 60, int limit = 40000);
+    longint start;
+    start = cycle;
+    forever begin
+      @(negedge clk_core);
+      if (dispatch_queue.size() == 0 && dispatch_credits == SLICE_CREDITS && credit_owed == 0
+          && dequeue_queue.size() == 0 && cycle - last_activity >= quiet) begin
+        break;
+      end
+      if (cycle - start > limit) begin
+        fail_now($sformatf("slice did not go quiet within %0d cycles: %0d queued, %0d credits, %0d pending",
+                           limit, dispatch_queue.size(), dispatch_credits, pending.size()));
+      end
+    end
+    resolve_issued(quiet / 2);
+  endtask
+
+  // Wait for a verdict of one descriptor
+  task automatic wait_verdict(descriptor_t descriptor, int limit = 2000);
+    repeat (limit) begin
+      if (seen_verdicts.exists(descriptor.buffer_pointer)) begin
+        return;
+      end
+      @(negedge clk_core);
+    end
+    fail_now($sformatf("no verdict for pointer 0x%05h within %0d cycles", descriptor.buffer_pointer, limit));
+  endtask
+
+  // Check a verdict by hand, apart from the model
+  task automatic expect_verdict(descriptor_t descriptor, bit queue, bit [1:0] cause, string what);
+    verdict_t seen;
+    wait_verdict(descriptor);
+    seen = seen_verdicts[descriptor.buffer_pointer];
+    if (seen.queue != queue || seen.cause != cause) begin
+      fail_check($sformatf("%s: expected queue %0d cause %0d, seen %s", what, queue, cause, verdict_text(seen)));
+    end
+  endtask
+
+  task automatic expect_no_verdict(descriptor_t descriptor, string what);
+    if (seen_verdicts.exists(descriptor.buffer_pointer)) begin
+      fail_check($sformatf("%s: pointer 0x%05h should be held, seen %s", what, descriptor.buffer_pointer,
+                         verdict_text(seen_verdicts[descriptor.buffer_pointer])));
+    end
+  endtask
+
+  // Pulse one register access and wait for done
+  task automatic register_access(bit write, bit [11:0] address, bit [31:0] data, output bit [31:0] read_data,
+                                 output longint first, output longint last);
+    int waited;
+    @(negedge clk_core);
+    access_valid = 1'b1;
+    access_write = write;
+    access_address = address;
+    access_write_data = data;
+    first = models[0].descriptors_done;
+    @(negedge clk_core);
+    access_valid = 1'b0;
+    access_write = 1'b0;
+    access_address = $urandom();
+    access_write_data = $urandom();
+    waited = 0;
+    while (!access_done) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > ACCESS_TIMEOUT) begin
+        fail_now($sformatf("register access to 0x%03h got no done within %0d cycles", address, ACCESS_TIMEOUT));
+      end
+    end
+    read_data = access_read_data;
+    last = dispatched;
+    if (write) begin
+      foreach (models[index]) begin
+        models[index].register_write(address, data);
+      end
+      if (address == SLICE_SALT) begin
+        bench_salt = data;
+      end
+    end
+    @(negedge clk_core);
+    if (access_done) begin
+      fail_now("access_done held longer than one cycle");
+    end
+  endtask
+
+  task automatic write_register(bit [11:0] address, bit [31:0] data);
+    bit [31:0] read_data;
+    longint first;
+    longint last;
+    register_access(1'b1, address, data, read_data, first, last);
+  endtask
+
+  task automatic read_register(bit [11:0] address, output bit [31:0] data);
+    longint first;
+    longint last;
+    register_access(1'b0, address, 32'd0, data, first, last);
+  endtask
+
+  // Read a register at quiescence and judge it with the model
+  task automatic check_register(bit [11:0] address);
+    bit [31:0] data;
+    if (address == SLICE_STATUS) begin
+      wait_quiet(models[0].limbo_cycles + 20);
+      foreach (models[index]) begin
+        models[index].settle();
+      end
+    end
+    read_register(address, data);
+    foreach (models[index]) begin
+      models[index].check_register(address, data);
+    end
+    prune_models();
+  endtask
+
+  task automatic check_entry(int way, int set_index);
+    check_register(12'({way[1:0], set_index[7:0], 1'b0}));
+    check_register(12'({way[1:0], set_index[7:0], 1'b1}));
+  endtask
+
+  // Read an entry and compare it with fields given by hand
+  task automatic expect_entry(int way, int set_index, entry_t expected, string what);
+    bit [31:0] low;
+    bit [31:0] high;
+    entry_t seen;
+    read_register(12'({way[1:0], set_index[7:0], 1'b0}), low);
+    read_register(12'({way[1:0], set_index[7:0], 1'b1}), high);
+    seen = entry_t'({high, low});
+    if (seen != expected) begin
+      fail_check($sformatf("%s: way %0d set %0d holds %s, expected %s", what, way, set_index, entry_text(seen),
+                         entry_text(expected)));
+    end
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] expected, string what);
+    bit [31:0] data;
+    read_register(address, data);
+    if (data != expected) begin
+      fail_check($sformatf("%s: register 0x%03h read 0x%08h, expected 0x%08h", what, address, data, expected));
+    end
+  endtask
+
+  task automatic send_dequeue(bit [10:0] service_flow, bit [15:0] ll_sequence);
+    dequeue_t event_out;
+    event_out.service_flow = service_flow;
+    event_out.ll_sequence = ll_sequence;
+    dequeue_queue.push_back(event_out);
+    while (dequeue_queue.size() > 0) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  // Check that nothing was released for a while
+  task automatic expect_no_release(int cycles_to_wait, string what);
+    longint earlier;
+    earlier = releases_seen;
+    wait_cycles(cycles_to_wait);
+    if (releases_seen != earlier) begin
+      fail_check($sformatf("%s: %0d descriptors released early", what, releases_seen - earlier));
+    end
+  endtask
+
+  // Drain every fence by its timer, then check that every descriptor left exactly once
+  task automatic finish_run();
+    bit [31:0] data;
+    $display("%s: draining and checking conservation", test_name);
+    time_step = 0;
+    queue_manager_on = 1;
+    wait_quiet();
+    while (queue_manager_backlog() > 0) begin
+      wait_cycles(50);
+    end
+    wait_quiet();
+    if (models[0].held_total() > 0 || pending.size() > 0) begin
+      write_register(SLICE_HOLD_LIMIT, 32'd0);
+      tick_time();
+      wait_quiet(models[0].limbo_cycles + 20);
+    end
+    queue_manager_on = 0;
+    wait_quiet(models[0].limbo_cycles + 20);
+    foreach (models[index]) begin
+      models[index].settle();
+    end
+
+    // Every descriptor has exactly one verdict
+    if (pending.size() != 0) begin
+      fail_now($sformatf("%0d descriptors never got a verdict, first pointer 0x%05h", pending.size(),
+                         pending[0].descriptor.buffer_pointer));
+    end
+    if (seen_verdicts.size() != by_pointer.size() || verdicts_seen != dispatched) begin
+      fail_now($sformatf("%0d descriptors dispatched, %0d verdicts", dispatched, verdicts_seen));
+    end
+    foreach (models[index]) begin
+      if (models[index].held_total() != 0) begin
+        models[index].fail($sformatf("%0d descriptors still held", models[index].held_total()));
+      end
+      models[index].check_idle();
+    end
+    prune_models();
+
+    // Buffer and contexts are free again
+    read_register(SLICE_STATUS, data);
+    if (data[23:16] != 8'd128 || data[12:8] != 5'd0) begin
+      fail_check($sformatf("STATUS after draining shows %0d free entries and %0d busy contexts", data[23:16], data[12:8]));
+    end
+    foreach (models[index]) begin
+      models[index].check_register(SLICE_STATUS, data);
+    end
+    prune_models();
+    check_register(SLICE_UNFENCED_SANCTIONS);
+    check_register(SLICE_TIMER_DRAINS);
+    check_register(SLICE_STALE_REDIRECTS);
+    if (dispatch_credits != SLICE_CREDITS || top_fifo != 0) begin
+      fail_now($sformatf("credits not back: %0d dispatch credits, %0d verdicts in the top FIFO", dispatch_credits, top_fifo));
+    end
+    $display("%s: %0d descriptors, %0d verdicts, %0d released, %0d counter events (%0d sanctions, %0d collisions), %0d dequeue events, %0d readings left",
+             test_name, dispatched, verdicts_seen, releases_seen, events_seen, sanctions_seen, collisions_seen,
+             dequeues_sent, models.size());
+  endtask
+
+  // Saturating workload of scored and unscored traffic over many microflows
+  function automatic descriptor_t workload_descriptor();
+    microflow_t flow;
+    bit heavy;
+    int length;
+    int queue_delay;
+    heavy = $urandom_range(99) < 20;
+    if (heavy) begin
+      flow = heavy_flows[$urandom_range(heavy_flows.size() - 1)];
+      length = 400 + $urandom_range(1100);
+      queue_delay = 300 + $urandom_range(2700);
+    end else begin
+      flow = light_flows[$urandom_range(light_flows.size() - 1)];
+      length = 64 + $urandom_range(1436);
+      queue_delay = $urandom_range(1200);
+    end
+    return make_descriptor(flow.service_flow, flow.digest, length, queue_delay, $urandom_range(99) < 85);
+  endfunction
+
+  task automatic test_workload();
+    int traffic_cycles;
+    longint window_start;
+    longint window_dispatched;
+    longint window_cycles;
+    real figure;
+    traffic_cycles = 24000;
+
+    // Configure 32 service flows, 24 protected
+    for (int number = 0; number < 32; number++) begin
+      int rates [8] = '{0, 1, 2, 3, 5, 8, 13, 20};
+      configure(slice_flow(number), number < 24, 150 + 20 * (number % 20), rates[number % 8], 12000 + 1000 * (number % 16));
+    end
+    for (int number = 0; number < 24; number++) begin
+      microflow_t flow;
+      flow.service_flow = slice_flow(number);
+      flow.digest = $urandom();
+      heavy_flows.push_back(flow);
+    end
+    for (int number = 0; number < 1400; number++) begin
+      microflow_t flow;
+      flow.service_flow = slice_flow($urandom_range(31));
+      flow.digest = $urandom();
+      light_flows.push_back(flow);
+    end
+    write_register(SLICE_HOLD_LIMIT, 32'd40);
+    queue_manager_on = 1;
+    queue_delay_min = 16;
+    queue_delay_max = 160;
+    time_step = 64;
+
+    // Saturate
+    $display("workload: %0d cycles of traffic over %0d microflows", traffic_cycles, heavy_flows.size() + light_flows.size());
+    window_start = 0;
+    window_dispatched = 0;
+    for (int step = 0; step < traffic_cycles; step++) begin
+      while (dispatch_queue.size() < 8) begin
+        send(workload_descriptor());
+      end
+      @(negedge clk_core);
+      if (step == 1000) begin
+        window_start = cycle;
+        window_dispatched = dispatched;
+      end
+      if (step % 4000 == 3999) begin
+        $display("workload: cycle %0d, %0d dispatched, %0d verdicts, %0d released, %0d sanctions, %0d collisions, %0d held, %0d readings",
+                 cycle, dispatched, verdicts_seen, releases_seen, sanctions_seen, collisions_seen,
+                 models[0].held_total(), models.size());
+      end
+    end
+    window_cycles = cycle - window_start;
+    figure = 1000.0 * real'(dispatched - window_dispatched) / real'(window_cycles);
+    dispatch_queue.delete();
+    $display("FIGURE slice_descriptors_per_kcycle %0.1f", figure);
+    if (sanctions_seen == 0 || collisions_seen == 0 || releases_seen == 0) begin
+      fail_now($sformatf("workload did not reach the fence: %0d sanctions, %0d collisions, %0d released",
+                         sanctions_seen, collisions_seen, releases_seen));
+    end
+    finish_run();
+  endtask
+
+  // Eviction on decayed score and collision counting (R4)
+  task automatic test_table();
+    bit [10:0] flow;
+    bit [7:0] set_index;
+    bit [31:0] digests [10];
+    descriptor_t first;
+    descriptor_t descriptor;
+    descriptor_t fenced [4];
+    entry_t expected;
+    longint earlier;
+    flow = slice_flow(3);
+    set_index = 8'h5A;
+    configure(flow, 1'b1, 10, 2, 1000);
+    for (int number = 0; number < 10; number++) begin
+      digests[number] = digest_for(flow, bench_salt, set_index, 15'(16'h1111 * (number + 1)), 9'(number * 37));
+    end
+
+    // Fill the set with one dead and three live entries
+    $display("table: filling set %0d with one dead and three live entries", set_index);
+    jump_time(0);
+    first = make_descriptor(flow, digests[0], 1000, 61440, 1'b1);
+    send(first);
+    expect_verdict(first, 1'b0, CAUSE_PASSED, "first packet of a microflow, far above the critical score");
+    expected = '{valid: 1'b1, tag: hash_tag(flow, digests[0], bench_salt), score: 16'd60000, last_update: 16'd0,
+                 ll_sequence: first.ll_sequence};
+    expect_entry(0, set_index, expected, "miss allocates the lowest invalid way with score = charge");
+    jump_time(29900);
+    send(make_descriptor(flow, digests[1], 900, 1024, 1'b1));
+    jump_time(29950);
+    send(make_descriptor(flow, digests[2], 1000, 5120, 1'b1));
+    jump_time(29990);
+    send(make_descriptor(flow, digests[3], 1200, 1024, 1'b1));
+    wait_quiet();
+    if (collisions_seen != 0 || sanctions_seen != 0) begin
+      fail_check("filling invalid ways raised counter events");
+    end
+
+    // Evict the dead entry, not the least stored score
+    jump_time(30000);
+    descriptor = make_descriptor(flow, digests[4], 100, 1024, 1'b1);
+    send(descriptor);
+    expect_verdict(descriptor, 1'b0, CAUSE_PASSED, "miss at time 30000");
+    wait_quiet();
+    expected = '{valid: 1'b1, tag: hash_tag(flow, digests[4], bench_salt), score: 16'd100, last_update: 16'd30000,
+                 ll_sequence: descriptor.ll_sequence};
+    expect_entry(0, set_index, expected, "R4: way 0 (stored 60000, decayed 0) is the victim");
+    if (collisions_seen != 0) begin
+      fail_check("R4: evicting an entry whose decayed score is 0 counted a collision");
+    end
+    for (int way = 1; way < 4; way++) begin
+      check_entry(way, set_index);
+    end
+    $display("table: R4 case evicted way 0 with no collision");
+
+    // Count a collision on a live victim
+    descriptor = make_descriptor(flow, digests[5], 700, 1024, 1'b1);
+    send(descriptor);
+    wait_quiet();
+    if (collisions_seen != 1) begin
+      fail_check($sformatf("miss whose victim has decayed score 100 counted %0d collisions", collisions_seen));
+    end
+    check_entry(0, set_index);
+
+    // Break a tie to the lowest way
+    descriptor = make_descriptor(flow, digests[6], 3000, 1024, 1'b1);
+    send(descriptor);
+    wait_quiet();
+    expected = '{valid: 1'b1, tag: hash_tag(flow, digests[6], bench_salt), score: 16'd3000, last_update: 16'd30000,
+                 ll_sequence: descriptor.ll_sequence};
+    expect_entry(0, set_index, expected, "tie of decayed scores goes to the lowest way");
+    if (collisions_seen != 2) begin
+      fail_check("tie eviction did not count a collision");
+    end
+
+    // Skip fenced way 1 (least decayed) as victim
+    fenced[1] = make_descriptor(flow, digests[1], 400, 1024, 1'b1);
+    send(fenced[1]);
+    wait_quiet();
+    expect_no_verdict(fenced[1], "sanctioned hit with a free context");
+    if (sanctions_seen != 1) begin
+      fail_check("sanction raised no counter event");
+    end
+    descriptor = make_descriptor(flow, digests[7], 100, 1024, 1'b1);
+    send(descriptor);
+    wait_quiet();
+    for (int way = 0; way < 4; way++) begin
+      check_entry(way, set_index);
+    end
+    expected = '{valid: 1'b1, tag: hash_tag(flow, digests[7], bench_salt), score: 16'd100, last_update: 16'd30000,
+                 ll_sequence: descriptor.ll_sequence};
+    expect_entry(3, set_index, expected, "fenced way 1 (least decayed) is skipped, way 3 is the victim");
+
+    // Fence the other three ways, then a miss finds every way fenced
+    fenced[0] = make_descriptor(flow, digests[6], 1000, 1024, 1'b1);
+    fenced[2] = make_descriptor(flow, digests[2], 1000, 1024, 1'b1);
+    fenced[3] = make_descriptor(flow, digests[7], 1000, 1024, 1'b1);
+    send(fenced[0]);
+    send(fenced[2]);
+    send(fenced[3]);
+    wait_quiet();
+    check_register(SLICE_STATUS);
+    earlier = collisions_seen;
+    descriptor = make_descriptor(flow, digests[8], 1000, 1024, 1'b1);
+    send(descriptor);
+    expect_verdict(descriptor, 1'b0, CAUSE_PASSED, "miss with every way fenced passes untracked");
+    wait_quiet();
+    if (collisions_seen != earlier + 1) begin
+      fail_check("miss with every way fenced did not count a collision");
+    end
+    for (int way = 0; way < 4; way++) begin
+      check_entry(way, set_index);
+    end
+
+    // Drain all four with one dequeue event of the service flow
+    send_dequeue(flow, sequence_counter[flow]);
+    wait_quiet();
+    for (int way = 0; way < 4; way++) begin
+      expect_verdict(fenced[way], 1'b1, CAUSE_RELEASED, "release after the dequeue event");
+    end
+    $display("table: fenced-way rules hold, %0d collisions", collisions_seen);
+
+    // Compare high scores, with the least one placed after a way whose score has bits 14 and 15 set
+    $display("table: victim among high scores");
+    configure(slice_flow(7), 1'b1, 1000, 0, 65535);
+    for (int trap = 0; trap < 8; trap++) begin
+      int scores [4];
+      bit [7:0] high_set;
+      high_set = 8'(200 + trap);
+      for (int way = 0; way < 4; way++) begin
+        scores[way] = (trap < 4) ? 30000 - 1000 * way : 60000 - 1000 * way;
+      end
+      scores[trap % 4] = (trap < 4) ? 20000 : 50000;
+      scores[(trap + 1) % 4] = (trap < 4) ? 10000 : 40000;
+      for (int way = 0; way < 4; way++) begin
+        send(make_descriptor(slice_flow(7), digest_for(slice_flow(7), bench_salt, high_set, 15'(way + 1), 9'd0),
+                             1000, scores[way] * 1024 / 1000, 1'b1));
+      end
+      send(make_descriptor(slice_flow(7), digest_for(slice_flow(7), bench_salt, high_set, 15'(9), 9'd0), 64, 1024, 1'b1));
+      wait_quiet();
+      for (int way = 0; way < 4; way++) begin
+        check_entry(way, high_set);
+      end
+    end
+
+    // Count a collision for a victim score of every single bit
+    earlier = collisions_seen;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      bit [7:0] bit_set;
+      bit_set = 8'(100 + bit_index);
+      send(make_descriptor(slice_flow(7), digest_for(slice_flow(7), bench_salt, bit_set, 15'd1, 9'd0), 1024,
+                           1 << bit_index, 1'b1));
+      for (int way = 1; way < 4; way++) begin
+        send(make_descriptor(slice_flow(7), digest_for(slice_flow(7), bench_salt, bit_set, 15'(way + 1), 9'd0),
+                             16383, 8000, 1'b1));
+      end
+      send(make_descriptor(slice_flow(7), digest_for(slice_flow(7), bench_salt, bit_set, 15'd9, 9'd0), 64, 1024, 1'b1));
+    end
+    wait_quiet();
+    if (collisions_seen != earlier + 16) begin
+      fail_check($sformatf("victims with single-bit scores counted %0d collisions of 16", collisions_seen - earlier));
+    end
+
+    // Random sets checked against the model
+    $display("table: random victim episodes");
+    for (int episode = 0; episode < 24; episode++) begin
+      bit [7:0] random_set;
+      bit [10:0] random_flow;
+      random_set = 8'(16 + episode % 4);
+      random_flow = slice_flow(4 + episode % 3);
+      configure(random_flow, 1'b1, 1000, $urandom_range(6), 65535);
+      jump_time(time_absolute + 1 + $urandom_range(400));
+      for (int packet = 0; packet < 6; packet++) begin
+        bit [31:0] digest;
+        int length;
+        digest = digest_for(random_flow, bench_salt, random_set, 15'($urandom_range(7)), 9'($urandom_range(3)));
+        length = $urandom_range(1) ? 64 + $urandom_range(1400) : 1024 + $urandom_range(15359);
+        send(make_descriptor(random_flow, digest, length, $urandom_range(4095), 1'b1));
+      end
+      wait_quiet();
+      for (int way = 0; way < 4; way++) begin
+        check_entry(way, random_set);
+      end
+    end
+    finish_run();
+  endtask
+
+  // Same-flow loop, where a descriptor two cycles behind sees the update
+  task automatic test_loop();
+    bit [10:0] flow;
+    bit [10:0] filler_flow;
+    bit [7:0] set_index;
+    bit [31:0] digests [8];
+    descriptor_t descriptor;
+    longint start;
+    int latency;
+    int worst;
+    flow = slice_flow(5);
+    filler_flow = slice_flow(6);
+    set_index = 8'hC3;
+    configure(flow, 1'b1, 100, 5, 30000);
+    configure(filler_flow, 1'b0, 0, 0, 0);
+    for (int number = 0; number < 8; number++) begin
+      digests[number] = digest_for(flow, bench_salt, set_index, 15'(16'h0A0A + 16'h0101 * number), 9'(number));
+    end
+
+    // Measure latency on an idle slice
+    worst = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_quiet();
+      wait_cycles(trial % 2);
+      start = cycle + 1;
+      descriptor = make_descriptor(filler_flow, $urandom(), 100, 10, 1'b1);
+      send(descriptor);
+      wait_verdict(descriptor);
+      latency = int'(last_activity - 1 - start);
+      if (latency > worst) begin
+        worst = latency;
+      end
+    end
+    $display("FIGURE slice_latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT) begin
+      fail_check($sformatf("unfenced latency %0d cycles exceeds the slice's %0d", worst, LATENCY_LIMIT));
+    end
+
+    // Four microflows, one per way, time moving every cycle
+    time_step = 1;
+    for (int number = 0; number < 4; number++) begin
+      send(make_descriptor(flow, digests[number], 200, 1024, 1'b1));
+    end
+    wait_quiet();
+
+    // Back-to-back patterns behind fillers, so the input FIFO stays full
+    $display("loop: back-to-back patterns over four ways");
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      for (int filler = 0; filler < 4; filler++) begin
+        send(make_descriptor(filler_flow, $urandom(), 100, 10, 1'b0));
+      end
+      for (int packet = 0; packet < 16; packet++) begin
+        int way;
+        case (pattern)
+          0: way = 0;
+          1: way = packet % 2;
+          2: way = 1 + packet % 3;
+          3: way = (packet / 2) % 4;
+          4: way = 3 - packet % 4;
+          default: way = $urandom_range(3);
+        endcase
+        send(make_descriptor(flow, digests[way], 2000, (pattern < 4) ? 1024 : 90, 1'b1));
+      end
+      wait_quiet();
+      for (int way = 0; way < 4; way++) begin
+        check_entry(way, set_index);
+      end
+      $display("loop: pattern %0d done, %0d sanctions so far", pattern, sanctions_seen);
+      time_step = 0;
+      write_register(SLICE_HOLD_LIMIT, 32'd0);
+      tick_time();
+      wait_quiet(models[0].limbo_cycles + 20);
+      write_register(SLICE_HOLD_LIMIT, 32'd10000);
+      time_step = 1;
+    end
+
+    // Hit the way allocated two cycles before
+    $display("loop: allocation forwarding");
+    for (int filler = 0; filler < 4; filler++) begin
+      send(make_descriptor(filler_flow, $urandom(), 100, 10, 1'b0));
+    end
+    send(make_descriptor(flow, digests[4], 500, 1024, 1'b1));
+    send(make_descriptor(flow, digests[4], 500, 1024, 1'b1));
+    send(make_descriptor(flow, digests[5], 500, 1024, 1'b1));
+    send(make_descriptor(flow, digests[5], 500, 1024, 1'b1));
+    send(make_descriptor(flow, digests[4], 500, 1024, 1'b1));
+    wait_quiet();
+    for (int way = 0; way < 4; way++) begin
+      check_entry(way, set_index);
+    end
+
+    // Forward a new fence to the next operation
+    $display("loop: fence forwarding");
+    time_step = 0;
+    configure(flow, 1'b1, 100, 0, 40000);
+    for (int number = 0; number < 6; number++) begin
+      digests[number] = digest_for(flow, bench_salt, 8'hC4, 15'(16'h2000 + number), 9'(number + 100));
+    end
+    send(make_descriptor(flow, digests[0], 10125, 4096, 1'b1));
+    for (int number = 1; number < 4; number++) begin
+      send(make_descriptor(flow, digests[number], 16383, 8000, 1'b1));
+    end
+    wait_quiet();
+    for (int way = 0; way < 4; way++) begin
+      check_entry(way, 8'hC4);
+    end
+    for (int filler = 0; filler < 4; filler++) begin
+      send(make_descriptor(filler_flow, $urandom(), 100, 10, 1'b0));
+    end
+    descriptor = make_descriptor(flow, digests[0], 100, 200, 1'b1);
+    send(descriptor);
+    send(make_descriptor(flow, digests[4], 100, 50, 1'b1));
+    send(make_descriptor(flow, digests[0], 100, 50, 1'b1));
+    send(make_descriptor(flow, digests[4], 100, 50, 1'b1));
+    send(make_descriptor(flow, digests[5], 100, 50, 1'b1));
+    wait_quiet();
+    expect_no_verdict(descriptor, "sanction with a free context");
+    for (int way = 0; way < 4; way++) begin
+      check_entry(way, 8'hC4);
+    end
+    finish_run();
+  endtask
+
+  // Fence drain, in-order release, R1, stale sequence, sequence rules and R7
+  task automatic test_fence();
+    bit [10:0] flow;
+    bit [31:0] digest;
+    descriptor_t held [$];
+    descriptor_t descriptor;
+    bit [15:0] recorded;
+    bit [7:0] set_index;
+    int way;
+    entry_t expected;
+    int held_after_drain;
+    int sent_after_drain;
+    flow = slice_flow(7);
+    configure(flow, 1'b1, 100, 1, 5000);
+    digest = 32'h1234_5678;
+    set_index = hash_set(flow, digest, bench_salt);
+
+    // Build up the score, then sanction
+    $display("fence: drain on the dequeue event, release in order");
+    for (int packet = 0; packet < 3; packet++) begin
+      descriptor = make_descriptor(flow, digest, 1500, 1024, 1'b1);
+      send(descriptor);
+      expect_verdict(descriptor, 1'b0, CAUSE_PASSED, "building score");
+    end
+    recorded = descriptor.ll_sequence;
+    for (int packet = 0; packet < 11; packet++) begin
+      descriptor = make_descriptor(flow, digest, 1000, (packet % 3 == 2) ? 50 : 2048, packet % 4 != 3);
+      held.push_back(descriptor);
+      send(descriptor);
+    end
+    wait_quiet();
+    foreach (held[index]) begin
+      expect_no_verdict(held[index], "held behind the fence");
+    end
+    expect_register(SLICE_STATUS, 32'h0080_0000 - 32'h0001_0000 * 11 + 32'h0000_0100, "one context, eleven held");
+
+    // Events that must not drain
+    send_dequeue(flow, recorded - 16'd1);
+    send_dequeue(slice_flow(8), recorded);
+    send_dequeue(flow, recorded + 16'd32768);
+    expect_no_release(300, "dequeue events before the recorded sequence or of another flow");
+    send_dequeue(flow, recorded);
+    wait_quiet();
+    foreach (held[index]) begin
+      expect_verdict(held[index], 1'b1, CAUSE_RELEASED, "released in order after the drain");
+    end
+    expect_register(SLICE_STATUS, 32'h0080_0000, "context free after the release");
+    held.delete();
+
+    // Land lookups on the last release (R1)
+    $display("fence: R1 episodes");
+    held_after_drain = 0;
+    sent_after_drain = 0;
+    for (int episode = 0; episode < 48; episode++) begin
+      descriptor_t burst [6];
+      int delay;
+      int context_index;
+      delay = episode;
+      descriptor = make_descriptor(flow, digest, 2000, 4000, 1'b1);
+      send(descriptor);
+      for (int packet = 0; packet < 2 + episode % 3; packet++) begin
+        send(make_descriptor(flow, digest, 100, 50, packet % 2 == 0));
+      end
+      wait_quiet();
+      expect_no_verdict(descriptor, "R1 episode sanction");
+      context_index = models[0].fence_of(set_index, hash_way(flow, digest));
+      if (context_index < 0) begin
+        fail_now("model error: R1 episode sanction left no context");
+      end
+      recorded = models[0].contexts[context_index].recorded;
+      send_dequeue(flow, recorded);
+      wait_cycles(delay);
+      for (int packet = 0; packet < 6; packet++) begin
+        burst[packet] = make_descriptor(flow, digest, 100, 50, packet != 3);
+        send(burst[packet]);
+      end
+      wait_quiet(models[0].limbo_cycles + 20);
+      foreach (burst[packet]) begin
+        wait_verdict(burst[packet]);
+      end
+      if (seen_verdicts[burst[0].buffer_pointer].cause == CAUSE_RELEASED) begin
+        held_after_drain++;
+      end else begin
+        sent_after_drain++;
+      end
+    end
+    $display("fence: R1 episodes with the first late descriptor held %0d, sent %0d", held_after_drain, sent_after_drain);
+    if (held_after_drain == 0 || sent_after_drain == 0) begin
+      fail_check("R1 episodes never straddled the last release");
+    end
+    expect_register(SLICE_STATUS, 32'h0080_0000, "R1: every entry and context free");
+
+    // Write the sequence only for low-latency packets
+    $display("fence: sequence written only for low-latency packets");
+    way = hash_way(flow, digest);
+    expected = models[0].flow_table[set_index][way];
+    sequence_counter[flow] += 16'd10;
+    descriptor = make_descriptor(flow, digest, 100, 50, 1'b0);
+    send(descriptor);
+    expect_verdict(descriptor, 1'b1, CAUSE_NOT_PROTECTED, "classic-bound descriptor");
+    wait_quiet();
+    expect_entry(way, set_index, expected, "classic-bound descriptor leaves the entry alone");
+    configure(flow, 1'b0, 100, 1, 5000);
+    descriptor = make_descriptor(flow, digest, 100, 50, 1'b1);
+    send(descriptor);
+    expect_verdict(descriptor, 1'b0, CAUSE_NOT_PROTECTED, "protection off, low-latency flag set");
+    wait_quiet();
+    expected.ll_sequence = descriptor.ll_sequence;
+    expect_entry(way, set_index, expected, "protection off: sequence written, score and time kept");
+    configure(flow, 1'b1, 100, 1, 5000);
+    descriptor = make_descriptor(flow, digest, 2000, 4000, 1'b1);
+    send(descriptor);
+    wait_quiet();
+    expect_no_verdict(descriptor, "sanction with a free context");
+    check_entry(way, set_index);
+    if (models[0].flow_table[set_index][way].ll_sequence != expected.ll_sequence) begin
+      fail_now("model error: sanctioned packet changed the sequence");
+    end
+    send_dequeue(flow, expected.ll_sequence);
+    wait_quiet();
+    expect_verdict(descriptor, 1'b1, CAUSE_RELEASED, "released");
+
+    // Redirect a stale sequence at once
+    $display("fence: stale sequence redirect");
+    expected = models[0].flow_table[set_index][way];
+    sequence_counter[flow] = expected.ll_sequence + 16'd32767 - 16'd1;
+    descriptor = make_descriptor(flow, digest, 2000, 4000, 1'b1);
+    send(descriptor);
+    wait_quiet();
+    expect_no_verdict(descriptor, "sequence 2^15 - 1 ahead is not stale");
+    send_dequeue(flow, expected.ll_sequence);
+    wait_quiet();
+    expect_verdict(descriptor, 1'b1, CAUSE_RELEASED, "released");
+    sequence_counter[flow] = expected.ll_sequence + 16'd32768 - 16'd1;
+    descriptor = make_descriptor(flow, digest, 2000, 4000, 1'b1);
+    send(descriptor);
+    expect_verdict(descriptor, 1'b1, CAUSE_SANCTIONED, "sequence 2^15 ahead is stale: redirected at once");
+    wait_quiet();
+    expect_register(SLICE_STALE_REDIRECTS, 32'd1, "one stale redirect");
+    check_entry(way, set_index);
+    expect_register(SLICE_STATUS, 32'h0080_0000, "stale redirect takes no context");
+    sequence_counter[flow] = expected.ll_sequence + 16'd5;
+
+    // Keep the order of a fenced flow with protection off (R7)
+    $display("fence: R7");
+    descriptor = make_descriptor(flow, digest, 2000, 4000, 1'b1);
+    held.push_back(descriptor);
+    send(descriptor);
+    wait_quiet();
+    configure(flow, 1'b0, 100, 1, 5000);
+    descriptor = make_descriptor(flow, digest, 100, 50, 1'b1);
+    held.push_back(descriptor);
+    send(descriptor);
+    descriptor = make_descriptor(flow, digest, 100, 50, 1'b0);
+    held.push_back(descriptor);
+    send(descriptor);
+    wait_quiet();
+    foreach (held[index]) begin
+      expect_no_verdict(held[index], "R7: held behind the fence");
+    end
+    configure(flow, 1'b1, 100, 1, 5000);
+    send_dequeue(flow, models[0].flow_table[set_index][way].ll_sequence);
+    wait_quiet();
+    foreach (held[index]) begin
+      expect_verdict(held[index], 1'b1, CAUSE_RELEASED, "R7: released in order");
+    end
+    finish_run();
+  endtask
+
+  function automatic int hash_way(bit [10:0] flow, bit [31:0] digest);
+    bit [7:0] set_index;
+    bit [14:0] tag;
+    set_index = hash_set(flow, digest, bench_salt);
+    tag = hash_tag(flow, digest, bench_salt);
+    for (int way = 0; way < WAYS; way++) begin
+      if (models[0].flow_table[set_index][way].valid && models[0].flow_table[set_index][way].tag == tag) begin
+        return way;
+      end
+    end
+    fail_now("bench error: microflow not in the table");
+    return 0;
+  endfunction
+
+  // Sanction a new microflow and hold count more behind it
+  task automatic fence_microflow(bit [10:0] flow, bit [31:0] digest, int count, output descriptor_t sanctioned);
+    descriptor_t descriptor;
+    descriptor = make_descriptor(flow, digest, 100, 10, 1'b1);
+    send(descriptor);
+    wait_verdict(descriptor);
+    sanctioned = make_descriptor(flow, digest, 16383, 8000, 1'b1);
+    send(sanctioned);
+    for (int packet = 0; packet < count; packet++) begin
+      send(make_descriptor(flow, digest, 100, 10, packet % 2 == 0));
+    end
+  endtask
+
+  // Hold timer with its sticky bit and count, then contexts exhausted
+  task automatic test_timer();
+    bit [10:0] flow;
+    descriptor_t sanctioned;
+    descriptor_t extra [16];
+    descriptor_t descriptor;
+    bit [31:0] data;
+    flow = slice_flow(9);
+    configure(flow, 1'b1, 100, 0, 1000);
+    jump_time(500);
+
+    // Expire at exactly five units
+    $display("timer: HOLD_LIMIT 5");
+    write_register(SLICE_HOLD_LIMIT, 32'd5);
+    fence_microflow(flow, 32'hA5A5_0001, 3, sanctioned);
+    wait_quiet();
+    expect_no_verdict(sanctioned, "held until the timer");
+    for (int unit = 1; unit <= 4; unit++) begin
+      tick_time();
+      expect_no_release(60, $sformatf("timer after %0d of 5 units", unit));
+    end
+    expect_register(SLICE_STATUS, 32'h0080_0000 - 32'h0004_0000 + 32'h0000_0100, "four held before expiry");
+    tick_time();
+    wait_cycles(60);
+    expect_verdict(sanctioned, 1'b1, CAUSE_RELEASED, "released by the timer at 5 units");
+    wait_quiet();
+    expect_register(SLICE_STATUS, 32'h0080_0001, "TIMER sticky set, buffer free");
+    expect_register(SLICE_TIMER_DRAINS, 32'd1, "one timer drain");
+    write_register(SLICE_STATUS, 32'hFFFF_FFFE);
+    expect_register(SLICE_STATUS, 32'h0080_0001, "writing 0 to bit 0 keeps TIMER");
+    write_register(SLICE_STATUS, 32'h0000_0001);
+    expect_register(SLICE_STATUS, 32'h0080_0000, "writing 1 clears TIMER");
+    expect_register(SLICE_TIMER_DRAINS, 32'd1, "count kept after clearing TIMER");
+
+    // Expire a zero limit at the next unit
+    $display("timer: HOLD_LIMIT 0");
+    write_register(SLICE_HOLD_LIMIT, 32'd0);
+    fence_microflow(flow, 32'hA5A5_0002, 2, sanctioned);
+    wait_quiet();
+    expect_no_release(200, "HOLD_LIMIT 0 before the next unit");
+    tick_time();
+    wait_cycles(60);
+    expect_verdict(sanctioned, 1'b1, CAUSE_RELEASED, "released at the next unit");
+    wait_quiet();
+    expect_register(SLICE_TIMER_DRAINS, 32'd2, "two timer drains");
+    check_register(SLICE_STATUS);
+
+    // Exhaust the contexts
+    $display("timer: contexts exhausted");
+    write_register(SLICE_HOLD_LIMIT, 32'd10000);
+    write_register(SLICE_STATUS, 32'h0000_0001);
+    for (int number = 0; number < FENCE_CONTEXTS; number++) begin
+      configure(slice_flow(10 + number), 1'b1, 100, 0, 1000);
+      fence_microflow(slice_flow(10 + number), 32'hC0DE_0000 + number, 1, extra[number]);
+    end
+    wait_quiet();
+    expect_register(SLICE_STATUS, 32'h0080_0000 - 32'h0020_0000 + 32'h0000_1000, "16 contexts, 32 held");
+    descriptor = make_descriptor(slice_flow(9), 32'hBEEF_0001, 100, 10, 1'b1);
+    send(descriptor);
+    descriptor = make_descriptor(slice_flow(9), 32'hBEEF_0001, 16383, 8000, 1'b1);
+    send(descriptor);
+    expect_verdict(descriptor, 1'b0, CAUSE_SANCTIONED, "sanction with no free context");
+    descriptor = make_descriptor(slice_flow(9), 32'hBEEF_0001, 100, 200, 1'b1);
+    send(descriptor);
+    expect_verdict(descriptor, 1'b0, CAUSE_SANCTIONED, "second sanction with no free context");
+    wait_quiet();
+    expect_register(SLICE_UNFENCED_SANCTIONS, 32'd2, "two unfenced sanctions");
+    begin
+      bit [7:0] set_index;
+      set_index = hash_set(slice_flow(9), 32'hBEEF_0001, bench_salt);
+      check_entry(hash_way(slice_flow(9), 32'hBEEF_0001), set_index);
+      if (models[0].flow_table[set_index][hash_way(slice_flow(9), 32'hBEEF_0001)].ll_sequence != descriptor.ll_sequence) begin
+        fail_now("model error: unfenced sanction did not take the descriptor's sequence");
+      end
+    end
+
+    // Drain them all by dequeue events
+    for (int number = 0; number < FENCE_CONTEXTS; number++) begin
+      send_dequeue(slice_flow(10 + number), sequence_counter[slice_flow(10 + number)]);
+    end
+    wait_quiet();
+    for (int number = 0; number < FENCE_CONTEXTS; number++) begin
+      expect_verdict(extra[number], 1'b1, CAUSE_RELEASED, "released after exhaustion");
+    end
+    read_register(SLICE_STATUS, data);
+    $display("timer: STATUS 0x%08h after draining every context", data);
+    finish_run();
+  endtask
+
+  // Reserve stall with nothing lost or released early
+  task automatic test_reserve();
+    bit [10:0] flow;
+    bit [10:0] other_flow;
+    descriptor_t sanctioned;
+    descriptor_t other;
+    descriptor_t last_held;
+    bit [31:0] data;
+    bit [31:0] stalls_first;
+    bit [31:0] stalls_second;
+    longint first_cycle;
+    longint second_cycle;
+    longint verdicts_before;
+    flow = slice_flow(11);
+    other_flow = slice_flow(12);
+    configure(flow, 1'b1, 100, 0, 1000);
+    configure(other_flow, 1'b1, 100, 0, 60000);
+    expect_register(SLICE_RESERVE_STALLS, 32'd0, "no reserve stall yet");
+
+    // Hold 135 descriptors behind one fence, with another flow behind them
+    $display("reserve: filling the hold buffer");
+    fence_microflow(flow, 32'h5EED_0001, 134, sanctioned);
+    for (int packet = 0; packet < 4; packet++) begin
+      last_held = make_descriptor(flow, 32'h5EED_0001, 100, 10, 1'b1);
+      send(last_held);
+    end
+    other = make_descriptor(other_flow, 32'h0BAD_CAFE, 100, 10, 1'b1);
+    send(other);
+    wait_cycles(1000);
+    verdicts_before = verdicts_seen;
+    expect_no_verdict(other, "a descriptor behind the reserve stall");
+    expect_register(SLICE_STATUS, 32'h0003_0100, "buffer at its reserve: 3 free, one context");
+
+    // A table read still issues while descriptors wait
+    resolve_issued(200);
+    begin
+      bit [7:0] set_index;
+      set_index = hash_set(flow, 32'h5EED_0001, bench_salt);
+      check_entry(hash_way(flow, 32'h5EED_0001), set_index);
+    end
+    first_cycle = cycle;
+    read_register(SLICE_RESERVE_STALLS, stalls_first);
+    wait_cycles(400);
+    second_cycle = cycle;
+    read_register(SLICE_RESERVE_STALLS, stalls_second);
+    $display("reserve: RESERVE_STALLS %0d, then %0d after %0d cycles", stalls_first, stalls_second, second_cycle - first_cycle);
+    if (stalls_first == 0 || stalls_second - stalls_first < (second_cycle - first_cycle) / 2 - 8
+        || stalls_second - stalls_first > second_cycle - first_cycle + 8) begin
+      fail_check($sformatf("RESERVE_STALLS does not count the waiting cycles: %0d, then %0d after %0d cycles",
+                         stalls_first, stalls_second, second_cycle - first_cycle));
+    end
+    if (verdicts_seen != verdicts_before || dispatch_queue.size() == 0) begin
+      fail_check("descriptors moved while the reserve stall should hold them");
+    end
+
+    // Drain and resume issue
+    $display("reserve: draining");
+    send_dequeue(flow, sequence_counter[flow]);
+    wait_quiet();
+    expect_verdict(sanctioned, 1'b1, CAUSE_RELEASED, "first of the list");
+    expect_verdict(last_held, 1'b1, CAUSE_RELEASED, "last of the list, held after the stall");
+    expect_verdict(other, 1'b0, CAUSE_PASSED, "descriptor behind the stall");
+    expect_register(SLICE_STATUS, 32'h0080_0000, "buffer free after the drain");
+
+    // Fill again, so that the buffer's entries are linked in a new order
+    $display("reserve: second round");
+    fence_microflow(flow, 32'h5EED_0002, 134, sanctioned);
+    for (int packet = 0; packet < 4; packet++) begin
+      last_held = make_descriptor(flow, 32'h5EED_0002, 100, 10, 1'b1);
+      send(last_held);
+    end
+    wait_cycles(1000);
+    expect_register(SLICE_STATUS, 32'h0003_0100, "second round at its reserve");
+    send_dequeue(flow, sequence_counter[flow]);
+    wait_quiet();
+    expect_verdict(sanctioned, 1'b1, CAUSE_RELEASED, "first of the second list");
+    expect_verdict(last_held, 1'b1, CAUSE_RELEASED, "last of the second list");
+    finish_run();
+  endtask
+
+  // Aging sweep over long pauses with a fast time base
+  task automatic test_aging();
+    bit [10:0] flow;
+    bit [31:0] digest;
+    bit [7:0] set_index;
+    int way;
+    descriptor_t descriptor;
+    entry_t expected;
+    flow = slice_flow(13);
+    digest = 32'h0A61_0001;
+    configure(flow, 1'b1, 100, 3, 40000);
+    set_index = hash_set(flow, digest, bench_salt);
+    jump_time(100);
+
+    // Build a score of about 36,000
+    $display("aging: building the score");
+    for (int packet = 0; packet < 4; packet++) begin
+      descriptor = make_descriptor(flow, digest, 9000, 1024, 1'b1);
+      send(descriptor);
+      expect_verdict(descriptor, 1'b0, CAUSE_PASSED, "building");
+      tick_time();
+    end
+    wait_quiet();
+    way = hash_way(flow, digest);
+    check_entry(way, set_index);
+
+    // Pause 8,000 units
+    $display("aging: pause of 8,000 units");
+    time_step = 1;
+    wait_cycles(8000 - 8);
+    time_step = 0;
+    wait_cycles(8);
+    check_entry(way, set_index);
+    descriptor = make_descriptor(flow, digest, 9000, 1024, 1'b1);
+    send(descriptor);
+    expect_verdict(descriptor, 1'b0, CAUSE_PASSED, "after 8,000 units");
+    wait_quiet();
+    check_entry(way, set_index);
+
+    // Pause 70,000 units, past the wrap of the elapsed time
+    $display("aging: pause of 70,000 units");
+    time_step = 1;
+    wait_cycles(20000);
+    check_entry(way, set_index);
+    wait_cycles(30000);
+    check_entry(way, set_index);
+    wait_cycles(20000 - 60);
+    time_step = 0;
+    wait_cycles(8);
+    descriptor = make_descriptor(flow, digest, 9000, 1024, 1'b1);
+    send(descriptor);
+    expect_verdict(descriptor, 1'b0, CAUSE_PASSED, "after 70,000 units, no false sanction");
+    wait_quiet();
+    expected = '{valid: 1'b1, tag: hash_tag(flow, digest, bench_salt), score: 16'd9000,
+                 last_update: time_absolute[15:0], ll_sequence: descriptor.ll_sequence};
+    expect_entry(way, set_index, expected, "R5: score is the charge alone, time is the stamp");
+    check_entry(way, set_index);
+    finish_run();
+  endtask
+
+  // Register accesses against traffic, back-pressure, salt and a reset in mid-traffic
+  task automatic test_registers();
+    bit [10:0] flow;
+    bit [31:0] data;
+    bit [31:0] digests [12];
+    flow = slice_flow(15);
+    configure(flow, 1'b1, 100, 2, 65535);
+
+    // Reset values and access rules
+    $display("registers: reset values");
+    expect_register(SLICE_STATUS, 32'h0080_0000, "STATUS after reset");
+    expect_register(SLICE_SALT, SALT_RESET, "SALT after reset");
+    expect_register(SLICE_HOLD_LIMIT, 32'd10000, "HOLD_LIMIT after reset");
+    for (int address = 12'h803; address <= 12'h806; address++) begin
+      expect_register(12'(address), 32'd0, "counter after reset");
+    end
+    expect_register(12'h807, 32'd0, "unmapped");
+    expect_register(12'hABC, 32'd0, "unmapped");
+    expect_register(12'hFFF, 32'd0, "unmapped");
+    for (int probe = 0; probe < 8; probe++) begin
+      check_register(12'($urandom_range(12'h7FF)));
+    end
+    write_register(SLICE_HOLD_LIMIT, 32'hFFFF_1234);
+    expect_register(SLICE_HOLD_LIMIT, 32'h0000_1234, "HOLD_LIMIT keeps 16 bits");
+    write_register(SLICE_HOLD_LIMIT, 32'd10000);
+    write_register(SLICE_UNFENCED_SANCTIONS, 32'h1234);
+    write_register(SLICE_RESERVE_STALLS, 32'h1234);
+    write_register(12'h807, 32'h1234);
+    expect_register(SLICE_UNFENCED_SANCTIONS, 32'd0, "read-only counter ignores writes");
+    expect_register(SLICE_RESERVE_STALLS, 32'd0, "read-only counter ignores writes");
+    expect_register(12'h807, 32'd0, "unmapped ignores writes");
+    write_register(SLICE_STATUS, 32'hFFFF_FFFF);
+    expect_register(SLICE_STATUS, 32'h0080_0000, "STATUS fields other than TIMER are read only");
+
+    // Table reads against traffic, with verdict credits held back at random
+    $display("registers: table reads against traffic");
+    for (int number = 0; number < 12; number++) begin
+      digests[number] = digest_for(flow, bench_salt, 8'(40 + number % 2), 15'(number + 1), 9'(number));
+    end
+    time_step = 7;
+    credit_percent = 40;
+    stop_reads = 0;
+    reads_done = 0;
+    reads_running = 1;
+    fork
+      begin
+        while (!stop_reads) begin
+          bit [11:0] address;
+          bit [31:0] read_data;
+          longint first;
+          longint last;
+          address = {2'($urandom_range(3)), 8'(40 + $urandom_range(1)), 1'($urandom_range(1))};
+          register_access(1'b0, address, 32'd0, read_data, first, last);
+          foreach (models[index]) begin
+            models[index].watch_table_read(address[10:9], address[8:1], address[0], first, last, read_data);
+          end
+          prune_models();
+          reads_done++;
+          wait_cycles($urandom_range(6));
+        end
+        reads_running = 0;
+      end
+    join_none
+    for (int step = 0; step < 6000; step++) begin
+      if ($urandom_range(99) < 30) begin
+        send(make_descriptor(flow, digests[$urandom_range(11)], 64 + $urandom_range(1000), $urandom_range(2000), $urandom_range(9) != 0));
+      end
+      @(negedge clk_core);
+    end
+    stop_reads = 1;
+    while (reads_running) begin
+      @(negedge clk_core);
+    end
+    wait_quiet();
+    wait_cycles(40);
+    credit_percent = 100;
+    time_step = 0;
+    wait_quiet();
+    foreach (models[index]) begin
+      models[index].check_table_reads();
+      if (models[index].pending_reads.size() != 0) begin
+        models[index].fail("table reads left unjudged after traffic");
+      end
+    end
+    prune_models();
+    $display("registers: %0d table reads judged during traffic", reads_done);
+    if (reads_done < 100) begin
+      fail_now("too few table reads during traffic");
+    end
+
+    // A new salt moves new microflows to new sets
+    $display("registers: salt");
+    write_register(SLICE_SALT, 32'h0123_4567);
+    expect_register(SLICE_SALT, 32'h0123_4567, "SALT written");
+    for (int number = 0; number < 8; number++) begin
+      bit [31:0] digest;
+      descriptor_t descriptor;
+      digest = 32'h5A17_0000 + number;
+      descriptor = make_descriptor(flow, digest, 500, 100, 1'b1);
+      send(descriptor);
+      wait_quiet();
+      for (int way = 0; way < 4; way++) begin
+        check_entry(way, hash_set(flow, digest, bench_salt));
+      end
+    end
+    finish_run();
+
+    // Reset in mid-traffic
+    $display("registers: reset in mid-traffic");
+    configure(flow, 1'b1, 100, 2, 3000);
+    for (int packet = 0; packet < 40; packet++) begin
+      send(make_descriptor(flow, digests[packet % 12], 1000, 2000, 1'b1));
+    end
+    wait_cycles(30);
+    reset_slice(12);
+    expect_register(SLICE_STATUS, 32'h0080_0000, "STATUS after a reset in traffic");
+    expect_register(SLICE_SALT, SALT_RESET, "SALT after a reset in traffic");
+    for (int number = 0; number < 12; number += 3) begin
+      check_entry(number % 4, 40 + number % 2);
+    end
+    for (int packet = 0; packet < 12; packet++) begin
+      send(make_descriptor(flow, digests[packet], 100, 10, 1'b1));
+    end
+    finish_run();
+  endtask
+
+  // Run one test
+  initial begin
+    rst_core_n = 1'b0;
+    in_reset = 1;
+    monitor_on = 0;
+    cycle = 0;
+    reset_cycle = 0;
+    dispatch_valid = 1'b0;
+    dispatch_descriptor = '0;
+    dispatch_config = '0;
+    dispatch_stamp = '0;
+    time_now = '0;
+    verdict_credit = 1'b0;
+    dequeue_valid = 1'b0;
+    dequeue_flow = '0;
+    dequeue_sequence = '0;
+    access_valid = 1'b0;
+    access_write = 1'b0;
+    access_address = '0;
+    access_write_data = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    time_absolute = 0;
+    ticks = 0;
+    time_step = 0;
+    time_count = 0;
+    credit_percent = 100;
+    next_pointer = 20'h00100;
+    dispatched = 0;
+    verdicts_seen = 0;
+    releases_seen = 0;
+    events_seen = 0;
+    sanctions_seen = 0;
+    collisions_seen = 0;
+    dequeues_sent = 0;
+    queue_manager_on = 0;
+    queue_delay_min = 16;
+    queue_delay_max = 64;
+    queue_manager_next = 0;
+    keep_history = 0;
+    failures = 0;
+    verbose = $test$plusargs("verbose");
+    watchdog_cycles = 200000;
+    foreach (configuration[flow]) begin
+      configuration[flow] = '0;
+      sequence_counter[flow] = 16'(flow * 977);
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($urandom(32'h51CE));
+    $display("%s: start, clock period %0.3f ns", test_name, period_ns);
+    if (test_name == "aging") begin
+      watchdog_cycles = 140000;
+    end
+    if (test_name == "registers") begin
+      keep_history = 1;
+    end
+
+    reset_slice();
+    case (test_name)
+      "workload": test_workload();
+      "table": test_table();
+      "loop": test_loop();
+      "fence": test_fence();
+      "timer": test_timer();
+      "reserve": test_reserve();
+      "aging": test_aging();
+      "registers": test_registers();
+      default: fail_now($sformatf("unknown test %s", test_name));
+    endcase
+    if (failures > 0) begin
+      $display("BENCH FAIL %s: %0d expectations failed, first reported above", test_name, failures);
+    end else begin
+      $display("%s: passed after %0d cycles", test_name, cycle);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
