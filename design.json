@@ -10,11 +10,11 @@
   "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
   "bench": {
     "top": "qps_top_tb",
-    "files": ["model/qps_model_pkg.sv", "tb/qps_top_tb.sv"],
+    "files": ["model/qps_model_pkg.sv", "tb/qps_top_engine_pkg.sv", "tb/qps_top_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=fence", "+test=reserve", "+test=backpressure", "+test=core_reset", "+test=reg_reset", "+test=registers", "+test=aging", "+test=storm", "+test=unscored"]
   },
   "spec": "doc/specification.rst",
   "model": "model/qps_model_pkg.sv",

@@ -45,8 +45,9 @@ synchronous reset. Assertion therefore reaches every flip-flop on one timed edge
 falls just before a clock edge cannot leave part of a state machine reset and part not. In
 ``test_mode`` the synchronized reset is replaced by the port, so that a tester controls it.
 
-The core domain leaves reset four ``clk_core`` edges after ``rst_core_n`` rises. It then initializes
-for 2,048 cycles: every configuration word is cleared (protection off), every counter word is zeroed
+Each unit of the core takes its reset from its own copy of the synchronizer's last flip-flop, so
+assertion reaches the core's flip-flops at the fourth ``clk_core`` edge after ``rst_core_n`` falls,
+and release at the fifth or sixth edge after it rises. The core then initializes for 2,048 cycles: every configuration word is cleared (protection off), every counter word is zeroed
 and every flow-table entry is invalidated. ``in_ready`` stays low until initialization ends.
 
 Reset of one domain alone
@@ -59,8 +60,8 @@ Reset of one domain alone
      - Effect
    * - ``rst_core_n`` alone
      - All core state is cleared and initialization runs again. Descriptors, verdicts, held
-       descriptors and counter events in flight are lost. ``in_ready`` and ``qm_verdict_valid`` are
-       low from the first core edge of the reset until initialization ends, and dequeue events are
+       descriptors and counter events in flight are lost. ``in_ready`` and ``qm_verdict_valid`` fall
+       at the fourth core edge after ``rst_core_n`` falls and stay low until initialization ends, and dequeue events are
        dropped. A register request that is still high when initialization ends is then carried out
        and acknowledged. Reads have no side effects and writes are idempotent, so a replay is
        harmless.

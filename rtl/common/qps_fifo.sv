@@ -49,9 +49,8 @@ module qps_fifo #(
     end
   end
 
-`ifndef SYNTHESIS
+  // Catch caller errors
   overflow_check : assert property (@(posedge clock) disable iff (reset) !(push && full && !pop));
   underflow_check : assert property (@(posedge clock) disable iff (reset) !(pop && empty));
-`endif
 
 endmodule

@@ -93,7 +93,9 @@ module qps_slice #(
   logic                            hold_valid;
   logic [FENCE_CONTEXTS-1:0]       hold_context;
   logic [60:0]                     hold_data;
-  logic [1:0]                      holds_in_flight;
+  logic [1:0]                      holds_known;
+  logic                            hold_decided;
+  logic                            hold_behind;
   logic [1:0]                      verdicts_in_flight;
   logic                            pipeline_verdict_valid;
   logic [63:0]                     pipeline_verdict_data;
@@ -166,7 +168,9 @@ module qps_slice #(
     .sweep_request      (sweep_request),
     .access_pending     (access_pending),
     .free_count         (free_count),
-    .holds_in_flight    (holds_in_flight),
+    .holds_known        (holds_known),
+    .hold_decided       (hold_decided),
+    .hold_behind        (hold_behind),
     .verdicts_in_flight (verdicts_in_flight),
     .output_count       (output_count),
     .verdict_send       (verdict_send),
@@ -218,7 +222,9 @@ module qps_slice #(
     .hold_valid         (hold_valid),
     .hold_context       (hold_context),
     .hold_data          (hold_data),
-    .holds_in_flight    (holds_in_flight),
+    .holds_known        (holds_known),
+    .hold_decided       (hold_decided),
+    .hold_behind        (hold_behind),
     .verdicts_in_flight (verdicts_in_flight),
     .verdict_valid      (pipeline_verdict_valid),
     .verdict_data       (pipeline_verdict_data),

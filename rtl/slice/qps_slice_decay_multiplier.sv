@@ -1,17 +1,22 @@
-// Decay product in carry-save form
+// Way decay in carry-save form
 
 module qps_slice_decay_multiplier (
-  input  logic [15:0] elapsed,
+  input  logic [15:0] now,
+  input  logic [15:0] last_update,
   input  logic [11:0] rate,
   output logic [27:0] sum,
   output logic [27:0] carry
 );
 
+  logic [15:0]       elapsed;
   logic [11:0][27:0] partial;
   logic [7:0][27:0]  level1;
   logic [5:0][27:0]  level2;
   logic [3:0][27:0]  level3;
   logic [2:0][27:0]  level4;
+
+  // Measure elapsed time, modulo 2^16
+  assign elapsed = now - last_update;
 
   // Form partial products
   for (genvar i = 0; i < 12; i++) begin : g_partial

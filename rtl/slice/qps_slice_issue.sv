@@ -9,7 +9,9 @@ module qps_slice_issue (
   input  logic         sweep_request,
   input  logic         access_pending,
   input  logic [7:0]   free_count,
-  input  logic [1:0]   holds_in_flight,
+  input  logic [1:0]   holds_known,
+  input  logic         hold_decided,
+  input  logic         hold_behind,
   input  logic [1:0]   verdicts_in_flight,
   input  logic [2:0]   output_count,
   input  logic         verdict_send,
@@ -35,6 +37,9 @@ module qps_slice_issue (
   logic       sweep_pending;
   logic       issue_slot;
   logic [3:0] reserved;
+  logic       reserve_known;
+  logic       reserve_one_more;
+  logic       reserve_two_more;
   logic       reserve_low;
   logic       descriptor_room;
 
@@ -105,8 +110,20 @@ module qps_slice_issue (
 
   // Keep the hold buffer reserve
   // Descriptors wait while the free entries less the holds in flight are three or fewer. The reserve covers holds not yet known at issue, which are at most the new descriptor and the one in its lookup.
-  assign reserve_low = {1'b0, free_count} <= 9'd3 + 9'(holds_in_flight);
-  assign reserve_wait = ~init_active & ~fifo_empty & reserve_low;
+  // Compare with the known holds first, so that the late S4 decision only selects a result.
+  assign reserve_known = {1'b0, free_count} <= 9'd3 + 9'(holds_known);
+  assign reserve_one_more = {1'b0, free_count} <= 9'd4 + 9'(holds_known);
+  assign reserve_two_more = {1'b0, free_count} <= 9'd5 + 9'(holds_known);
+  assign reserve_low = reserve_known | (hold_decided & reserve_one_more) | (hold_decided & hold_behind & reserve_two_more);
+
+  // Count waiting cycles a cycle later
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reserve_wait <= 1'b0;
+    end else begin
+      reserve_wait <= ~init_active & ~fifo_empty & reserve_low;
+    end
+  end
 
   // Choose the operation, sweep first, register access next
   assign issue_sweep = issue_slot & sweep_pending;

@@ -38,7 +38,9 @@ module qps_slice_pipeline #(
   output logic                            hold_valid,
   output logic [FENCE_CONTEXTS-1:0]       hold_context,
   output logic [60:0]                     hold_data,
-  output logic [1:0]                      holds_in_flight,
+  output logic [1:0]                      holds_known,
+  output logic                            hold_decided,
+  output logic                            hold_behind,
   output logic [1:0]                      verdicts_in_flight,
   output logic                            verdict_valid,
   output logic [63:0]                     verdict_data,
@@ -383,10 +385,11 @@ module qps_slice_pipeline #(
 
     // Multiply elapsed time by the aging rate
     qps_slice_decay_multiplier decay (
-      .elapsed (s3_now - s3_entry[w][31:16]),
-      .rate    (s3_rate),
-      .sum     (s3_decay_sum[w]),
-      .carry   (s3_decay_carry[w])
+      .now         (s3_now),
+      .last_update (s3_entry[w][31:16]),
+      .rate        (s3_rate),
+      .sum         (s3_decay_sum[w]),
+      .carry       (s3_decay_carry[w])
     );
   end
 
@@ -624,9 +627,12 @@ module qps_slice_pipeline #(
 
   // Count holds in flight for the buffer reserve
   // A descriptor counts from its lookup when its set has a fenced way or the fence being reserved, and exactly from S4 on.
-  assign s2_potential = s2_descriptor & ((|lookup_fenced) | (allocate & (s4_set == s2_set)));
+  // The S4 decision and a fence reserved in this cycle arrive late, so they are passed apart from the holds already known.
+  assign s2_potential = s2_descriptor & (|lookup_fenced);
   assign s3_potential_hold = s3_descriptor & (|s3_fenced_now);
-  assign holds_in_flight = 2'(s2_potential) + 2'(s3_potential_hold) + 2'(hold) + 2'(s5_hold);
+  assign holds_known = 2'(s2_potential) + 2'(s3_potential_hold) + 2'(s5_hold);
+  assign hold_decided = hold;
+  assign hold_behind = allocate & s2_descriptor & ~(|lookup_fenced) & (s4_set == s2_set);
 
   // Check that a tag hits at most one way
   assert property (@(posedge clock) disable iff (reset) (s3_hit & (s3_hit - 4'd1)) == 4'd0);
