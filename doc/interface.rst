@@ -60,7 +60,8 @@ Top ports
      - in
      - east
      - ``clk_core``
-     - a low-latency packet left the queue manager; no ready, one per cycle at most
+     - a low-latency packet left the queue manager; no ready, one per cycle at most; never sent for
+       a classic dequeue
    * - ``qm_dequeue_flow[10:0]``
      - in
      - east
@@ -286,7 +287,8 @@ Where requests meet
      - A context that is already drained ignores further events. It frees when its list is empty
        and no hold is in flight.
    * - Several drained contexts
-     - The lowest-numbered context releases first, one verdict per two cycles in all.
+     - Served round robin, starting after the context served last, one verdict per two cycles in
+       all.
    * - Verdicts of different slices
      - Round robin at the merge. Order is kept within a slice and therefore within a microflow, but
        not between slices.

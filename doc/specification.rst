@@ -257,8 +257,10 @@ S4 is forwarded to the fenced-way mask of that same following operation. A sweep
 over a descriptor, and a table read is taken next.
 
 An operation is issued only when its verdict has a place in the output FIFO, counting verdicts and
-releases already in flight, so the pipeline never stops once an operation is issued. The top
-returns a credit for every verdict it takes from the slice.
+releases already in flight, so the pipeline never stops once an operation is issued. While a drained
+context waits to release, a descriptor is issued only when it leaves one further place free, so that
+issue cannot take every place that releases need. The top returns a credit for every verdict it
+takes from the slice.
 
 Redirect fence
 ~~~~~~~~~~~~~~
@@ -273,8 +275,9 @@ lookup and the buffer write. The next pointers and the free list are flip-flops.
 2. Each dequeue event is compared with every busy context in one cycle. A context drains when the
    event's service flow equals its own and the event's sequence is at or after the recorded one.
 3. A drained context releases its list in order, as classic verdicts with cause released, one per
-   two cycles in all (the buffer is read at the end of odd cycles). Among several drained contexts
-   the lowest index goes first. Descriptors that arrive meanwhile join the tail.
+   two cycles in all (the buffer is read at the end of odd cycles). Drained contexts are served
+   round robin, starting after the one served last, so a microflow that keeps sending cannot
+   starve another drained context. Descriptors that arrive meanwhile join the tail.
 4. A context whose hold timer reaches ``HOLD_LIMIT`` time units drains as in step 2, sets the sticky
    ``TIMER`` bit and increments ``TIMER_DRAINS``. This recovers from a lost dequeue event.
 5. A sanction with no free context is not redirected and increments ``UNFENCED_SANCTIONS``.
@@ -291,6 +294,23 @@ reserve even though its low-latency packets had not yet left. Requirements allow
 after the dequeue events show the drain, so the slice waits instead. The wait is bounded by the
 hold timer. While it lasts, descriptors for this slice wait at the dispatch bus and descriptors
 for the other slices wait behind them.
+
+Order holds under three conditions on the traffic, which the queue manager and its configuration
+must meet.
+
+- ``HOLD_LIMIT`` is longer than the longest wait in any low-latency queue. A timer that expires
+  while a held microflow's packet is still queued would release its later packets ahead of it, so
+  a lost dequeue event only delays the release when this holds.
+- A service flow numbers fewer than 2^15 low-latency descriptors while one of its low-latency
+  packets or dequeue events is still in flight (about 1.6 ms at 20 million packets per second).
+  The stale-sequence rule and the event match read sequences in that window.
+- Dequeue events report low-latency dequeues only. An event for a classic dequeue would drain
+  another microflow's context early.
+
+The fence orders a microflow's step into the classic queue, not its return. A microflow whose fence
+has freed and that is no longer sanctioned goes back to the low-latency queue, and its next packet
+can leave before its released packets that still wait in the classic queue. Preventing this would
+need classic dequeue events, which the queue manager does not send.
 
 A microflow that is sanctioned again after its fence has freed records the same sequence as
 before, whose packet may already have left. Its new context then waits for the next dequeue event
@@ -472,3 +492,41 @@ The design has full scan, with four balanced chains in each slice and four at th
 chain passes its own top segment and then chain k of every slice. Only the reset synchronizers stay
 off the chains. The ``clk_reg`` flip-flops sit at the head of top chain 3 behind a lockup latch.
 Clock gates use the ASAP7 ICG cell behind a wrapper, with ``scan_en`` on the test enable.
+
+Model checks
+------------
+
+Two Murphi models check the fence before and alongside the RTL. ``make model`` runs them with
+Rumur, outside CI, and also runs 18 broken copies of them, each of which must fail with its own
+error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - What it checks
+   * - fence and queue manager (``fence_messages.m``)
+     - one service flow, three microflows, six descriptors, two contexts, four buffer entries with a
+       reserve of three, sequences modulo 8, two dequeue events in flight
+     - ownership of every buffer entry and held descriptor, released data, the order in which
+       packets leave the queue manager, and that every descriptor is eventually sent and every
+       context freed
+   * - slice pipeline (``slice_pipeline.m``)
+     - one set of two ways, three microflows, two contexts, five buffer entries with a reserve of
+       three, output FIFO of four
+     - the pipeline cycle by cycle with the S4-to-S3 overlay, the forwarded context reservation,
+       holds in flight, the reserve, releases on odd cycles and dequeue events in any cycle: one
+       verdict per descriptor, order per microflow, no leaked or doubly used entry, no hold that
+       finds the buffer empty, and no starvation of a drained context
+
+The message model abstracts scoring into a free choice of sanction and keeps scored descriptors
+only. The pipeline model leaves out sweep steps and table reads, has a one-entry input FIFO, and
+reduces scores, sequences, events and timers to free choices of sanction, victim and drain. Each
+run takes under a minute.
+
+The pipeline model found two faults of the first decisions, both fixed above: a fixed
+lowest-index-first release starved a drained context while another microflow sent at the full
+rate, and descriptor issue could take every output place that a release needed. The message model
+showed the three conditions on the traffic given under Redirect fence, and the accepted limit on a
+microflow's return to the low-latency queue. Each counterexample is a testbench case.

@@ -1,0 +1,223 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. Each row gives
+the failing case, its severity, the fix that the specification now carries or the reason for none,
+and the test or run that covers it. Runs are named by level and plusargs, for example slice
+``test=fence`` is the slice bench run ``+test=fence``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - R1
+     - A fenced flow's next descriptor sees the fence in S2 while the last release empties the list
+       and frees the context. It is appended to a free or reassigned context, never released, and
+       after 128 such leaks the buffer is full for good.
+     - serious
+     - Each context counts its holds in flight and frees only when drained, empty and with none in
+       flight.
+     - Slice pipeline model check. Slice ``test=fence`` places a lookup on the last release over
+       48 episodes, and every slice run ends with each pointer sent once and 128 entries free.
+   * - R2
+     - With the buffer full, up to three holds already past issue have no entry. Stopping issue
+       blocks the shared dispatch bus for the rest of the fence.
+     - serious
+     - Three entries stay in reserve. The plan's forced drain at the reserve was later replaced by a
+       stall of descriptor issue (case S1 below), bounded by the hold timer.
+     - Top ``test=reserve``: one fenced flow with its dequeue events withheld while other flows run,
+       no pointer lost or duplicated and no early release. Slice ``test=reserve``.
+   * - R3
+     - The single-port counter SRAM retires one event per two cycles, and credit back-pressure on
+       events would halve acceptance in a collision storm.
+     - serious
+     - Events never stop the data path. The excess is dropped and counted in ``LOST_EVENTS`` with a
+       sticky bit.
+     - Top ``test=storm``: acceptance 999 per 1,000, counted plus lost events equal the model's.
+   * - R4
+     - The victim was the least stored score, so a dead entry stored high outlives an active one.
+     - serious
+     - Victim and collision use the decayed score in S4. The shared-rate approximation is stated in
+       the specification.
+     - Slice ``test=table``: sets with given scores and times, evicted way and collision count
+       against the model.
+   * - R5
+     - The sweep has no aging rate, so rewriting the time leaves a stale score, and not rewriting
+       it lets the elapsed time wrap.
+     - serious
+     - The sweep only clamps the last-update time to now - 2^15. ``time_now`` reaches every slice
+       each cycle.
+     - Slice ``test=aging`` and top ``test=aging``: pauses of 8,000 and 70,000 units, verdict and
+       read-back score against the model.
+   * - R6
+     - A register write just after reset is acknowledged and then wiped by initialization.
+     - serious
+     - The core takes no register request until initialization is done.
+     - Top ``test=core_reset`` and ``test=reg_reset`` write the last-cleared configuration word in
+       the first ``clk_reg`` cycle after each reset and read it back.
+   * - R7
+     - A fenced flow's packet with protection off, or a classic-bound one, overtakes the held
+       descriptors.
+     - serious
+     - Every descriptor looks up the table and joins a fence it hits.
+     - Top ``test=unscored``. Slice ``test=fence``.
+   * - R8
+     - S3 held the SRAM output, the overlay, a subtract and a multiply, about 1,155 ps against
+       1,051 ps.
+     - serious
+     - Bank data is registered in S2 and the decay products stay in carry-save form into S4.
+     - Placed slice timing at the slow corner (runs record of the trial netlist).
+   * - R9
+     - The configuration SRAM overlaps the channel band and the counter SRAM lands on a channel
+       mouth or pin band.
+     - serious
+     - Both top SRAMs stand at least 25 um from every slice edge.
+     - Floorplan check in CI. Top global-route congestion map.
+   * - R10
+     - A slice clock pin on M4 puts root wire outside M5-M6.
+     - serious
+     - The slice clock pin is on M6 and the top's on M7.
+     - Rule report on the routed DEFs.
+   * - R11
+     - No strap wider than the minimum fits between two reserved M6 tracks.
+     - serious
+     - M6 straps are groups of minimum-width wires on free tracks.
+     - Rule report on the routed DEFs, sign-off grid and IR at both levels.
+   * - R12
+     - The top's drop estimate of 1.8% to 3.7% exceeds a 2.0% share.
+     - minor
+     - The split is 0.5% in the slice and 2.5% at the top, with several source points per bump.
+     - Sign-off IR at both levels.
+   * - R13
+     - Slices at the die corners leave an 18 um channel.
+     - minor
+     - The slices of a column are centered with at most 12 um between them.
+     - Floorplan check in CI.
+   * - R14
+     - 367 slice pins on M4 alone fill 90% of the pin band.
+     - minor
+     - Slice pins use M4 and free M6 tracks.
+     - Slice global route without overflow at the pins.
+   * - R15
+     - The even-phase wait leaves no spare in the 20-cycle latency.
+     - minor
+     - The slice's 10 cycles include the wait.
+     - Top ``test=latency`` prints ``latency_cycles``, 19 on the RTL.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - S1
+     - A flow sanctioned at a long queue delay keeps sending. Its holds fill the buffer to the
+       reserve and the forced drain releases it to the classic queue while its low-latency packets
+       are still queued, which reorders the flow.
+     - serious
+     - The forced drain is removed. Descriptor issue stops while only the reserve is free, and
+       releases and dequeue matching go on. The cost is that a full buffer stops the slice and,
+       through the in-order dispatch bus, the engine, until a dequeue event or the hold timer
+       drains a context.
+     - Slice ``test=reserve`` and top ``test=reserve``: no release before the drain, no pointer lost.
+   * - S2
+     - A microflow whose entry was evicted misses with packets still in the low-latency queue, is
+       sanctioned, and is redirected at once, overtaking them.
+     - serious
+     - A miss is never sanctioned. Its packet goes to the low-latency queue and records its
+       sequence, and sanctions start with the next packet, always through a fence.
+     - Slice ``test=table`` and ``test=fence``, both levels' ``test=workload`` against the model.
+   * - S3
+     - A sanctioned packet with no free context goes to the low-latency queue, but the entry keeps
+       the older sequence, so a later fence releases early.
+     - serious
+     - The context is reserved in S4, and the entry's sequence is written exactly when the packet
+       goes to the low-latency queue.
+     - Slice ``test=timer`` exhausts the contexts and checks the entry's sequence, and slice
+       ``test=fence`` checks the sequence rule for every verdict kind.
+   * - S4
+     - A record more than half the sequence space old reads as a future sequence, so the fence
+       waits for its timer.
+     - serious
+     - A sanctioned descriptor whose entry's sequence is 2^15 or more behind is redirected at once
+       and counted in ``STALE_REDIRECTS``.
+     - Slice ``test=fence``: a sequence 2^15 - 1 ahead is held, one 2^15 ahead is redirected at once
+       and counted.
+   * - S5
+     - After ``rst_reg_n`` alone, the core finishes an old access and acknowledges a new request
+       that it never performed.
+     - serious
+     - The core's busy level returns through a synchronizer that resets to busy, and the register
+       side starts no handshake until it reads idle.
+     - Top ``test=reg_reset``: a slice read held in the core while ``rst_reg_n`` pulses, then a new
+       access checked for its own result.
+   * - S6
+     - An asynchronously asserted reset drives synchronous resets without a timed path, so part of
+       the output skid can reset one cycle before the rest.
+     - serious
+     - Both edges of each reset pass two further flip-flops in its domain, and every synchronous
+       reset comes from a copy of the last one.
+     - Synchronizer structure in sign-off crossings. Top ``test=core_reset`` checks where the reset
+       arrives.
+
+Further findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - F1
+     - A microflow sanctioned again after its fence has freed records the same sequence, whose
+       packet has usually left. The new fence waits for the next dequeue event of the service flow,
+       or for the hold timer when the service flow sends nothing else.
+     - minor
+     - None. The entry has no spare bit to mark a drained sequence. The cost is delay, never order,
+       and it is stated in the specification.
+     - Slice ``test=timer``.
+   * - F2
+     - The plan gives the slice no salt port, so one salt cannot be set for the engine.
+     - minor
+     - Each slice has its own ``SALT`` register, written through the top.
+     - Slice ``test=registers``.
+   * - F3
+     - Drained contexts released lowest index first: one microflow that sends at the slice's full
+       rate keeps a list entry ready at every release slot, and a second drained context is never
+       served.
+     - serious
+     - Drained contexts are served round robin from the one after the last served.
+     - Slice pipeline model check (starvation bound). Slice ``test=fence``.
+   * - F4
+     - A drained context with one held descriptor, another microflow issuing every four cycles and
+       the output FIFO popped every four cycles: issue takes every free output place and the release
+       never goes.
+     - serious
+     - While a drained context waits, a descriptor issues only if it leaves one output place free.
+     - Slice pipeline model check. Top ``test=workload`` with fences at full load.
+   * - F5
+     - ``HOLD_LIMIT`` shorter than a low-latency queue wait releases a microflow's held packets ahead
+       of its queued one. A service flow that numbers 2^15 packets while one is queued makes an old
+       record read as stale. A dequeue event for a classic dequeue drains another microflow early.
+     - minor
+     - No change in the design. The three conditions on the traffic are stated in the
+       specification.
+     - Fence message model check, which fails with each condition removed.
