@@ -280,9 +280,10 @@ Where requests meet
      - A table read is an operation of the slice pipeline. It returns the entry as left by every
        operation issued to the slice before it, and by none issued after it.
    * - Dequeue event and fence allocation in the same cycle
-     - A context reserved in S4 is matched from the next cycle. An event that arrives in or before
-       the cycle of the reservation does not drain the new context, and the context waits for a
-       later event or its timer.
+     - A context reserved in S4 is matched against every event compared after the reservation. An
+       event that reaches the slice around the reservation may or may not drain the new context.
+       Either outcome keeps order, because the event shows that the recorded packet has left, and a
+       context that misses it waits for a later event or its timer.
    * - Dequeue event and release of the last held descriptor
      - A context that is already drained ignores further events. It frees when its list is empty
        and no hold is in flight.

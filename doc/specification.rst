@@ -254,7 +254,8 @@ written at the end of an odd one.
 The same-flow loop is two cycles. The S4 result feeds the S3 overlay of the operation two cycles
 behind, which is the only operation that reads the set before the write lands. A context reserved in
 S4 is forwarded to the fenced-way mask of that same following operation. A sweep step has priority
-over a descriptor, and a table read is taken next.
+over a table read, and a table read over a descriptor, so that traffic cannot starve the register
+port.
 
 An operation is issued only when its verdict has a place in the output FIFO, counting verdicts and
 releases already in flight, so the pipeline never stops once an operation is issued. While a drained
@@ -265,10 +266,10 @@ takes from the slice.
 Redirect fence
 ~~~~~~~~~~~~~~
 
-Each slice has ``FENCE_CONTEXTS`` contexts (16). A context holds the service flow, the fenced
-entry's set and way, the recorded sequence (the entry's sequence at the sanction), a hold timer, the
-head and tail of a list in the 128-entry hold buffer, and a count of its holds that are still between
-lookup and the buffer write. The next pointers and the free list are flip-flops.
+Each slice has ``FENCE_CONTEXTS`` contexts, 8 as section Fence contexts derives. A context holds
+the service flow, the fenced entry's set and way, the recorded sequence (the entry's sequence at the
+sanction), a hold timer, the head and tail of a list in the 128-entry hold buffer, and a record of
+its holds that are still between lookup and the buffer write. The next pointers and the free list are flip-flops.
 
 1. A sanction with a free context allocates it in S4. The sanctioned descriptor and every later
    descriptor of the microflow are written to the list instead of being sent.
@@ -403,6 +404,29 @@ counted as a macro at the top.
      - 1.5:1, (4 x 11,640 + 8,380) / 0.52 = 105,700 um2, about 398 x 265 um
 
 These outlines are set again from the measured areas at RTL freeze.
+
+Fence contexts
+~~~~~~~~~~~~~~
+
+``FENCE_CONTEXTS`` sets how many microflows a slice can redirect at once, not its throughput, and
+moves the slice's size most. Trial synthesis of the slice at the slow corner counted these
+standard cells, leaving out buffers and ties (runs record ``fence-trial``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FENCE_CONTEXTS``
+     - Cells
+   * - 8
+     - 24,085
+   * - 16
+     - 27,607
+   * - 24
+     - 30,837
+
+Every value lies above the estimate of 21,000 cells per slice, so ``FENCE_CONTEXTS`` is 8, the
+nearest. The slice then stays about 15% over the estimate, and the design is neither padded nor
+cut to meet it.
 
 Placement
 ~~~~~~~~~

@@ -6,6 +6,7 @@ module qps_fifo #(
 ) (
   input  logic                             clock,
   input  logic                             reset,
+  input  logic                             test_enable,
   input  logic                             push,
   input  logic [WIDTH-1:0]                 push_data,
   input  logic                             pop,
@@ -25,11 +26,23 @@ module qps_fifo #(
   assign full = (count == DEPTH[$clog2(DEPTH+1)-1:0]);
   assign pop_data = storage[read_index];
 
-  // Store pushed words
-  always_ff @(posedge clock) begin
-    if (push) begin
-      storage[write_index] <= push_data;
+  // Store pushed words, each entry behind its own clock gate
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             entry_clock;
+    logic [WIDTH-1:0] word;
+
+    qps_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (push && (write_index == INDEX_WIDTH'(entry))),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      word <= push_data;
     end
+
+    assign storage[entry] = word;
   end
 
   // Advance pointers and occupancy

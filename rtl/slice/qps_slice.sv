@@ -162,6 +162,7 @@ module qps_slice #(
   qps_slice_issue issue (
     .clock              (clk_core),
     .reset              (reset),
+    .scan_enable        (scan_en),
     .dispatch_valid     (dispatch_valid_port),
     .dispatch_entry     (dispatch_entry_port),
     .dispatch_credit    (dispatch_credit),

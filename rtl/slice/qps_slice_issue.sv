@@ -3,6 +3,7 @@
 module qps_slice_issue (
   input  logic         clock,
   input  logic         reset,
+  input  logic         scan_enable,
   input  logic         dispatch_valid,
   input  logic [164:0] dispatch_entry,
   output logic         dispatch_credit,
@@ -71,6 +72,7 @@ module qps_slice_issue (
   ) input_fifo (
     .clock     (clock),
     .reset     (reset),
+    .test_enable (scan_enable),
     .push      (dispatch_valid),
     .push_data (dispatch_entry),
     .pop       (issue_descriptor),

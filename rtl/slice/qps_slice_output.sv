@@ -44,6 +44,7 @@ module qps_slice_output (
   ) output_fifo (
     .clock     (clock),
     .reset     (reset),
+    .test_enable (scan_enable),
     .push      (push),
     .push_data (incoming_data),
     .pop       (pop),

@@ -107,6 +107,7 @@ module qps_config_lookup (
   ) u_queue (
     .clock     (clock),
     .reset     (reset),
+    .test_enable (scan_en),
     .push      (read_valid),
     .push_data ({sram_read_data, read_entry}),
     .pop       (lookup_take),

@@ -114,6 +114,7 @@ module qps_counters (
     ) u_fifo (
       .clock     (clock),
       .reset     (reset),
+      .test_enable (scan_en),
       .push      (queue_push[slice]),
       .push_data ({arrival_flow[slice], arrival_sanction[slice], arrival_collision[slice]}),
       .pop       (grant[slice]),

@@ -47,6 +47,7 @@ module qps_merge (
     ) u_fifo (
       .clock     (clock),
       .reset     (reset),
+      .test_enable (scan_en),
       .push      (arrival_valid[slice]),
       .push_data (arrival_data[slice]),
       .pop       (grant[slice]),
