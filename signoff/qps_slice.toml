@@ -1,8 +1,26 @@
 include = "signoff/qps_slice.limits.toml"
 design = "designs/qps_slice.json"
 
+# Slice port budgets: the top takes 700 ps of each registered transfer
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 [files]
-synth = "build/qps_slice/results/1_synth.v"
+synth = "build/qps_slice/results/1_2_yosys.v"
 odb = "build/qps_slice/results/6_final.odb"
 gds = "build/qps_slice/results/6_final.gds"
 

@@ -2,7 +2,7 @@ include = "signoff/qps_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/qps_top/results/1_synth.v"
+synth = "build/qps_top/results/1_2_yosys.v"
 odb = "build/qps_top/results/6_final.odb"
 gds = "build/qps_top/results/6_final.gds"
 
@@ -29,3 +29,8 @@ sdc = ["constraints/qps_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/qps_top.shift.sdc"]
+
+[[macro]]
+name = "qps_slice"
+lef = "build/qps_slice/results/qps_slice.lef"
+lib = { slow = "build/qps_slice/results/qps_slice_slow.lib", fast = "build/qps_slice/results/qps_slice_fast.lib" }

@@ -1,0 +1,47 @@
+# Shared ASAP7 flow settings
+
+export PLATFORM = asap7
+export QPS_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Synthesis
+# Synthesis at the slow corner sets the clock. An empty adder map, no
+# generic ABC pass and three Vt flavours (LVT first, so that flops and clock
+# buffers are LVT) meet the period where the stock settings miss it.
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export SYNTH_REPEATABLE_BUILD = 1
+export POST_SYNTH_TCL = $(QPS_FLOW_DIR)/scripts/vt_budget.tcl
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(QPS_FLOW_DIR)/scripts/free_scan_controls.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(QPS_FLOW_DIR)/scripts/connect_supplies.tcl
+export POST_RESIZE_TCL = $(QPS_FLOW_DIR)/scripts/connect_supplies.tcl
+export PRE_DETAIL_PLACE_TCL = $(QPS_FLOW_DIR)/scripts/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(QPS_FLOW_DIR)/scripts/connect_supplies.tcl
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+
+# Clock tree
+# The flow re-reads the SDC after the tree, so that port budgets follow the
+# measured clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(QPS_FLOW_DIR)/scripts/padding.tcl
+export POST_CTS_TCL = $(QPS_FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export FASTROUTE_TCL = $(QPS_FLOW_DIR)/scripts/routing_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(QPS_FLOW_DIR)/scripts/padding.tcl

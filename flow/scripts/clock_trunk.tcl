@@ -1,0 +1,29 @@
+# Clock trunk rules
+
+# Route every clock net from the root to the last buffer level at double
+# width and double spacing. The global router keeps these non-leaf nets on
+# the clock layers (routing_layers.tcl), while the leaf nets that reach the
+# registers route on the signal layers.
+create_ndr -name clock_trunk -width {M5:M7 0.064} -spacing {M5:M7 0.064}
+set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+set trunks 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+
+  # A net that reaches anything but a tree buffer or inverter is a leaf
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ![string match {BUF*} $master] && ![string match {INV*} $master]} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunks
+  }
+}
+puts "Clock trunk rule on $trunks nets"

@@ -1,0 +1,335 @@
+# Floorplan check
+
+# Holds a placed level and the flow's settings to the floorplan targets of
+# the specification. Run it through the flow's make run target, so that the
+# flow's settings are in the environment, with FLOORPLAN_DATABASE naming the
+# placed database. FLOORPLAN_DAMAGE may name a script that edits the design
+# first, to show that the check fails.
+source [file join [file dirname [info script]] .. flow scripts track_plan.tcl]
+
+set level $::env(DESIGN_NAME)
+read_db $::env(FLOORPLAN_DATABASE)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+set checks 0
+
+proc check {condition message} {
+  global failures checks
+  incr checks
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "  pass  $message"
+  } else {
+    puts "  FAIL  $message"
+    incr failures
+  }
+}
+
+proc microns {value} {
+  return [format %.2f [ord::dbu_to_microns [expr {round($value)}]]]
+}
+
+# Edge of the die that a pin touches, or none
+proc pin_edge {bterm} {
+  global die
+  set edges {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] <= [$die xMin]} {lappend edges west}
+      if {[$box xMax] >= [$die xMax]} {lappend edges east}
+      if {[$box yMin] <= [$die yMin]} {lappend edges south}
+      if {[$box yMax] >= [$die yMax]} {lappend edges north}
+    }
+  }
+  return [lsort -unique $edges]
+}
+
+proc pin_layers {bterm} {
+  set layers {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  return [lsort -unique $layers]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] == $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+# Gap between two boxes, 0 where they touch or overlap
+proc box_gap {a b} {
+  set dx [expr {max(0, max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]))}]
+  set dy [expr {max(0, max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]))}]
+  return [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+}
+
+if {[info exists ::env(FLOORPLAN_DAMAGE)] && $::env(FLOORPLAN_DAMAGE) != ""} {
+  puts "Applying $::env(FLOORPLAN_DAMAGE)"
+  source $::env(FLOORPLAN_DAMAGE)
+}
+
+puts "Checking the floorplan of $level in $::env(FLOORPLAN_DATABASE)"
+
+# Targets of the specification
+if {$level == "qps_slice"} {
+  set target_utilization 53
+  set target_aspect 1.3
+  set top_layer M6
+  set clock_layers {M5 M6}
+} else {
+  set target_utilization 52
+  set target_aspect [expr {1 / 1.5}]
+  set top_layer M7
+  set clock_layers {M6 M7}
+}
+
+# Utilization
+# The starting figure counts the synthesized cells and the macros over the
+# core, where a hardened slice counts as a macro. The placed figure adds
+# what placement and repair inserted, without taps.
+puts "Utilization"
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set macro_area 0.0
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    set placed_area [expr {$placed_area + $area}]
+  }
+}
+set synthesized [odb::dbDatabase_create]
+odb::read_db $synthesized $::env(RESULTS_DIR)/1_synth.odb
+set synthesized_area 0.0
+foreach inst [[[$synthesized getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set synthesized_area [expr {$synthesized_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set starting [expr {100.0 * ($synthesized_area + $macro_area) / $core_area}]
+set placed [expr {100.0 * ($placed_area + $macro_area) / $core_area}]
+check {$::env(CORE_UTILIZATION) == $target_utilization} "flow sets CORE_UTILIZATION $::env(CORE_UTILIZATION) (target $target_utilization)"
+check {abs($starting - $target_utilization) <= 1.0} "starting utilization [format %.1f $starting]% within 1 point of $target_utilization%"
+check {$placed <= 75.0} "placed utilization [format %.1f $placed]% leaves room for the tree and routing (at most 75%)"
+
+# Outline
+set aspect [expr {double([$die dy]) / [$die dx]}]
+check {abs($aspect / $target_aspect - 1) <= 0.02} "die [microns [$die dx]] x [microns [$die dy]] um, height over width [format %.3f $aspect] within 2% of [format %.3f $target_aspect]"
+
+# Routing layers
+puts "Routing layers"
+check {$::env(MAX_ROUTING_LAYER) == $top_layer} "signals route up to $::env(MAX_ROUTING_LAYER) (target $top_layer)"
+check {[list $::env(MIN_CLK_ROUTING_LAYER) $::env(MAX_CLK_ROUTING_LAYER)] == $clock_layers} "clock trunks on $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER) (target [join $clock_layers -])"
+check {$::env(RESERVED_LAYER) == $top_layer} "feed-through layer $::env(RESERVED_LAYER) (target $top_layer)"
+
+# Feed-through tracks
+# Every free track of the top signal layer carries a routing obstruction,
+# and no supply wire or pin lies on one.
+set reserved_layer [$tech findLayer $top_layer]
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] == $reserved_layer} {
+    if {[$reserved_layer getDirection] == "HORIZONTAL"} {
+      lappend obstructed [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lappend obstructed [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+set free_tracks {}
+set index 0
+foreach centre [track_coordinates $top_layer] {
+  if {[track_role $index] == "free"} {
+    lappend free_tracks $centre
+  }
+  incr index
+}
+set unobstructed [llength [lmap centre $free_tracks {if {$centre in $obstructed} continue; set centre}]]
+check {[llength $free_tracks] > 0 && $unobstructed == 0} "[llength $free_tracks] free $top_layer tracks, $unobstructed without an obstruction"
+set blocked_wires 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] != $reserved_layer} {
+        continue
+      }
+      foreach centre $free_tracks {
+        if {[$reserved_layer getDirection] == "HORIZONTAL"} {
+          set hit [expr {$centre > [$box yMin] - [$reserved_layer getWidth] && $centre < [$box yMax] + [$reserved_layer getWidth]}]
+        } else {
+          set hit [expr {$centre > [$box xMin] - [$reserved_layer getWidth] && $centre < [$box xMax] + [$reserved_layer getWidth]}]
+        }
+        if {$hit} {
+          incr blocked_wires
+        }
+      }
+    }
+  }
+}
+check {$blocked_wires == 0} "$blocked_wires supply wires on or beside a free $top_layer track"
+
+# Macros
+puts "Macros"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [string match fakeram* [$master getName]]} {
+    check {[$inst getOrient] in {R0 MY}} "[$inst getName] placed [$inst getOrient] (R0 or MY keeps its M4 pins upright)"
+  }
+}
+
+if {$level == "qps_slice"} {
+  lassign [instances_of fakeram_256x64] bank0 bank1 bank2 bank3
+  set hold [lindex [instances_of fakeram7_128x64] 0]
+  set corners {}
+  foreach {name inst expected_x expected_y orientation} [list \
+      "bank 0" $bank0 west north MY \
+      "bank 1" $bank1 west south MY \
+      "bank 2" $bank2 east north R0 \
+      "bank 3" $bank3 east south R0] {
+    set box [$inst getBBox]
+    set near_x [expr {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax] ? "west" : "east"}]
+    set near_y [expr {[$box yMin] - [$core yMin] < [$core yMax] - [$box yMax] ? "south" : "north"}]
+    set flush [expr {min([$box xMin] - [$core xMin], [$core xMax] - [$box xMax]) < 1000 && min([$box yMin] - [$core yMin], [$core yMax] - [$box yMax]) < 1000}]
+    check {$near_x == $expected_x && $near_y == $expected_y && $flush && [$inst getOrient] == $orientation} "$name in the $near_y-$near_x corner, [$inst getOrient] (target $expected_y-$expected_x, $orientation)"
+  }
+  set box [$hold getBBox]
+  check {[$box xMin] - [$core xMin] < 1000 && [$box yMin] >= [[$bank1 getBBox] yMax] && [$box yMax] <= [[$bank0 getBBox] yMin] && [$hold getOrient] == "MY"} "hold buffer on the west edge between banks 0 and 1, [$hold getOrient]"
+
+  # Pins
+  # Every signal pin lies on the pin edge (east), in the band between
+  # banks 2 and 3, clk_core on M6 and the others on M4 or on unreserved M6
+  # tracks.
+  puts "Pins"
+  set band_bottom [[$bank3 getBBox] yMax]
+  set band_top [[$bank2 getBBox] yMin]
+  set m6_tracks [track_coordinates M6]
+  set misplaced {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr count
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    set layers [pin_layers $bterm]
+    set ok [expr {[pin_edge $bterm] == "east" && [$box yMin] >= $band_bottom && [$box yMax] <= $band_top}]
+    if {$name == "clk_core"} {
+      set ok [expr {$ok && $layers == "M6"}]
+    } else {
+      set ok [expr {$ok && [llength $layers] == 1 && $layers in {M4 M6}}]
+    }
+    if {$ok && $layers == "M6"} {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set index [lsearch -exact -integer $m6_tracks $centre]
+      set ok [expr {$index >= 0 && [track_role $index] ni {free VDD VSS}}]
+    }
+    if {!$ok} {
+      lappend misplaced "$name ([pin_edge $bterm] [join $layers ,] at [microns [$box yMin]])"
+    }
+  }
+  check {[llength $misplaced] == 0} "$count signal pins on the east band from [microns $band_bottom] to [microns $band_top] um[expr {[llength $misplaced] ? ", misplaced: [lrange $misplaced 0 4]" : ""}]"
+  foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    check {$bterm != "NULL" && [pin_layers $bterm] == "M6"} "$net_name pins on M6"
+  }
+} else {
+  set slices [instances_of qps_slice]
+  check {[llength $slices] == 4} "[llength $slices] slices"
+  set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set columns {west {} east {}}
+  foreach slice $slices {
+    set box [$slice getBBox]
+    set side [expr {([$box xMin] + [$box xMax]) / 2 < $centre_x ? "west" : "east"}]
+    dict lappend columns $side $slice
+  }
+  foreach side {west east} {
+    set column [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [dict get $columns $side]]
+    check {[llength $column] == 2} "two slices in the $side column"
+    if {[llength $column] != 2} {
+      continue
+    }
+    lassign $column south north
+    set south_box [$south getBBox]
+    set north_box [$north getBBox]
+    set channel [expr {[$north_box yMin] - [$south_box yMax]}]
+    check {$channel > 0 && $channel <= [ord::microns_to_dbu 12.0]} "$side channel [microns $channel] um (at most 12)"
+    set above [expr {[$core yMax] - [$north_box yMax]}]
+    set below [expr {[$south_box yMin] - [$core yMin]}]
+    check {abs($above - $below) <= [ord::microns_to_dbu 0.5]} "$side column centred, [microns $below] um below and [microns $above] um above"
+    if {$side == "west"} {
+      set flush [expr {[$south_box xMin] - [$core xMin] < 1000 && [$north_box xMin] - [$core xMin] < 1000}]
+      set expected {MX R0}
+    } else {
+      set flush [expr {[$core xMax] - [$south_box xMax] < 1000 && [$core xMax] - [$north_box xMax] < 1000}]
+      set expected {R180 MY}
+    }
+    check {$flush} "$side slices at the $side core edge, pin edges facing the spine"
+    check {[list [$south getOrient] [$north getOrient]] == $expected} "$side slices placed [$south getOrient] (south) and [$north getOrient] (north), target [join $expected { and }]"
+  }
+
+  # Spine SRAMs keep 25 um from every slice edge
+  foreach {master half} {fakeram7_2048x39 west fakeram7_256x256 east} {
+    foreach sram [instances_of $master] {
+      set box [$sram getBBox]
+      set side [expr {([$box xMin] + [$box xMax]) / 2 < $centre_x ? "west" : "east"}]
+      set nearest {}
+      foreach slice $slices {
+        lappend nearest [box_gap $box [$slice getBBox]]
+      }
+      set nearest [tcl::mathfunc::min {*}$nearest]
+      check {$side == $half} "$master in the $side half of the spine (target $half)"
+      check {$nearest >= [ord::microns_to_dbu 25.0]} "$master [microns $nearest] um from the nearest slice edge (at least 25)"
+    }
+  }
+
+  # Pins by interface
+  puts "Pins"
+  foreach {pattern edge layers} {
+    in_* west {M4 M6}
+    qm_* east {M4 M6}
+    reg_* north {M5}
+    clk_reg north {M5}
+    rst_reg_n north {M5}
+    rst_core_n north {M5}
+    clk_core north {M7}
+    scan_* south {M5}
+    test_mode south {M5}
+  } {
+    set misplaced {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} {
+        continue
+      }
+      incr count
+      set pin_layer [pin_layers $bterm]
+      if {[pin_edge $bterm] != $edge || [llength $pin_layer] != 1 || $pin_layer ni $layers} {
+        lappend misplaced [$bterm getName]
+      }
+    }
+    check {$count > 0 && [llength $misplaced] == 0} "$count $pattern pins on the $edge edge on [join $layers {, }][expr {[llength $misplaced] ? ", misplaced: [lrange $misplaced 0 4]" : ""}]"
+  }
+  set clock [[$block findBTerm clk_core] getBBox]
+  set offset [expr {abs(([$clock xMin] + [$clock xMax]) / 2 - $centre_x)}]
+  check {$offset <= [ord::microns_to_dbu 2.0]} "clk_core [microns $offset] um from the spine's centre (at most 2)"
+}
+
+puts "Floorplan check of $level: [expr {$checks - $failures}] passed, $failures failed"
+if {$failures} {
+  exit 1
+}
