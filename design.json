@@ -14,11 +14,11 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=fence", "+test=reserve", "+test=backpressure", "+test=core_reset", "+test=reg_reset", "+test=registers", "+test=aging", "+test=storm", "+test=unscored"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=fence", "+test=reserve", "+test=fill", "+test=backpressure", "+test=core_reset", "+test=reg_reset", "+test=registers", "+test=aging", "+test=storm", "+test=unscored"]
   },
   "spec": "doc/specification.rst",
   "model": "model/qps_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram7_2048x39", "fakeram7_256x256"],
+  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram7_2048x39", "fakeram7_256x256", "qps_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/qps_top/config.mk", "sdc": ["constraints/qps_top.func.sdc"]},
   "goal": {"figure": "bench_descriptors_per_kcycle", "claimed": null},

@@ -205,14 +205,16 @@ Further findings
        served.
      - serious
      - Drained contexts are served round robin from the one after the last served.
-     - Slice pipeline model check (starvation bound). Slice ``test=fence``.
+     - Slice pipeline model check (starvation bound). Slice ``test=starvation``.
    * - F4
      - A drained context with one held descriptor, another microflow issuing every four cycles and
        the output FIFO popped every four cycles: issue takes every free output place and the release
        never goes.
      - serious
-     - While a drained context waits, a descriptor issues only if it leaves one output place free.
-     - Slice pipeline model check. Top ``test=workload`` with fences at full load.
+     - A release and a descriptor are decided in the same cycle from the same count, and the release
+       takes its place first. A stricter rule that kept a further place free for any waiting release
+       was tried and cost the slice 40 descriptors per 1,000 cycles.
+     - Slice pipeline model check. Slice ``test=places``.
    * - F5
      - ``HOLD_LIMIT`` shorter than a low-latency queue wait releases a microflow's held packets ahead
        of its queued one. A service flow that numbers 2^15 packets while one is queued makes an old

@@ -35,7 +35,8 @@ Clocks, resets and modes
      - 10 ns (100 MHz), asynchronous to ``clk_core``
      - register port
 
-Two modes are timed. In ``func`` both ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1
+Two modes are timed. In ``func`` both ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` 1 and
+``scan_en`` 0 the design works as in ``func``, except that the reset ports act directly. In ``shift`` both are 1
 and both clocks run at 10 ns. Every flip-flop has a synchronous reset or none, because no ASAP7 scan
 flip-flop has an asynchronous one.
 
@@ -219,7 +220,8 @@ Aging sweep
 
 The sweep keeps elapsed times from wrapping. Every 16 time units it visits one entry, so that all
 1,024 entries are visited within 16,384 units (16.4 ms at 1 us). Entry index i is set i[9:2] and way
-i[1:0]. When the visited entry is valid and (now - last-update time) mod 2^16 >= 2^15, the sweep sets
+i[1:0]. The first step after reset visits entry 0 when ``TIME`` reaches 16, and each later step the
+next entry. When the visited entry is valid and (now - last-update time) mod 2^16 >= 2^15, the sweep sets
 the time to now - 2^15 and leaves the score alone. Any aging rate of 2 or more has by then decayed
 the largest score to zero, so the next hit computes the exact score, and no elapsed time exceeds
 2^15 + 16,384.
@@ -258,9 +260,10 @@ over a table read, and a table read over a descriptor, so that traffic cannot st
 port.
 
 An operation is issued only when its verdict has a place in the output FIFO, counting verdicts and
-releases already in flight, so the pipeline never stops once an operation is issued. While a drained
-context waits to release, a descriptor is issued only when it leaves one further place free, so that
-issue cannot take every place that releases need. The top returns a credit for every verdict it
+releases already in flight, so the pipeline never stops once an operation is issued. A release and a
+descriptor are decided in the same cycle from the same count, which includes the verdict leaving in
+that cycle, and the release takes its place first, so that issue cannot take every place that
+releases need. The top returns a credit for every verdict it
 takes from the slice.
 
 Redirect fence
@@ -280,7 +283,9 @@ its holds that are still between lookup and the buffer write. The next pointers 
    round robin, starting after the one served last, so a microflow that keeps sending cannot
    starve another drained context. Descriptors that arrive meanwhile join the tail.
 4. A context whose hold timer reaches ``HOLD_LIMIT`` time units drains as in step 2, sets the sticky
-   ``TIMER`` bit and increments ``TIMER_DRAINS``. This recovers from a lost dequeue event.
+   ``TIMER`` bit and increments ``TIMER_DRAINS``. The timer counts time-unit increments from the
+   allocation, so the drain comes between ``HOLD_LIMIT`` - 1 and ``HOLD_LIMIT`` units after the
+   sanction. This recovers from a lost dequeue event.
 5. A sanction with no free context is not redirected and increments ``UNFENCED_SANCTIONS``.
 6. A context frees only when it is drained, its list is empty and none of its holds is still in
    flight. A descriptor whose lookup lands on the cycle of the last release is therefore still
@@ -551,6 +556,7 @@ run takes under a minute.
 
 The pipeline model found two faults of the first decisions, both fixed above: a fixed
 lowest-index-first release starved a drained context while another microflow sent at the full
-rate, and descriptor issue could take every output place that a release needed. The message model
+rate, and descriptor issue could take every output place that a release needed when the release was
+decided apart from the issue. The message model
 showed the three conditions on the traffic given under Redirect fence, and the accepted limit on a
 microflow's return to the low-latency queue. Each counterexample is a testbench case.

@@ -22,6 +22,8 @@ export POST_SYNTH_TCL = $(QPS_FLOW_DIR)/scripts/vt_budget.tcl
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner is read only to write the slice's typical view.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(QPS_FLOW_DIR)/scripts/free_scan_controls.tcl

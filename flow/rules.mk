@@ -85,6 +85,7 @@ $(SLICE_RESULTS)/3_place.odb: $(FLOW_STAMPS)/qps_slice.place $(SLICE_RESULTS)/3_
 $(SLICE_RESULTS)/qps_slice.lef: $(FLOW_STAMPS)/qps_slice.abstract $(SLICE_RESULTS)/3_place.odb
 	$(call flow_make,qps_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow ABSTRACT_CORNER=slow
 	$(call flow_make,qps_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast ABSTRACT_CORNER=fast
+	$(call flow_make,qps_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical ABSTRACT_CORNER=typical
 
 # Top stages
 $(TOP_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/qps_top.synth $(SLICE_RESULTS)/qps_slice.lef

@@ -8,7 +8,7 @@ package qps_model_pkg;
   localparam int ENTRIES = SETS * WAYS;
   localparam int BUFFER_ENTRIES = 128;
   localparam int BUFFER_RESERVE = 3;
-  localparam int FENCE_CONTEXTS = 16;
+  localparam int FENCE_CONTEXTS = 8;
   localparam int SLICES = 4;
   localparam int SERVICE_FLOWS = 2048;
   localparam int TOP_INITIALIZATION_CYCLES = 2048;
@@ -213,6 +213,12 @@ package qps_model_pkg;
     // Cycle the last release was seen, -1 while the list holds descriptors
     longint      empty_since;
 
+    // Round robin, while this context waits drained with descriptors to release
+    int          serial;
+    bit          waiting;
+    int          slack_left;
+    bit          passed_by [int];
+
     function qps_fence_context copy();
       qps_fence_context duplicate;
       duplicate = new();
@@ -232,6 +238,10 @@ package qps_model_pkg;
       duplicate.allocation_ticks_early = allocation_ticks_early;
       duplicate.allocation_ticks_late = allocation_ticks_late;
       duplicate.empty_since = empty_since;
+      duplicate.serial = serial;
+      duplicate.waiting = waiting;
+      duplicate.slack_left = slack_left;
+      duplicate.passed_by = passed_by;
       return duplicate;
     endfunction
   endclass
@@ -257,6 +267,13 @@ package qps_model_pkg;
 
     // Keep each entry's past values, for table reads taken during traffic
     bit          keep_history;
+
+    // Check that drained contexts are served round robin
+    bit          release_order_check;
+
+    // Releases of other contexts that may already be past selection when a context is seen drained
+    int          release_slack;
+    int          allocations;
 
     // Table
     entry_t      flow_table [SETS][WAYS];
@@ -316,6 +333,8 @@ package qps_model_pkg;
       limbo_cycles = 64;
       sweep_lag = 0;
       keep_history = 0;
+      release_order_check = 0;
+      release_slack = 8;
       contexts = new[context_count];
       foreach (contexts[index]) begin
         contexts[index] = new();
@@ -357,6 +376,9 @@ package qps_model_pkg;
       duplicate.limbo_cycles = limbo_cycles;
       duplicate.sweep_lag = sweep_lag;
       duplicate.keep_history = keep_history;
+      duplicate.release_order_check = release_order_check;
+      duplicate.release_slack = release_slack;
+      duplicate.allocations = allocations;
       duplicate.flow_table = flow_table;
       duplicate.entry_time = entry_time;
       foreach (contexts[index]) begin
@@ -588,6 +610,8 @@ package qps_model_pkg;
       context_state.allocation_cycle = dispatched.cycle;
       context_state.allocation_ticks_early = dispatched.ticks;
       context_state.allocation_ticks_late = ticks;
+      allocations++;
+      context_state.serial = allocations;
       contexts[index] = context_state;
 
       // Take dequeue events and ticks that may have met the new context
@@ -861,10 +885,48 @@ package qps_model_pkg;
         if (context_state.held.size() == 0) begin
           context_state.empty_since = cycle_now;
         end
+        if (release_order_check) begin
+          check_rotation(index);
+        end
         return;
       end
       fail($sformatf("release of pointer 0x%05h, which heads no fence list (out of order or never held)",
                      verdict.buffer_pointer));
+    endfunction
+
+    // Round robin among drained contexts: while one waits with descriptors, no other is served twice.
+    // A context's wait is judged only after release_slack releases of others, which may have been
+    // selected before the slice saw it drained.
+    function void check_rotation(int served);
+      contexts[served].passed_by.delete();
+      if (contexts[served].held.size() == 0) begin
+        contexts[served].waiting = 0;
+      end
+      foreach (contexts[index]) begin
+        qps_fence_context context_state;
+        context_state = contexts[index];
+        if (index == served) begin
+          continue;
+        end
+        if (!(context_state.busy && context_state.drained && context_state.held.size() > 0)) begin
+          context_state.waiting = 0;
+          continue;
+        end
+        if (!context_state.waiting) begin
+          context_state.waiting = 1;
+          context_state.slack_left = release_slack;
+          context_state.passed_by.delete();
+        end
+        if (context_state.slack_left > 0) begin
+          context_state.slack_left--;
+        end else if (context_state.passed_by.exists(contexts[served].serial)) begin
+          fail($sformatf("drained fence of flow %0d (set %0d way %0d, %0d held) was passed over while another fence was served twice",
+                         context_state.service_flow, context_state.set_index, context_state.way,
+                         context_state.held.size()));
+        end else begin
+          context_state.passed_by[contexts[served].serial] = 1;
+        end
+      end
     endfunction
 
     // Free every drained, empty context, once the slice has been idle for a while

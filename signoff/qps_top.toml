@@ -1,6 +1,13 @@
 include = "signoff/qps_top.limits.toml"
 design = "design.json"
 
+# Functional ports in scan shift carry the scan ports' budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [files]
 synth = "build/qps_top/results/1_2_yosys.v"
 odb = "build/qps_top/results/6_final.odb"
@@ -33,4 +40,4 @@ sdc = ["constraints/qps_top.shift.sdc"]
 [[macro]]
 name = "qps_slice"
 lef = "build/qps_slice/results/qps_slice.lef"
-lib = { slow = "build/qps_slice/results/qps_slice_slow.lib", fast = "build/qps_slice/results/qps_slice_fast.lib" }
+lib = { slow = "build/qps_slice/results/qps_slice_slow.lib", typical = "build/qps_slice/results/qps_slice_typical.lib", fast = "build/qps_slice/results/qps_slice_fast.lib" }

@@ -74,6 +74,9 @@ module qps_slice_tb;
   localparam int ACCESS_TIMEOUT = 3000;
   localparam int MODEL_LIMIT = 64;
   localparam int LATENCY_LIMIT = 10;
+  localparam int ROTATION_SLOTS = 2;
+  localparam int PLACES_BOUND = 40;
+  localparam int READ_DELAY_LIMIT = 6;
 
   typedef struct {
     descriptor_t    descriptor;
@@ -91,7 +94,15 @@ module qps_slice_tb;
   typedef struct {
     bit [15:0] ll_sequence;
     longint    ready;
+    int        microflow;
+    bit [19:0] pointer;
   } queued_packet_t;
+
+  typedef struct {
+    longint    cycle;
+    bit [19:0] pointer;
+    int        microflow;
+  } release_record_t;
 
   typedef struct {
     bit [10:0] service_flow;
@@ -135,8 +146,12 @@ module qps_slice_tb;
   int              top_fifo;
   int              credit_owed;
   int              credit_percent;
+  int              credit_interval;
+  int              credit_phase;
+  bit              credits_paused;
   longint          verdicts_seen;
   longint          releases_seen;
+  release_record_t release_log [$];
 
   // Counter events
   longint          events_seen;
@@ -161,6 +176,8 @@ module qps_slice_tb;
   // Table reads running beside traffic
   bit              stop_reads;
   bit              reads_running;
+  bit              stop_filling;
+  bit              filling;
   int              reads_done;
 
   // Workload
@@ -270,7 +287,25 @@ module qps_slice_tb;
     void'(flow_order[record.microflow].pop_front());
 
     if (seen.cause == CAUSE_RELEASED) begin
+      release_record_t release_entry;
       releases_seen++;
+      release_entry.cycle = cycle;
+      release_entry.pointer = pointer;
+      release_entry.microflow = record.microflow;
+      release_log.push_back(release_entry);
+      if (release_log.size() > 4096) begin
+        void'(release_log.pop_front());
+      end
+
+      // A release must not pass a low-latency packet of its microflow that is still queued
+      if (queue_manager_on && ll_queue.exists(int'(seen.service_flow))) begin
+        foreach (ll_queue[int'(seen.service_flow)][position]) begin
+          if (ll_queue[int'(seen.service_flow)][position].microflow == record.microflow) begin
+            fail_now($sformatf("pointer 0x%05h was released while pointer 0x%05h of its microflow still waits in the low-latency queue",
+                               pointer, ll_queue[int'(seen.service_flow)][position].pointer));
+          end
+        end
+      end
       while (pending.size() > 0 && pending[0].index <= record.index) begin
         resolve(pending.pop_front(), OBSERVE_HELD, '0);
       end
@@ -295,6 +330,8 @@ module qps_slice_tb;
       int flow;
       flow = seen.service_flow;
       packet.ll_sequence = seen.ll_sequence;
+      packet.microflow = record.microflow;
+      packet.pointer = pointer;
       packet.ready = cycle + queue_delay_min + $urandom_range(queue_delay_max - queue_delay_min);
       if (ll_queue.exists(flow) && ll_queue[flow].size() > 0 && ll_queue[flow][$].ready > packet.ready) begin
         packet.ready = ll_queue[flow][$].ready;
@@ -408,8 +445,18 @@ module qps_slice_tb;
       end
     end
 
-    // Return verdict credits
-    if (credit_owed > 0 && $urandom_range(99) < credit_percent) begin
+    // Return verdict credits, at random or at a fixed interval
+    if (credits_paused) begin
+      verdict_credit <= 1'b0;
+    end else if (credit_interval > 0) begin
+      if (credit_owed > 0 && cycle % credit_interval == credit_phase) begin
+        verdict_credit <= 1'b1;
+        credit_owed--;
+        top_fifo--;
+      end else begin
+        verdict_credit <= 1'b0;
+      end
+    end else if (credit_owed > 0 && $urandom_range(99) < credit_percent) begin
       verdict_credit <= 1'b1;
       credit_owed--;
       top_fifo--;
@@ -545,18 +592,22 @@ module qps_slice_tb;
     issue_cycle.delete();
     verdicts_seen = 0;
     releases_seen = 0;
+    release_log.delete();
     events_seen = 0;
     sanctions_seen = 0;
     collisions_seen = 0;
     dequeues_sent = 0;
     top_fifo = 0;
     credit_owed = 0;
+    credits_paused = 0;
+    credit_interval = 0;
     bench_salt = SALT_RESET;
     models.delete();
     begin
       qps_slice_model model;
       model = new(FENCE_CONTEXTS);
       model.keep_history = keep_history;
+      model.release_order_check = 1;
       model.time_now = time_absolute;
       model.ticks = ticks;
       model.set_cycle(cycle);
@@ -752,6 +803,14 @@ module qps_slice_tb;
       @(negedge clk_core);
     end
   endtask
+
+  // Queue a dequeue event for the next edge and go on
+  function automatic void post_dequeue(bit [10:0] service_flow, bit [15:0] ll_sequence);
+    dequeue_t event_out;
+    event_out.service_flow = service_flow;
+    event_out.ll_sequence = ll_sequence;
+    dequeue_queue.push_back(event_out);
+  endfunction
 
   // Check that nothing was released for a while
   task automatic expect_no_release(int cycles_to_wait, string what);
@@ -1259,6 +1318,31 @@ module qps_slice_tb;
     expect_register(SLICE_STATUS, 32'h0080_0000, "context free after the release");
     held.delete();
 
+    // Return to the low-latency queue once the fence has freed
+    descriptor = make_descriptor(flow, digest, 100, 50, 1'b1);
+    send(descriptor);
+    expect_verdict(descriptor, 1'b0, CAUSE_PASSED, "first packet after the fence freed, below the threshold");
+
+    // Sanction again with no low-latency packet since: the recorded sequence is the same
+    recorded = descriptor.ll_sequence;
+    descriptor = make_descriptor(flow, digest, 2000, 4000, 1'b1);
+    send(descriptor);
+    wait_quiet();
+    expect_no_verdict(descriptor, "sanctioned again");
+    if (models[0].contexts[models[0].fence_of(set_index, hash_way(flow, digest))].recorded != recorded) begin
+      fail_now("model error: second fence recorded another sequence");
+    end
+    descriptor = make_descriptor(flow, digest, 2000, 4000, 1'b1);
+    send(descriptor);
+    wait_quiet();
+    expect_no_verdict(descriptor, "second fence holds later packets");
+    send_dequeue(flow, recorded - 16'd1);
+    expect_no_release(100, "event before the recorded sequence of the second fence");
+    send_dequeue(flow, recorded);
+    wait_quiet();
+    expect_verdict(descriptor, 1'b1, CAUSE_RELEASED, "second fence released by an event of the same sequence");
+    expect_register(SLICE_STATUS, 32'h0080_0000, "second fence free");
+
     // Land lookups on the last release (R1)
     $display("fence: R1 episodes");
     held_after_drain = 0;
@@ -1301,6 +1385,7 @@ module qps_slice_tb;
       fail_check("R1 episodes never straddled the last release");
     end
     expect_register(SLICE_STATUS, 32'h0080_0000, "R1: every entry and context free");
+    r1_in_cycles();
 
     // Write the sequence only for low-latency packets
     $display("fence: sequence written only for low-latency packets");
@@ -1377,6 +1462,83 @@ module qps_slice_tb;
       expect_verdict(held[index], 1'b1, CAUSE_RELEASED, "R7: released in order");
     end
     finish_run();
+  endtask
+
+  // R1 cycle by cycle: X1 misses at t, X2 is sanctioned at t + 2, X3 follows at t + 6, and one dequeue
+  // event moves across the window one cycle at a time, so that one episode drains the context just
+  // when the release reads X2 while X3 is in S2
+  task automatic r1_in_cycles();
+    bit [10:0] flow;
+    int exact;
+    int episode;
+    int earliest;
+    bit offset_covered [int];
+    flow = slice_flow(17);
+    configure(flow, 1'b1, 100, 0, 1000);
+    $display("fence: R1 in cycles");
+    exact = 0;
+    episode = 0;
+    earliest = 1000;
+    for (int gap = 3; gap <= 6; gap++) begin
+      for (int offset = 0; offset < 24; offset++) begin
+        descriptor_t first;
+        descriptor_t second;
+        descriptor_t third;
+        bit [31:0] digest;
+        longint base;
+        int last_step;
+        digest = digest_for(flow, bench_salt, 8'(episode), 15'(16'h4000 + episode), 9'(episode % 512));
+        first = make_descriptor(flow, digest, 16383, 8000, 1'b1);
+        second = make_descriptor(flow, digest, 100, 200, 1'b1);
+        third = make_descriptor(flow, digest, 100, 50, 1'b1);
+        wait_quiet();
+        base = dispatched;
+
+        // Dispatch X1, X2 and X3 and post the event at its offset
+        last_step = (offset > gap + 1) ? offset : gap + 1;
+        for (int step = 0; step <= last_step; step++) begin
+          if (step == 0) begin
+            send(first);
+          end
+          if (step == 1) begin
+            send(second);
+          end
+          if (step == gap + 1) begin
+            send(third);
+          end
+          if (step == offset) begin
+            post_dequeue(flow, first.ll_sequence);
+          end
+          @(negedge clk_core);
+        end
+
+        // Drain by a later event when the first came before the reservation
+        wait_cycles(80);
+        send_dequeue(flow, first.ll_sequence);
+        wait_quiet(models[0].limbo_cycles + 20);
+        expect_verdict(first, 1'b0, CAUSE_PASSED, "R1 in cycles: X1 misses");
+        expect_verdict(second, 1'b1, CAUSE_RELEASED, "R1 in cycles: X2 released");
+        expect_verdict(third, 1'b1, CAUSE_RELEASED, "R1 in cycles: X3 held and released after X2");
+        expect_register(SLICE_STATUS, 32'h0080_0000, "R1 in cycles: 128 entries free, no context busy");
+        if (issue_cycle.exists(base + 2) && issue_cycle[base + 1] - issue_cycle[base] == 2
+            && issue_cycle[base + 2] - issue_cycle[base] == 6) begin
+          exact++;
+          offset_covered[offset] = 1;
+          foreach (release_log[position]) begin
+            if (release_log[position].pointer == second.buffer_pointer
+                && release_log[position].cycle - issue_cycle[base] < earliest) begin
+              earliest = int'(release_log[position].cycle - issue_cycle[base]);
+            end
+          end
+        end
+        episode++;
+      end
+    end
+    $display("fence: R1 in cycles, %0d of %0d episodes issued at t, t + 2 and t + 6 over %0d event offsets, earliest release of X2 %0d cycles after X1",
+             exact, episode, offset_covered.size(), earliest);
+    if (offset_covered.size() != 24) begin
+      fail_check("R1 in cycles: the event offsets were not all covered with X1, X2 and X3 at t, t + 2 and t + 6");
+    end
   endtask
 
   function automatic int hash_way(bit [10:0] flow, bit [31:0] digest);
@@ -1462,7 +1624,8 @@ module qps_slice_tb;
       fence_microflow(slice_flow(10 + number), 32'hC0DE_0000 + number, 1, extra[number]);
     end
     wait_quiet();
-    expect_register(SLICE_STATUS, 32'h0080_0000 - 32'h0020_0000 + 32'h0000_1000, "16 contexts, 32 held");
+    expect_register(SLICE_STATUS, {8'd0, 8'(BUFFER_ENTRIES - 2 * FENCE_CONTEXTS), 3'd0, 5'(FENCE_CONTEXTS), 8'd0},
+                    $sformatf("%0d contexts, %0d held", FENCE_CONTEXTS, 2 * FENCE_CONTEXTS));
     descriptor = make_descriptor(slice_flow(9), 32'hBEEF_0001, 100, 10, 1'b1);
     send(descriptor);
     descriptor = make_descriptor(slice_flow(9), 32'hBEEF_0001, 16383, 8000, 1'b1);
@@ -1572,6 +1735,59 @@ module qps_slice_tb;
     wait_quiet();
     expect_verdict(sanctioned, 1'b1, CAUSE_RELEASED, "first of the second list");
     expect_verdict(last_held, 1'b1, CAUSE_RELEASED, "last of the second list");
+
+    // Stop at the reserve with new fences only. A new fence's hold counts in flight from its
+    // reservation in S4, so the sanction issued just before each decision is still unknown and
+    // takes a reserve entry: free_before - 2 fences open and 2 entries stay free.
+    $display("reserve: new fences at the edge of the reserve");
+    for (int number = 0; number < FENCE_CONTEXTS - 1; number++) begin
+      configure(slice_flow(30 + number), 1'b1, 100, 0, 1000);
+    end
+    for (int margin = 0; margin < 3; margin++) begin
+      descriptor_t new_fences [$];
+      int free_before;
+      int opened;
+      free_before = 4 + margin;
+      opened = free_before - 2;
+      fence_microflow(flow, 32'h5EED_0100 + margin, BUFFER_ENTRIES - free_before - 1, sanctioned);
+      for (int number = 0; number < FENCE_CONTEXTS - 1; number++) begin
+        send(make_descriptor(slice_flow(30 + number), 32'hED6E_0000 + 16 * margin + number, 100, 10, 1'b1));
+      end
+      wait_quiet();
+      expect_register(SLICE_STATUS, {8'd0, 8'(free_before), 3'd0, 5'd1, 8'd0}, "one fence before the new ones");
+      for (int number = 0; number < FENCE_CONTEXTS - 1; number++) begin
+        descriptor_t descriptor;
+        descriptor = make_descriptor(slice_flow(30 + number), 32'hED6E_0000 + 16 * margin + number, 16383, 8000, 1'b1);
+        new_fences.push_back(descriptor);
+        send(descriptor);
+      end
+      wait_cycles(200);
+      resolve_issued(100);
+      expect_register(SLICE_STATUS, {8'd0, 8'd2, 3'd0, 5'(1 + opened), 8'd0},
+                      $sformatf("%0d free before the new fences: %0d open and 2 entries stay free", free_before, opened));
+
+      // Drain every fence, twice, so that fences opened after the first round of events drain too
+      for (int round = 0; round < 2; round++) begin
+        send_dequeue(flow, sequence_counter[flow]);
+        for (int number = 0; number < FENCE_CONTEXTS - 1; number++) begin
+          send_dequeue(slice_flow(30 + number), sequence_counter[slice_flow(30 + number)]);
+        end
+        wait_quiet(models[0].limbo_cycles + 20);
+      end
+      foreach (new_fences[index]) begin
+        expect_verdict(new_fences[index], 1'b1, CAUSE_RELEASED, "new fence at the reserve, released");
+      end
+      expect_register(SLICE_STATUS, 32'h0080_0000, "every fence free after the edge of the reserve");
+    end
+
+    // Saturate RESERVE_STALLS with one long wait
+    $display("reserve: RESERVE_STALLS saturation");
+    fence_microflow(flow, 32'h5EED_0200, 134, sanctioned);
+    wait_cycles(66000);
+    expect_register(SLICE_RESERVE_STALLS, 32'h0000_FFFF, "RESERVE_STALLS saturates at 65,535");
+    send_dequeue(flow, sequence_counter[flow]);
+    wait_quiet();
+    expect_verdict(sanctioned, 1'b1, CAUSE_RELEASED, "first of the saturating list");
     finish_run();
   endtask
 
@@ -1614,14 +1830,16 @@ module qps_slice_tb;
     wait_quiet();
     check_entry(way, set_index);
 
-    // Pause 70,000 units, past the wrap of the elapsed time
-    $display("aging: pause of 70,000 units");
+    // Pause 70,000 units, past the wrap of the elapsed time, with other traffic at the full rate
+    $display("aging: pause of 70,000 units with unscored traffic");
+    configure(slice_flow(14), 1'b0, 0, 0, 0);
     time_step = 1;
-    wait_cycles(20000);
+    filler_traffic(slice_flow(14), 20000);
     check_entry(way, set_index);
-    wait_cycles(30000);
+    filler_traffic(slice_flow(14), 30000);
     check_entry(way, set_index);
-    wait_cycles(20000 - 60);
+    filler_traffic(slice_flow(14), 20000 - 100);
+    wait_cycles(40);
     time_step = 0;
     wait_cycles(8);
     descriptor = make_descriptor(flow, digest, 9000, 1024, 1'b1);
@@ -1725,6 +1943,69 @@ module qps_slice_tb;
       fail_now("too few table reads during traffic");
     end
 
+    // Table reads keep their turn ahead of descriptors at the full rate
+    $display("registers: table reads against a full input FIFO");
+    begin
+      int idle_delay;
+      int worst_delay;
+      idle_delay = 0;
+      for (int probe = 0; probe < 4; probe++) begin
+        longint start;
+        start = cycle;
+        check_register(12'({2'(probe), 8'd40, 1'b0}));
+        idle_delay = (cycle - start > idle_delay) ? int'(cycle - start) : idle_delay;
+      end
+      worst_delay = 0;
+      stop_filling = 0;
+      time_step = 7;
+      filling = 1;
+      fork
+        begin
+          while (!stop_filling) begin
+            while (dispatch_queue.size() < 4) begin
+              send(make_descriptor(flow, digests[$urandom_range(11)], 64 + $urandom_range(1000), $urandom_range(2000), 1'b1));
+            end
+            @(negedge clk_core);
+          end
+          filling = 0;
+        end
+      join_none
+      wait_cycles(20);
+      for (int read_number = 0; read_number < 150; read_number++) begin
+        bit [11:0] address;
+        bit [31:0] read_data;
+        longint first;
+        longint last;
+        longint start;
+        address = {2'($urandom_range(3)), 8'(40 + $urandom_range(1)), 1'($urandom_range(1))};
+        start = cycle;
+        register_access(1'b0, address, 32'd0, read_data, first, last);
+        worst_delay = (cycle - start > worst_delay) ? int'(cycle - start) : worst_delay;
+        foreach (models[index]) begin
+          models[index].watch_table_read(address[10:9], address[8:1], address[0], first, last, read_data);
+        end
+        prune_models();
+        wait_cycles($urandom_range(3));
+      end
+      stop_filling = 1;
+      while (filling) begin
+        @(negedge clk_core);
+      end
+      time_step = 0;
+      wait_quiet();
+      foreach (models[index]) begin
+        models[index].check_table_reads();
+        if (models[index].pending_reads.size() != 0) begin
+          models[index].fail("table reads left unjudged after the full-rate traffic");
+        end
+      end
+      prune_models();
+      $display("registers: table read took at most %0d cycles idle and %0d against a full input FIFO", idle_delay, worst_delay);
+      if (worst_delay > idle_delay + READ_DELAY_LIMIT) begin
+        fail_check($sformatf("table read waited %0d cycles behind descriptors, %0d idle", worst_delay, idle_delay));
+      end
+    end
+
     // A new salt moves new microflows to new sets
     $display("registers: salt");
     write_register(SLICE_SALT, 32'h0123_4567);
@@ -1761,6 +2042,327 @@ module qps_slice_tb;
     finish_run();
   endtask
 
+  // Sender keeps one microflow's descriptors waiting at dispatch
+  task automatic keep_sending(bit [10:0] service_flow, bit [31:0] digest, int depth);
+    while (dispatch_queue.size() < depth) begin
+      send(make_descriptor(service_flow, digest, 100, 10, 1'b1));
+    end
+  endtask
+
+  // Unscored classic traffic at the full rate, which never writes the table
+  task automatic filler_traffic(bit [10:0] service_flow, int cycles);
+    repeat (cycles) begin
+      while (dispatch_queue.size() < 4) begin
+        send(make_descriptor(service_flow, $urandom(), 64, 0, 1'b0));
+      end
+      @(negedge clk_core);
+    end
+  endtask
+
+  // Releases of one microflow seen after a cycle
+  function automatic int releases_of(int microflow, longint after);
+    int count;
+    count = 0;
+    foreach (release_log[position]) begin
+      if (release_log[position].cycle > after && release_log[position].microflow == microflow) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Two drained fences, one of whose microflows sends at the full rate
+  task automatic starvation_episode(bit quiet_first, bit [10:0] sender_flow, bit [31:0] sender_digest,
+                                    bit [10:0] quiet_flow, bit [31:0] quiet_digest);
+    descriptor_t sanctioned;
+    int sender_key;
+    int quiet_key;
+    int quiet_held;
+    int sender_before [$:3];
+    longint drain_cycle;
+    longint sent_before;
+    longint sent_during;
+    quiet_held = 4;
+    sender_key = microflow_key(sender_flow, sender_digest);
+    quiet_key = microflow_key(quiet_flow, quiet_digest);
+
+    // Fence both, in either order of allocation
+    if (quiet_first) begin
+      fence_microflow(quiet_flow, quiet_digest, quiet_held - 1, sanctioned);
+      wait_quiet();
+      fence_microflow(sender_flow, sender_digest, 24, sanctioned);
+    end else begin
+      fence_microflow(sender_flow, sender_digest, 24, sanctioned);
+      wait_quiet();
+      fence_microflow(quiet_flow, quiet_digest, quiet_held - 1, sanctioned);
+    end
+    wait_quiet();
+    expect_register(SLICE_STATUS, 32'h0080_0000 - 32'h0001_0000 * (25 + quiet_held) + 32'h0000_0200,
+                    "two fences before the drain");
+
+    // Drain the sender, which keeps sending into its list
+    post_dequeue(sender_flow, sequence_counter[sender_flow]);
+    for (int step = 0; step < 40; step++) begin
+      keep_sending(sender_flow, sender_digest, 2);
+      @(negedge clk_core);
+    end
+
+    // Drain the quiet one while the sender goes on
+    post_dequeue(quiet_flow, sequence_counter[quiet_flow]);
+    drain_cycle = cycle;
+    sent_before = dispatched;
+    for (int step = 0; step < 200; step++) begin
+      keep_sending(sender_flow, sender_digest, 2);
+      @(negedge clk_core);
+      if (releases_of(quiet_key, drain_cycle) == quiet_held && sender_before.size() == 0) begin
+        foreach (release_log[position]) begin
+          if (release_log[position].cycle > drain_cycle && release_log[position].microflow == quiet_key) begin
+            sender_before.push_back(releases_of(sender_key, drain_cycle)
+                                    - releases_of(sender_key, release_log[position].cycle - 1));
+          end
+        end
+      end
+    end
+    sent_during = dispatched - sent_before;
+    dispatch_queue.delete();
+
+    // Judge the rotation: the first quiet release comes within two release slots of its turn, then
+    // the two fences alternate
+    $display("starvation: quiet fence allocated %0s, %0d sender descriptors dispatched after its drain, sender releases before each quiet release %0d %0d %0d %0d",
+             quiet_first ? "first" : "second", sent_during, sender_before[0], sender_before[1], sender_before[2],
+             sender_before[3]);
+    if (sender_before.size() != quiet_held) begin
+      fail_check($sformatf("drained fence released %0d of %0d descriptors in 200 cycles while another microflow sent (pipeline model: starvation)",
+                           releases_of(quiet_key, drain_cycle), quiet_held));
+    end else begin
+      if (sender_before[0] > 2 + ROTATION_SLOTS) begin
+        fail_check($sformatf("first quiet release came after %0d sender releases, more than round robin allows",
+                             sender_before[0]));
+      end
+      for (int position = 1; position < quiet_held; position++) begin
+        if (sender_before[position] - sender_before[position - 1] > 1) begin
+          fail_check($sformatf("quiet releases %0d and %0d are %0d sender releases apart, more than round robin allows",
+                               position, position + 1, sender_before[position] - sender_before[position - 1]));
+        end
+      end
+    end
+    if (sent_during < 50) begin
+      fail_check($sformatf("the sender dispatched only %0d descriptors in 200 cycles", sent_during));
+    end
+    wait_quiet(models[0].limbo_cycles + 20);
+    expect_register(SLICE_STATUS, 32'h0080_0000, "both fences free after the episode");
+  endtask
+
+  // Round robin between drained fences while one microflow keeps sending
+  task automatic test_starvation();
+    bit [10:0] sender_flow;
+    bit [10:0] quiet_flow;
+    sender_flow = slice_flow(20);
+    quiet_flow = slice_flow(21);
+    configure(sender_flow, 1'b1, 100, 0, 1000);
+    configure(quiet_flow, 1'b1, 100, 0, 1000);
+    for (int order = 0; order < 2; order++) begin
+      $display("starvation: episode %0d", order);
+      starvation_episode(order == 0, sender_flow, 32'h57A0_0000 + order, quiet_flow, 32'h57B0_0000 + order);
+    end
+    finish_run();
+  endtask
+
+  // A drained fence's release against descriptors that take every freed output place
+  task automatic test_places();
+    bit [10:0] fenced_flow;
+    bit [10:0] other_flow;
+    descriptor_t sanctioned;
+    int episode;
+    int worst;
+    fenced_flow = slice_flow(22);
+    other_flow = slice_flow(23);
+    configure(fenced_flow, 1'b1, 100, 0, 1000);
+    configure(other_flow, 1'b0, 0, 0, 0);
+    worst = 0;
+    episode = 0;
+    for (int credit_offset = 0; credit_offset < 4; credit_offset++) begin
+      for (int send_offset = 0; send_offset < 5; send_offset++) begin
+        longint drain_cycle;
+        longint released_cycle;
+        int burst;
+        int fewest;
+        int most;
+        burst = 9 + episode % 2;
+
+        // Fence one microflow with a single held descriptor
+        fence_microflow(fenced_flow, 32'h91AC_0000 + episode, 0, sanctioned);
+        wait_quiet();
+        expect_no_verdict(sanctioned, "places: held");
+
+        // Fill the output with credits withheld
+        credits_paused = 1;
+        for (int packet = 0; packet < burst; packet++) begin
+          send(make_descriptor(other_flow, 32'h0E1E_0000, 64, 0, 1'b1));
+        end
+        wait_cycles(40);
+
+        // One descriptor and one credit every four cycles
+        credit_interval = 4;
+        credit_phase = credit_offset;
+        credits_paused = 0;
+        drain_cycle = -1;
+        released_cycle = -1;
+        fewest = 99;
+        most = 0;
+        for (int step = 0; step < 300; step++) begin
+          @(negedge clk_core);
+          if (send_offset == 4) begin
+            while (dispatch_queue.size() < 2) begin
+              send(make_descriptor(other_flow, 32'h0E1E_0000, 64, 0, 1'b1));
+            end
+          end else if (cycle % 4 == send_offset) begin
+            send(make_descriptor(other_flow, 32'h0E1E_0000, 64, 0, 1'b1));
+          end
+          if (step == 60) begin
+            post_dequeue(fenced_flow, sequence_counter[fenced_flow]);
+            drain_cycle = cycle;
+          end
+          if (step >= 20 && step < 60) begin
+            int outstanding;
+            outstanding = int'(credits_returned - verdicts_seen - 1);
+            fewest = (outstanding < fewest) ? outstanding : fewest;
+            most = (outstanding > most) ? outstanding : most;
+          end
+          if (released_cycle < 0 && seen_verdicts.exists(sanctioned.buffer_pointer)) begin
+            released_cycle = cycle;
+          end
+        end
+        $display("places: credit offset %0d, send offset %0d, burst %0d, %0d to %0d verdicts owed, release %0d cycles after the drain",
+                 credit_offset, send_offset, burst, fewest, most,
+                 (released_cycle < 0) ? -1 : released_cycle - drain_cycle);
+        if (released_cycle < 0 || released_cycle - drain_cycle > PLACES_BOUND) begin
+          fail_check($sformatf("drained fence with one held descriptor not released within %0d cycles while another microflow took the output places (pipeline model: output places)",
+                               PLACES_BOUND));
+        end else if (released_cycle - drain_cycle > worst) begin
+          worst = int'(released_cycle - drain_cycle);
+        end
+
+        // Return to full credit
+        credit_interval = 0;
+        wait_quiet(models[0].limbo_cycles + 20);
+        expect_register(SLICE_STATUS, 32'h0080_0000, "places: fence free after the episode");
+        episode++;
+      end
+    end
+    $display("places: slowest release %0d cycles after its drain", worst);
+    finish_run();
+  endtask
+
+  // Issue three descriptors back to back from an idle slice, and check the slots they took
+  task automatic send_back_to_back(descriptor_t first, descriptor_t second, descriptor_t third, string what);
+    longint base;
+    wait_quiet();
+    base = dispatched;
+    send(first);
+    send(second);
+    send(third);
+    wait_quiet();
+    if (!issue_cycle.exists(base + 2) || issue_cycle[base + 1] - issue_cycle[base] != 2
+        || issue_cycle[base + 2] - issue_cycle[base + 1] != 2) begin
+      fail_check($sformatf("%s: the three descriptors did not issue two cycles apart", what));
+    end
+  endtask
+
+  function automatic int ways_holding(bit [7:0] set_index, bit [14:0] tag, bit [31:0] words [8]);
+    int count;
+    count = 0;
+    for (int way = 0; way < 4; way++) begin
+      entry_t entry;
+      entry = entry_t'({words[2 * way + 1], words[2 * way]});
+      count += (entry.valid && entry.tag == tag);
+    end
+    return count;
+  endfunction
+
+  // Allocation forwarding and the S4-to-S3 overlay, issued two cycles apart
+  task automatic test_forward();
+    bit [10:0] flow;
+    bit [10:0] overlay_flow;
+    descriptor_t first;
+    descriptor_t second;
+    descriptor_t third;
+    flow = slice_flow(24);
+    overlay_flow = slice_flow(25);
+    configure(flow, 1'b1, 100, 0, 1000);
+    configure(overlay_flow, 1'b1, 1000, 0, 65535);
+
+    // A sanction two cycles behind a sanction joins its fence
+    $display("forward: sanctions at t + 2 and t + 4");
+    for (int episode = 0; episode < 8; episode++) begin
+      bit [31:0] digest;
+      bit [7:0] set_index;
+      bit third_held;
+      digest = digest_for(flow, bench_salt, 8'(64 + episode), 15'(16'h1200 + episode), 9'(episode));
+      set_index = 8'(64 + episode);
+      if (episode >= 4) begin
+        send(make_descriptor(flow, digest, 100, 10, 1'b1));
+      end
+      first = make_descriptor(flow, digest, (episode >= 4) ? 100 : 16383, (episode >= 4) ? 10 : 8000, 1'b1);
+      second = make_descriptor(flow, digest, 16383, 8000, 1'b1);
+      case (episode % 4)
+        0: third = make_descriptor(flow, digest, 16383, 8000, 1'b1);
+        1: third = make_descriptor(flow, digest, 100, 200, 1'b1);
+        2: third = make_descriptor(flow, digest, 100, 200, 1'b0);
+        default: third = make_descriptor(flow, digest, 1, 101, 1'b1);
+      endcase
+      send_back_to_back(first, second, third, "forward");
+      expect_verdict(first, 1'b0, CAUSE_PASSED, "forward: first of the microflow");
+      expect_no_verdict(second, "forward: sanction with a free context");
+      expect_no_verdict(third, "forward: sanction two cycles behind joins the new fence");
+      expect_register(SLICE_STATUS, 32'h0080_0000 - 32'h0002_0000 + 32'h0000_0100, "forward: one context, two held");
+      check_register(SLICE_STATUS);
+      for (int way = 0; way < 4; way++) begin
+        check_entry(way, set_index);
+      end
+      send_dequeue(flow, first.ll_sequence);
+      wait_quiet(models[0].limbo_cycles + 20);
+      expect_verdict(second, 1'b1, CAUSE_RELEASED, "forward: released");
+      expect_verdict(third, 1'b1, CAUSE_RELEASED, "forward: released after it");
+      expect_register(SLICE_STATUS, 32'h0080_0000, "forward: context free");
+    end
+
+    // Two new microflows of one set, the second hit two cycles later, with zero to four ways in use
+    $display("forward: overlay of new entries");
+    for (int episode = 0; episode < 10; episode++) begin
+      bit [7:0] set_index;
+      bit [31:0] words [8];
+      bit [31:0] x_digest;
+      bit [31:0] y_digest;
+      int filled;
+      set_index = 8'(96 + episode);
+      filled = episode % 5;
+      for (int way = 0; way < filled; way++) begin
+        send(make_descriptor(overlay_flow, digest_for(overlay_flow, bench_salt, set_index, 15'(16'h0100 + way), 9'(way)),
+                             1000 * (way + 1), 1024, 1'b1));
+      end
+      x_digest = digest_for(overlay_flow, bench_salt, set_index, 15'(16'h0200 + episode), 9'(episode + 7));
+      y_digest = digest_for(overlay_flow, bench_salt, set_index, 15'(16'h0300 + episode), 9'(episode + 9));
+      first = make_descriptor(overlay_flow, x_digest, (episode % 2) ? 16383 : 60000 * 1024 / 4096, 4096, 1'b1);
+      second = make_descriptor(overlay_flow, y_digest, 50000 * 1024 / 4096, 4096, 1'b1);
+      third = make_descriptor(overlay_flow, y_digest, 64, 16, 1'b1);
+      send_back_to_back(first, second, third, "overlay");
+      expect_verdict(third, 1'b0, CAUSE_PASSED, "overlay: second packet of the new microflow");
+      for (int way = 0; way < 4; way++) begin
+        check_entry(way, set_index);
+        read_register(12'({2'(way), set_index, 1'b0}), words[2 * way]);
+        read_register(12'({2'(way), set_index, 1'b1}), words[2 * way + 1]);
+      end
+      if (ways_holding(set_index, hash_tag(overlay_flow, y_digest, bench_salt), words) != 1
+          || ways_holding(set_index, hash_tag(overlay_flow, x_digest, bench_salt), words) != 1) begin
+        fail_check($sformatf("overlay with %0d ways in use: X in %0d ways, Y in %0d ways, expected one each",
+                             filled, ways_holding(set_index, hash_tag(overlay_flow, x_digest, bench_salt), words),
+                             ways_holding(set_index, hash_tag(overlay_flow, y_digest, bench_salt), words)));
+      end
+    end
+    finish_run();
+  endtask
+
   // Run one test
   initial begin
     rst_core_n = 1'b0;
@@ -1789,6 +2391,9 @@ module qps_slice_tb;
     time_step = 0;
     time_count = 0;
     credit_percent = 100;
+    credit_interval = 0;
+    credit_phase = 0;
+    credits_paused = 0;
     next_pointer = 20'h00100;
     dispatched = 0;
     verdicts_seen = 0;
@@ -1831,6 +2436,9 @@ module qps_slice_tb;
       "reserve": test_reserve();
       "aging": test_aging();
       "registers": test_registers();
+      "starvation": test_starvation();
+      "places": test_places();
+      "forward": test_forward();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
     if (failures > 0) begin

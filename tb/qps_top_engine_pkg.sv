@@ -107,6 +107,10 @@ package qps_top_engine_pkg;
   // Acceptance edges per slice, for table reads against traffic
   longint  slice_accepts[SLICES][$];
 
+  // Most held descriptors seen per slice, and slices with unpredicted microflows
+  int      max_held[SLICES];
+  bit      slice_wild[SLICES];
+
   // Timebase
   bit        time_known = 1'b0;
   longint    time_anchor_cycle = 0;
@@ -195,6 +199,7 @@ package qps_top_engine_pkg;
       model.slices[s].ticks = 0;
       slice_order[s].delete();
       slice_accepts[s].delete();
+      max_held[s] = 0;
     end
     event_log.delete();
     microflow_order.delete();
@@ -214,6 +219,9 @@ package qps_top_engine_pkg;
       flow_sequence[f] = 16'(f * 37);
       flow_withheld[f] = 1'b0;
       flow_wild[f] = 1'b0;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      slice_wild[s] = 1'b0;
     end
     model_core_reset();
   endfunction
@@ -237,6 +245,7 @@ package qps_top_engine_pkg;
     mf_delay_high.push_back(0);
     if (kind == KIND_WILD) begin
       flow_wild[flow] = 1'b1;
+      slice_wild[flow[1:0]] = 1'b1;
     end
     return id;
   endfunction
@@ -412,6 +421,9 @@ package qps_top_engine_pkg;
     end
     if (outcome.allocated) begin
       last_allocation[f] = at_cycle;
+    end
+    if (model.slices[s].held_total() > max_held[s]) begin
+      max_held[s] = model.slices[s].held_total();
     end
     if (outcome.held) begin
       e.held = 1'b1;

@@ -129,6 +129,10 @@ module qps_top_tb;
   longint window_accepts = 0;
   longint stalled_edges = 0;
 
+  // Slices of the verdicts taken while the merge order is recorded
+  bit merge_capture = 1'b0;
+  int merge_order[$];
+
   // Release hook for the reserve run
   bit [10:0] watch_flow = '0;
   bit watch_on = 1'b0;
@@ -407,6 +411,9 @@ module qps_top_tb;
       verdict = qm_verdict;
       if (qm_verdict_ready) begin
         check_verdict(verdict, edge_count, low_latency_entry);
+        if (merge_capture) begin
+          merge_order.push_back(int'(verdict[20:19]));
+        end
         if (watch_on && verdict[29:19] == watch_flow && verdict[1:0] == 2'd2) begin
           watch_releases++;
           if (edge_count < watch_earliest_edge) begin
@@ -900,6 +907,12 @@ module qps_top_tb;
           expect_model_register(slice_address(s, 12'h803), "UNFENCED_SANCTIONS");
           expect_model_register(slice_address(s, 12'h805), "STALE_REDIRECTS");
         end
+
+        // Expect no reserve wait where the buffer never came near its reserve
+        if (!slice_wild[s] && max_held[s] < BUFFER_ENTRIES - 16) begin
+          expect_register(slice_address(s, 12'h806), 32'h0,
+                          $sformatf("RESERVE_STALLS with at most %0d descriptors held", max_held[s]));
+        end
       end
       if (!lost_allowed) begin
         expect_register(16'h3002, 32'h0, "LOST_EVENTS");
@@ -958,6 +971,7 @@ module qps_top_tb;
       int id;
       int target;
       int probe[2];
+      int slice_walk[16] = '{0, 0, 1, 0, 2, 0, 3, 1, 1, 2, 1, 3, 2, 2, 3, 3};
       for (int s = 0; s < SLICES; s++) begin
         write_config(11'(4 + s), 1'b1, 100, 3, 60000);
         for (int i = 0; i < 3; i++) begin
@@ -965,8 +979,11 @@ module qps_top_tb;
         end
         ids[s][3] = new_microflow(11'(8 + s), 33);
       end
+
+      // Walk the slices so that each one is served alone after every slice, the merge's last
+      // winner included
       for (int i = 0; i < 48; i++) begin
-        id = ids[i % SLICES][(i / SLICES) % 4];
+        id = ids[slice_walk[i % 16]][(i / SLICES) % 4];
         send_one(id, (i % 7 == 3) ? 0 : 1, int'($urandom_range(1500, 64)), int'($urandom_range(300)));
         wait_quiet(200);
         wait_cycles(int'($urandom_range(9)));
@@ -1057,7 +1074,74 @@ module qps_top_tb;
       wait_quiet(5000);
       $display("cycle %0d: %0d verdict cycles stalled by back-pressure", edge_count, stalled_edges);
       sample_entries(16);
+
+      // Merge order between backlogged slices
+      for (int s = 0; s < SLICES; s++) begin
+        merge_members.delete();
+        merge_members.push_back(s);
+        merge_members.push_back((s + 1) % SLICES);
+        check_merge_order();
+      end
+      merge_members.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        merge_members.push_back(s);
+      end
+      check_merge_order();
       final_checks(1'b0, 1'b0);
+    endtask
+
+    // Back up the given slices behind a stopped queue manager, then check that the merge serves
+    // them round robin. Each verdict FIFO holds four when qm_verdict_ready rises, so the grants
+    // stay strictly cyclic for 3n + 1 verdicts of n slices. The check starts at the fifth verdict,
+    // which leaves room for every verdict already past the arbiter.
+    int merge_members[$];
+    int merge_microflow[SLICES] = '{-1, -1, -1, -1};
+
+    task automatic check_merge_order();
+      int count;
+      int position;
+      int expected;
+      string members_text;
+      count = merge_members.size();
+      members_text = "";
+      foreach (merge_members[m]) begin
+        members_text = {members_text, $sformatf(" %0d", merge_members[m])};
+        if (merge_microflow[merge_members[m]] < 0) begin
+          merge_microflow[merge_members[m]] = new_microflow(11'(4 * 70 + merge_members[m]), 60);
+        end
+      end
+      $display("cycle %0d: merge order of slices%s behind a stopped queue manager", edge_count,
+               members_text);
+      ready_mode = 0;
+      wait_cycles(4);
+      for (int i = 0; i < 16; i++) begin
+        foreach (merge_members[m]) begin
+          send_one(merge_microflow[merge_members[m]], i % 2, 100, 10);
+        end
+      end
+      wait_cycles(400);
+      merge_order.delete();
+      merge_capture = 1'b1;
+      ready_mode = 1;
+      wait_quiet(3000);
+      merge_capture = 1'b0;
+      if (merge_order.size() < 3 * count + 1) begin
+        fail($sformatf("merge order: only %0d verdicts recorded", merge_order.size()));
+        return;
+      end
+      for (position = 4; position < 3 * count; position++) begin
+        expected = -1;
+        foreach (merge_members[m]) begin
+          if (merge_members[m] == merge_order[position]) begin
+            expected = merge_members[(m + 1) % count];
+          end
+        end
+        if (merge_order[position + 1] != expected) begin
+          fail($sformatf("merge order: verdict %0d came from slice %0d after slice %0d, expected slice %0d",
+                         position + 1, merge_order[position + 1], merge_order[position], expected));
+          return;
+        end
+      end
     endtask
 
     function automatic int way_of(int id);
@@ -1150,7 +1234,7 @@ module qps_top_tb;
       expect_entry(1, 12, way_of(stale), "entry after stale redirects");
 
       // Use every context, then sanction once more and miss into a fully fenced set
-      $display("cycle %0d: sixteen fences in slice 2", edge_count);
+      $display("cycle %0d: all %0d fences in slice 2", edge_count, FENCE_CONTEXTS);
       write_config(11'd6, 1'b1, 100, 0, 20000);
       for (int i = 0; i < FENCE_CONTEXTS; i++) begin
         ids.push_back(new_microflow(11'd6, (i < 4) ? 40 : 37 + i));
@@ -1161,7 +1245,7 @@ module qps_top_tb;
         send_one(ids[i], 1, 16000, 2000);
       end
       wait_quiet(1000);
-      expect_slice_status(2, FENCE_CONTEXTS, BUFFER_ENTRIES - FENCE_CONTEXTS, 1'b0, "sixteen fences");
+      expect_slice_status(2, FENCE_CONTEXTS, BUFFER_ENTRIES - FENCE_CONTEXTS, 1'b0, "every fence busy");
       unfenced = new_microflow(11'd6, 60);
       send_one(unfenced, 1, 16000, 50);
       send_one(unfenced, 1, 16000, 2000);
@@ -1174,10 +1258,10 @@ module qps_top_tb;
       expect_entry(2, 60, way_of(unfenced), "entry of an unfenced sanction");
       expect_model_register(slice_address(2, 12'h803), "UNFENCED_SANCTIONS");
 
-      // Drain all sixteen with one event
+      // Drain them all with one event
       dequeue(11'd6, flow_sequence[6] - 16'd1);
       wait_quiet(2000);
-      expect_slice_status(2, 0, BUFFER_ENTRIES, 1'b0, "all sixteen fences freed");
+      expect_slice_status(2, 0, BUFFER_ENTRIES, 1'b0, "every fence freed");
 
       // Sustained fencing with the queue manager's dequeue events
       $display("cycle %0d: sustained fencing over all slices", edge_count);
@@ -1202,6 +1286,217 @@ module qps_top_tb;
       wait_quiet(20000);
       sample_entries(16);
       final_checks(1'b0, 1'b0);
+    endtask
+
+    // Run: every fence context and the whole hold buffer of every slice
+    task automatic test_fill();
+      fill_contexts(0);
+      for (int held = BUFFER_ENTRIES - BUFFER_RESERVE - 4; held < BUFFER_ENTRIES - BUFFER_RESERVE - 1;
+           held++) begin
+        fill_buffer(held);
+      end
+      fill_contexts(1);
+      expire_timers();
+      final_checks(1'b0, 1'b0);
+    endtask
+
+    // Fence every context of every slice with three held descriptors each, sanction once more with
+    // no context free, then drain each slice's contexts with one dequeue event
+    task automatic fill_contexts(int round);
+      int ids[SLICES][$];
+      bit [10:0] flow[SLICES];
+      $display("cycle %0d: all %0d contexts of every slice, round %0d", edge_count, FENCE_CONTEXTS,
+               round);
+      for (int s = 0; s < SLICES; s++) begin
+        flow[s] = 11'(4 * (40 + round) + s);
+        write_config(flow[s], 1'b1, 100, 0, 20000);
+      end
+
+      // Record a low-latency sequence for each microflow
+      for (int i = 0; i <= FENCE_CONTEXTS; i++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          ids[s].push_back(new_microflow(flow[s], 100 + 20 * round + i));
+          send_one(ids[s][i], 1, 16000, 50);
+        end
+      end
+      wait_quiet(2000);
+
+      // Sanction each microflow and hold two more behind it
+      for (int i = 0; i < FENCE_CONTEXTS; i++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          send_one(ids[s][i], 1, 16383, 65535);
+        end
+      end
+      for (int j = 0; j < 2; j++) begin
+        for (int i = 0; i < FENCE_CONTEXTS; i++) begin
+          for (int s = 0; s < SLICES; s++) begin
+            send_one(ids[s][i], j, 1000, 50);
+          end
+        end
+      end
+      wait_quiet(2000);
+      for (int s = 0; s < SLICES; s++) begin
+        expect_slice_status(s, FENCE_CONTEXTS, BUFFER_ENTRIES - 3 * FENCE_CONTEXTS, 1'b0,
+                            "every context busy");
+      end
+
+      // Sanction once more with every context busy
+      for (int s = 0; s < SLICES; s++) begin
+        send_one(ids[s][FENCE_CONTEXTS], 1, 16383, 65535);
+      end
+      wait_quiet(1000);
+      for (int s = 0; s < SLICES; s++) begin
+        expect_model_register(slice_address(s, 12'h803), "UNFENCED_SANCTIONS with every context busy");
+        expect_entry(s, 100 + 20 * round + FENCE_CONTEXTS, way_of(ids[s][FENCE_CONTEXTS]),
+                     "entry of an unfenced sanction");
+      end
+
+      // Drain every context of a slice with one event
+      for (int s = 0; s < SLICES; s++) begin
+        dequeue(flow[s], flow_sequence[flow[s]] - 16'd1);
+      end
+      wait_dequeued();
+      wait_quiet(4000);
+      for (int s = 0; s < SLICES; s++) begin
+        expect_slice_status(s, 0, BUFFER_ENTRIES, 1'b0, "every context freed");
+      end
+    endtask
+
+    // Hold 121 to 123 descriptors behind one fence in every slice, then sanction a second
+    // microflow that sends five descriptors back to back. Issue must stop with exactly the reserve
+    // free, because a sanction in S4 and the descriptor in its lookup behind it count as holds in
+    // flight when the next descriptor would issue.
+    task automatic fill_buffer(int held);
+      int first[SLICES];
+      int second[SLICES];
+      bit [10:0] first_flow[SLICES];
+      bit [10:0] second_flow[SLICES];
+      bit [15:0] recorded[SLICES];
+      bit [31:0] stalls[SLICES];
+      bit [31:0] data;
+      int c;
+      bit releasing;
+      int waited;
+      $display("cycle %0d: %0d descriptors held in every slice, then a sanction back to back",
+               edge_count, held);
+      for (int s = 0; s < SLICES; s++) begin
+        first_flow[s] = 11'(4 * 50 + s);
+        second_flow[s] = 11'(4 * 51 + s);
+        write_config(first_flow[s], 1'b1, 100, 0, 20000);
+        write_config(second_flow[s], 1'b1, 100, 0, 20000);
+        first[s] = new_microflow(first_flow[s], 140);
+        second[s] = new_microflow(second_flow[s], 141);
+        send_one(first[s], 1, 16000, 50);
+        send_one(second[s], 1, 16000, 50);
+        reg_read_word(slice_address(s, 12'h806), stalls[s]);
+      end
+      wait_quiet(1000);
+
+      // Fence the first microflow and fill the buffer behind it
+      for (int s = 0; s < SLICES; s++) begin
+        send_one(first[s], 1, 16383, 65535);
+      end
+      for (int i = 1; i < held; i++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          send_one(first[s], i % 3 == 0 ? 0 : 1, 64 + i, 50);
+        end
+      end
+      wait_quiet(2000);
+      for (int s = 0; s < SLICES; s++) begin
+        expect_slice_status(s, 1, BUFFER_ENTRIES - held, 1'b0, "hold buffer before the sanction");
+      end
+
+      // Sanction the second microflow with four more right behind it
+      for (int s = 0; s < SLICES; s++) begin
+        send_one(second[s], 1, 16383, 65535);
+        for (int i = 0; i < 4; i++) begin
+          send_one(second[s], 1, 200 + i, 50);
+        end
+      end
+      wait_sent();
+      wait_cycles(300);
+      for (int s = 0; s < SLICES; s++) begin
+        expect_slice_status(s, 2, BUFFER_RESERVE, 1'b0, "hold buffer at its reserve");
+        reg_read_word(slice_address(s, 12'h806), data);
+        if (data[15:0] <= stalls[s][15:0]) begin
+          fail($sformatf("slice %0d RESERVE_STALLS stayed at %0d while descriptors waited", s, data));
+        end
+      end
+
+      // Release the first fence; the waiting descriptors then join the second
+      for (int s = 0; s < SLICES; s++) begin
+        c = context_of(first[s]);
+        if (c < 0) begin
+          fail($sformatf("slice %0d: the model holds no fence for the first microflow", s));
+          return;
+        end
+        recorded[s] = model.slices[s].contexts[c].recorded;
+        dequeue(first_flow[s], recorded[s]);
+      end
+      wait_dequeued();
+      waited = 0;
+      releasing = 1'b1;
+      while (releasing && !finished) begin
+        wait_cycles(16);
+        waited += 16;
+        releasing = 1'b0;
+        for (int s = 0; s < SLICES; s++) begin
+          c = context_of(first[s]);
+          if (c >= 0 && model.slices[s].contexts[c].held.size() != 0) begin
+            releasing = 1'b1;
+          end
+        end
+        if (waited > 4000) begin
+          fail("the first fence was not released");
+          releasing = 1'b0;
+        end
+      end
+      wait_cycles(100);
+      for (int s = 0; s < SLICES; s++) begin
+        c = context_of(second[s]);
+        if (c < 0) begin
+          fail($sformatf("slice %0d: the model holds no fence for the second microflow", s));
+          return;
+        end
+        dequeue(second_flow[s], model.slices[s].contexts[c].recorded);
+      end
+      wait_dequeued();
+      wait_quiet(4000);
+      for (int s = 0; s < SLICES; s++) begin
+        expect_slice_status(s, 0, BUFFER_ENTRIES, 1'b0, "hold buffer empty again");
+      end
+    endtask
+
+    // Let a fence in every slice drain by its hold timer alone
+    task automatic expire_timers();
+      int ids[SLICES];
+      bit [10:0] flow;
+      $display("cycle %0d: hold timers of two units in every slice", edge_count);
+      for (int s = 0; s < SLICES; s++) begin
+        reg_write_word(slice_address(s, 12'h802), 32'd2);
+        flow = 11'(4 * 52 + s);
+        write_config(flow, 1'b1, 100, 0, 20000);
+        ids[s] = new_microflow(flow, 142);
+        send_one(ids[s], 1, 16000, 50);
+      end
+      wait_quiet(1000);
+      for (int s = 0; s < SLICES; s++) begin
+        send_one(ids[s], 1, 16383, 65535);
+        for (int i = 0; i < 3; i++) begin
+          send_one(ids[s], 1, 300, 50);
+        end
+      end
+
+      // Wait past two time units, then for the releases
+      wait_cycles(3 * 900);
+      wait_quiet(2000);
+      for (int s = 0; s < SLICES; s++) begin
+        expect_model_register(slice_address(s, 12'h800), "STATUS after a timer drain");
+        expect_model_register(slice_address(s, 12'h804), "TIMER_DRAINS after a timer drain");
+        reg_write_word(slice_address(s, 12'h800), 32'h1);
+        reg_write_word(slice_address(s, 12'h802), 32'd10000);
+        expect_slice_status(s, 0, BUFFER_ENTRIES, 1'b0, "TIMER cleared");
+      end
     endtask
 
     // Run: one fenced flow without dequeue events while the others run
@@ -1404,6 +1699,20 @@ module qps_top_tb;
       if (data !== 32'h0 && data !== 32'h8000_0033) begin
         fail($sformatf("word written across rst_reg_n reads 0x%08h", data));
       end
+
+      // Access the registers in test_mode with scan_en low, where the reset ports act directly
+      $display("cycle %0d: register accesses and rst_reg_n in test_mode", edge_count);
+      @(posedge clk_core);
+      test_mode <= 1'b1;
+      expect_register(slice_address(1, 12'h801), 32'h9E37_79B9, "SALT read in test_mode");
+      write_config(11'd2039, 1'b1, 7, 9, 11);
+      expect_config(11'd2039, "word written in test_mode");
+      pulse_reg_reset(65.0);
+      write_config(11'd2039, 1'b0, 12, 13, 14);
+      expect_config(11'd2039, "word written after rst_reg_n in test_mode");
+      @(posedge clk_core);
+      test_mode <= 1'b0;
+      expect_register(16'h3001, 32'd900, "PRESCALE read after test_mode");
 
       producer_on = 1'b0;
       wait_quiet(5000);
@@ -1648,76 +1957,94 @@ module qps_top_tb;
       return count;
     endfunction
 
-    // Run: aging sweep with PRESCALE 1
+    // Run: aging sweep and decay products with PRESCALE 1
+    localparam int SWEEP_MARGIN = 300;
+    localparam int PHASE_BUDGET = 6000;
+
     task automatic test_aging();
-      int probe;
-      int flow_id;
-      bit [63:0] entry;
-      bit [15:0] last_update;
-      bit [15:0] elapsed_request;
-      bit [15:0] elapsed_acknowledge;
-      longint request;
-      longint acknowledge;
-      longint learned;
+      int aged[SLICES];
+      int later[SLICES];
+      int phase_first;
+      int phase;
+      int attempts;
+      longint first_written;
+      longint later_written;
+      longint switch_start;
 
       // Learn the time exactly from a probe's stamp
-      reg_write_word(16'h3001, 32'd1);
       time_known = 1'b0;
+      reg_write_word(16'h3001, 32'd1);
       wait_cycles(1000);
       write_config(11'd29, 1'b1, 500, 0, 65535);
-      write_config(11'd25, 1'b1, 500, 2, 55000);
-      probe = new_microflow(11'd29, 5);
-      send_one(probe, 1, 64, 1);
-      wait_quiet(200);
-      read_entry(1, 5, 0, entry);
-      learned = model.slices[0].time_now + longint'(16'(entry[31:16] - 16'(model.slices[0].time_now)));
-      anchor_time(tracked_accept(probe), learned, 1);
-      time_suspect[1][5][0] = 1'b0;
-      model.slices[1].flow_table[5][0].last_update = entry[31:16];
-      model.slices[1].entry_time[5][0] = learned;
-      $display("cycle %0d: probe stamp %0d learned from the table", edge_count, entry[31:16]);
+      for (int s = 0; s < SLICES; s++) begin
+        write_config(11'(24 + s), 1'b1, 500, 2, 55000);
+      end
+      setup_decay_trials();
+      learn_time(5, phase_first);
 
-      // Build a score, pause 8,000 units, resume
-      flow_id = new_microflow(11'd25, 6);
-      for (int i = 0; i < 8; i++) begin
-        send_one(flow_id, 1, 16383, 500);
-        wait_cycles(20);
+      // Build a score in every slice, pause 8,000 units, resume
+      for (int s = 0; s < SLICES; s++) begin
+        aged[s] = new_microflow(11'(24 + s), 6);
       end
-      wait_quiet(500);
-      expect_entry(1, 6, 0, "score built at PRESCALE 1");
-      $display("cycle %0d: pause of 8000 time units", edge_count);
-      wait_cycles(8000);
-      send_one(flow_id, 1, 100, 600);
+      build_scores(aged, 8);
+      for (int s = 0; s < SLICES; s++) begin
+        expect_entry(s, 6, way_of(aged[s]), "score built at PRESCALE 1");
+      end
+      $display("cycle %0d: pause of 8000 time units with decay trials", edge_count);
+      decay_trials_until(edge_count + 8000);
+      for (int s = 0; s < SLICES; s++) begin
+        send_one(aged[s], 1, 100, 600);
+      end
       wait_quiet(200);
-      expect_entry(1, 6, 0, "entry after a pause of 8000 units");
-      for (int i = 0; i < 8; i++) begin
-        send_one(flow_id, 1, 16383, 500);
-        wait_cycles(20);
+      for (int s = 0; s < SLICES; s++) begin
+        expect_entry(s, 6, way_of(aged[s]), "entry after a pause of 8000 units");
       end
-      wait_quiet(500);
-      expect_entry(1, 6, 0, "score rebuilt");
+      build_scores(aged, 8);
+      for (int s = 0; s < SLICES; s++) begin
+        expect_entry(s, 6, way_of(aged[s]), "score rebuilt");
+      end
+      first_written = last_accept(aged);
 
-      // Pause 70,000 units; the sweep must have clamped the time
-      $display("cycle %0d: pause of 70000 time units", edge_count);
-      wait_cycles(70000);
-      request = edge_count;
-      read_entry(1, 6, 0, entry);
-      acknowledge = edge_count;
-      last_update = entry[31:16];
-      elapsed_request = stamp_at(request) - last_update;
-      elapsed_acknowledge = stamp_at(acknowledge) - last_update;
-      if (entry[63:32] !== 32'(entry_of(1, 6, 0) >> 32) ||
-          entry[15:0] !== entry_of(1, 6, 0).ll_sequence) begin
-        fail($sformatf("aging sweep changed more than the time: 0x%016h, model %s", entry,
-                       entry_text(entry_of(1, 6, 0))));
+      // Write a second group of entries whose sweep visits fall after the phase change below
+      $display("cycle %0d: entries left for 49152 units, decay trials meanwhile", edge_count);
+      decay_trials_until(first_written + 16384 + SWEEP_MARGIN + PHASE_BUDGET);
+      for (int s = 0; s < SLICES; s++) begin
+        later[s] = new_microflow(11'(24 + s), 9);
       end
-      if (elapsed_acknowledge < 16'h8000 || elapsed_request > 16'(32768 + 16384)) begin
-        fail($sformatf("after 70000 units the elapsed time is %0d, outside 32768 to 49152",
-                       elapsed_acknowledge));
+      build_scores(later, 4);
+      later_written = last_accept(later);
+
+      // Every first entry must have been clamped by the sweep
+      decay_trials_until(first_written + 49152 + SWEEP_MARGIN);
+      for (int s = 0; s < SLICES; s++) begin
+        check_swept(aged[s], "first group");
       end
-      send_one(flow_id, 1, 100, 600);
-      wait_quiet(200);
-      expect_entry(1, 6, 0, "entry after a pause of 70000 units");
+
+      // Move TIME by an odd number of core cycles against the slices' issue phase
+      switch_start = edge_count;
+      attempts = 0;
+      phase = phase_first;
+      while (phase == phase_first && attempts < 8 && !finished) begin
+        time_known = 1'b0;
+        reg_write_word(16'h3001, 32'd2);
+        wait_cycles(7 * attempts + 3);
+        reg_write_word(16'h3001, 32'd1);
+        learn_time(10 + attempts, phase);
+        attempts++;
+      end
+      if (phase == phase_first) begin
+        fail("TIME kept its phase against the core clock after eight PRESCALE changes");
+      end
+      $display("cycle %0d: TIME phase changed in %0d cycles", edge_count, edge_count - switch_start);
+      if (edge_count - switch_start > PHASE_BUDGET) begin
+        $display("note: the phase change took longer than the %0d cycles planned for it", PHASE_BUDGET);
+      end
+
+      // Every second entry must have been clamped in the new phase
+      decay_trials_until(later_written + 49152 + SWEEP_MARGIN);
+      for (int s = 0; s < SLICES; s++) begin
+        check_swept(later[s], "second group");
+      end
 
       // PRESCALE 0 acts as 1
       reg_write_word(16'h3001, 32'd0);
@@ -1739,12 +2066,263 @@ module qps_top_tb;
                          tracked_accept(microflow_count - 1) - tracked_accept(microflow_count - 2)));
         end
       end
+      $display("cycle %0d: %0d decay trials checked", edge_count, decay_trials);
       final_checks(1'b0, 1'b0);
     endtask
 
     function automatic longint tracked_accept(int id);
       return microflow_accept[id];
     endfunction
+
+    function automatic longint last_accept(int ids[SLICES]);
+      longint latest;
+      latest = 0;
+      foreach (ids[s]) begin
+        if (tracked_accept(ids[s]) > latest) begin
+          latest = tracked_accept(ids[s]);
+        end
+      end
+      return latest;
+    endfunction
+
+    // Learn TIME from a probe's stamp read back from the table. The parity of TIME against the
+    // core cycle count tells on which cycles the sweep steps are requested.
+    task automatic learn_time(int set, output int parity);
+      int probe;
+      int way;
+      bit [63:0] entry;
+      longint learned;
+      probe = new_microflow(11'd29, set);
+      send_one(probe, 1, 64, 1);
+      wait_quiet(200);
+      way = way_of(probe);
+      read_entry(1, set, way, entry);
+      learned = model.slices[0].time_now + longint'(16'(entry[31:16] - 16'(model.slices[0].time_now)));
+      anchor_time(tracked_accept(probe), learned, 1);
+      time_suspect[1][set][way] = 1'b0;
+      model.slices[1].flow_table[set][way].last_update = entry[31:16];
+      model.slices[1].entry_time[set][way] = learned;
+      parity = int'((tracked_accept(probe) - learned) & 1);
+      $display("cycle %0d: probe stamp %0d learned from the table, phase %0d", edge_count, entry[31:16],
+               parity);
+    endtask
+
+    task automatic build_scores(int ids[SLICES], int count);
+      for (int i = 0; i < count; i++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          send_one(ids[s], 1, 16383, 500);
+        end
+        wait_cycles(20);
+      end
+      wait_quiet(500);
+    endtask
+
+    // Check that the sweep clamped an entry left alone for 49,152 units, then score it again
+    task automatic check_swept(int id, string what);
+      bit [63:0] entry;
+      bit [15:0] last_update;
+      bit [15:0] elapsed_request;
+      bit [15:0] elapsed_acknowledge;
+      longint request;
+      longint acknowledge;
+      int s;
+      int way;
+      s = mf_slice[id];
+      way = way_of(id);
+      request = edge_count;
+      read_entry(s, mf_set[id], way, entry);
+      acknowledge = edge_count;
+      last_update = entry[31:16];
+      elapsed_request = stamp_at(request) - last_update;
+      elapsed_acknowledge = stamp_at(acknowledge) - last_update;
+      if (entry[63:32] !== 32'(entry_of(s, mf_set[id], way) >> 32) ||
+          entry[15:0] !== entry_of(s, mf_set[id], way).ll_sequence) begin
+        fail($sformatf("%s: aging sweep changed more than the time in slice %0d: 0x%016h, model %s", what,
+                       s, entry, entry_text(entry_of(s, mf_set[id], way))));
+      end
+      if (elapsed_acknowledge < 16'h8000 || elapsed_request > 16'(32768 + 16384 + SWEEP_INTERVAL)) begin
+        fail($sformatf("%s: slice %0d elapsed time %0d after 49152 units, outside 32768 to 49168", what,
+                       s, elapsed_acknowledge));
+      end
+      send_one(id, 1, 100, 600);
+      wait_quiet(200);
+      expect_entry(s, mf_set[id], way, $sformatf("%s: entry after its sweep", what));
+    endtask
+
+    // Decay trials. Each trial raises an entry to 65,535, scores it again after an elapsed time
+    // chosen for a target product, and learns from the verdict whether the decayed score reached a
+    // chosen level. Products range over the 16-bit score and just past 2^16 to 2^19, where every
+    // decay must clear the score. Every descriptor carries a sequence half the space behind the
+    // entry's, so a sanction is redirected at once and no fence forms.
+    int decay_ids[SLICES][WAYS];
+    int decay_rate[SLICES][WAYS];
+    int decay_trials = 0;
+
+    task automatic setup_decay_trials();
+      bit [10:0] flow;
+      for (int w = 0; w < WAYS; w++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          flow = 11'(4 * (80 + w) + s);
+          decay_rate[s][w] = int'($urandom_range(4095, 64));
+          write_config(flow, 1'b1, 0, decay_rate[s][w], 65534);
+          decay_ids[s][w] = new_microflow(flow, 200);
+        end
+      end
+    endtask
+
+    function automatic bit has_entry(int id);
+      int s;
+      s = mf_slice[id];
+      for (int w = 0; w < WAYS; w++) begin
+        if (entry_of(s, mf_set[id], w).valid && entry_of(s, mf_set[id], w).tag == 15'(mf_tag[id])) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Queue a trial descriptor whose sequence is stale against the entry
+    task automatic send_stale(int id, int length, int delay);
+      stimulus_t d;
+      d = make_descriptor(id, 1, length, delay);
+      if (has_entry(id)) begin
+        d.fields.ll_sequence = entry_of(mf_slice[id], mf_set[id], way_of(id)).ll_sequence + 16'h8000;
+      end
+      send(d);
+    endtask
+
+    int decay_state[SLICES * WAYS];
+    longint decay_due[SLICES * WAYS];
+    longint decay_pushed[SLICES * WAYS];
+    int decay_level[SLICES * WAYS];
+    bit decay_running = 1'b0;
+
+    // Run trials until a deadline while other rates are written in the background
+    task automatic decay_trials_until(longint deadline);
+      bit [31:0] data;
+      bit [31:0] expected;
+      int id;
+      for (int e = 0; e < SLICES * WAYS; e++) begin
+        decay_state[e] = 0;
+        decay_pushed[e] = 0;
+      end
+      decay_running = 1'b1;
+      fork
+        run_decay_trials(deadline - 1000);
+        change_decay_rates();
+      join
+      wait_quiet(1000);
+
+      // Read the scores back
+      for (int e = 0; e < SLICES * WAYS; e++) begin
+        id = decay_ids[e % SLICES][e / SLICES];
+        if (!has_entry(id)) begin
+          continue;
+        end
+        reg_read_word(slice_address(mf_slice[id], (way_of(id) << 9) | (200 << 1) | 1), data);
+        expected = 32'(entry_of(mf_slice[id], 200, way_of(id)) >> 32);
+        if (data !== expected) begin
+          fail($sformatf("decay trial: slice %0d way %0d read 0x%08h, expected 0x%08h (rate %0d)",
+                         mf_slice[id], way_of(id), data, expected, decay_rate[e % SLICES][e / SLICES]));
+        end
+      end
+      while (edge_count < deadline && !finished) begin
+        @(posedge clk_core);
+      end
+    endtask
+
+    // Give a trial entry's service flow a new aging rate between two of its trials
+    task automatic change_decay_rates();
+      int e;
+      int rate;
+      while (decay_running && !finished) begin
+        e = int'($urandom_range(SLICES * WAYS - 1));
+        while (decay_running && decay_state[e] != 0) begin
+          @(posedge clk_core);
+        end
+        if (!decay_running) begin
+          break;
+        end
+        decay_state[e] = 4;
+        rate = int'($urandom_range(4095, 64));
+        write_config(11'(4 * (80 + e / SLICES) + e % SLICES), 1'b1, 0, rate, 65534);
+        decay_rate[e % SLICES][e / SLICES] = rate;
+        decay_state[e] = 0;
+      end
+    endtask
+
+    task automatic run_decay_trials(longint stop);
+      longint next_push;
+      int first;
+      int e;
+      int id;
+      int rate;
+      int product;
+      int elapsed;
+      bit [10:0] flow;
+      next_push = edge_count;
+      first = 0;
+      while (edge_count < stop && !finished) begin
+        @(posedge clk_core);
+
+        // Follow the trials whose last descriptor has been accepted
+        for (e = 0; e < SLICES * WAYS; e++) begin
+          id = decay_ids[e % SLICES][e / SLICES];
+          if (!(decay_state[e] inside {1, 3}) || !microflow_accept.exists(id) ||
+              microflow_accept[id] < decay_pushed[e]) begin
+            continue;
+          end
+          if (decay_state[e] == 3) begin
+            decay_state[e] = 0;
+            decay_trials++;
+            continue;
+          end
+          rate = decay_rate[e % SLICES][e / SLICES];
+          if ($urandom_range(9) < 3) begin
+            product = int'($urandom_range(65535));
+          end else begin
+            product = (1 << $urandom_range(19, 16)) + int'($urandom_range(65535));
+          end
+          elapsed = product / rate;
+          elapsed = (elapsed < 1) ? 1 : ((elapsed > 600) ? 600 : elapsed);
+          product = elapsed * rate;
+          decay_due[e] = microflow_accept[id] + elapsed;
+          if (product < 65535) begin
+            decay_level[e] = 65535 - product + int'($urandom_range(3 * rate)) - 2 * rate;
+          end else begin
+            decay_level[e] = int'($urandom_range(2048, 1));
+          end
+          decay_level[e] = (decay_level[e] < 1) ? 1 : ((decay_level[e] > 65000) ? 65000 : decay_level[e]);
+          decay_state[e] = 2;
+        end
+
+        // Send one descriptor in two cycles at most, so counter events keep their pace
+        if (edge_count < next_push || send_queue.size() != 0) begin
+          continue;
+        end
+        for (int i = 0; i < SLICES * WAYS; i++) begin
+          e = (first + i) % (SLICES * WAYS);
+          id = decay_ids[e % SLICES][e / SLICES];
+          flow = mf_flow[id];
+          if (cfg_pending[flow]) begin
+            continue;
+          end
+          if (decay_state[e] == 0) begin
+            send_stale(id, 16383, 65535);
+          end else if (decay_state[e] == 2 && edge_count + 1 >= decay_due[e]) begin
+            send_stale(id, 16383, ((65535 - decay_level[e]) * 1024) / 16383 + 1);
+          end else begin
+            continue;
+          end
+          decay_pushed[e] = edge_count;
+          decay_state[e]++;
+          next_push = edge_count + 2;
+          first = e + 1;
+          break;
+        end
+      end
+      decay_running = 1'b0;
+    endtask
 
     // Run: counter saturation and the collision storm
     task automatic test_storm();
@@ -1955,6 +2533,7 @@ module qps_top_tb;
       "backpressure": procedures.test_backpressure();
       "fence": procedures.test_fence();
       "reserve": procedures.test_reserve();
+      "fill": procedures.test_fill();
       "core_reset": procedures.test_core_reset();
       "reg_reset": procedures.test_reg_reset();
       "registers": procedures.test_registers();

@@ -1,7 +1,7 @@
 // Queue protection slice
 
 module qps_slice #(
-  parameter int FENCE_CONTEXTS = 16
+  parameter int FENCE_CONTEXTS = 8
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -1,7 +1,7 @@
 // Redirect fence contexts
 
 module qps_slice_fence #(
-  parameter int FENCE_CONTEXTS = 16
+  parameter int FENCE_CONTEXTS = 8
 ) (
   input  logic                            clock,
   input  logic                            reset,
@@ -54,8 +54,14 @@ module qps_slice_fence #(
   logic                             timer_clock;
   logic [4:0]                       timer_drain_count;
   logic [FENCE_CONTEXTS-1:0]        release_candidate;
-  logic [FENCE_CONTEXTS-1:0]        lowest_ready;
-  logic [6:0]                       lowest_ready_head;
+  logic [FENCE_CONTEXTS-1:0]        served_above;
+  logic [FENCE_CONTEXTS-1:0]        candidate_above;
+  logic [FENCE_CONTEXTS-1:0]        ready_above;
+  logic [FENCE_CONTEXTS-1:0]        first_above;
+  logic [FENCE_CONTEXTS-1:0]        first_ready;
+  logic [6:0]                       first_above_head;
+  logic [6:0]                       first_ready_head;
+  logic                             any_above;
   logic                             any_ready;
 
   // Reserve the lowest free context
@@ -195,16 +201,26 @@ module qps_slice_fence #(
 
   assign append_link = |(append_context & ~empty);
 
-  // Release from the lowest drained context
+  // Find the drained lists that wait
   assign ready = busy & drained & ~empty;
 
+  // Serve drained contexts round robin
+  // The first ready context above the one served last is taken, else the first ready one. Both searches and their head selects run side by side, so that only the final choice waits for the other.
+  assign ready_above = ready & served_above;
+
   always_comb begin
-    lowest_ready = '0;
-    lowest_ready_head = '0;
+    first_above = '0;
+    first_ready = '0;
+    first_above_head = '0;
+    first_ready_head = '0;
+    any_above = 1'b0;
     any_ready = 1'b0;
     for (int c = 0; c < FENCE_CONTEXTS; c++) begin
-      lowest_ready[c] = ready[c] & ~any_ready;
-      if (lowest_ready[c]) lowest_ready_head = head[c];
+      first_above[c] = ready_above[c] & ~any_above;
+      first_ready[c] = ready[c] & ~any_ready;
+      first_above_head = first_above_head | (first_above[c] ? head[c] : 7'd0);
+      first_ready_head = first_ready_head | (first_ready[c] ? head[c] : 7'd0);
+      any_above = any_above | ready_above[c];
       any_ready = any_ready | ready[c];
     end
   end
@@ -215,16 +231,33 @@ module qps_slice_fence #(
     if (reset) begin
       release_candidate <= '0;
     end else begin
-      release_candidate <= lowest_ready;
+      release_candidate <= any_above ? first_above : first_ready;
     end
   end
 
   always_ff @(posedge clock) begin
-    release_entry <= lowest_ready_head;
+    release_entry <= any_above ? first_above_head : first_ready_head;
   end
 
   assign release_request = |release_candidate;
   assign release_select = release_grant ? release_candidate : '0;
+
+  // Remember the context served last
+  // After reset no context is above it, so the search starts at context 0.
+  always_comb begin
+    candidate_above = '0;
+    for (int c = 1; c < FENCE_CONTEXTS; c++) begin
+      candidate_above[c] = candidate_above[c - 1] | release_candidate[c - 1];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      served_above <= '0;
+    end else if (release_grant) begin
+      served_above <= candidate_above;
+    end
+  end
 
   // Free a drained, empty context with no hold in flight
   // The set match covers the descriptor in its lookup cycle, whose fence mask is registered at the end of it.

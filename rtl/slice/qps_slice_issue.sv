@@ -41,8 +41,10 @@ module qps_slice_issue (
   logic       reserve_known;
   logic       reserve_one_more;
   logic       reserve_two_more;
+  logic       reserve_late;
   logic       reserve_low;
   logic       descriptor_room;
+  logic       descriptor_ready;
 
   // Alternate issue phases
   // Operations enter stage 1 on even cycles, so they are chosen on odd ones.
@@ -108,6 +110,9 @@ module qps_slice_issue (
   assign reserved = 4'(output_count) + 4'(verdicts_in_flight) - 4'(verdict_send);
   assign issue_slot = odd_cycle & ~init_active;
   assign release_grant = issue_slot & release_request & (reserved <= 4'd3);
+
+  // Serve a waiting release ahead of a descriptor
+  // The release and the descriptor are decided in the same odd cycle from the same count, this cycle's pop included, and the release takes its place first.
   assign descriptor_room = (reserved + 4'(release_grant)) <= 4'd3;
 
   // Keep the hold buffer reserve
@@ -116,7 +121,8 @@ module qps_slice_issue (
   assign reserve_known = {1'b0, free_count} <= 9'd3 + 9'(holds_known);
   assign reserve_one_more = {1'b0, free_count} <= 9'd4 + 9'(holds_known);
   assign reserve_two_more = {1'b0, free_count} <= 9'd5 + 9'(holds_known);
-  assign reserve_low = reserve_known | (hold_decided & reserve_one_more) | (hold_decided & hold_behind & reserve_two_more);
+  assign reserve_late = reserve_one_more | (hold_behind & reserve_two_more);
+  assign reserve_low = reserve_known | (hold_decided & reserve_late);
 
   // Count waiting cycles a cycle later
   always_ff @(posedge clock) begin
@@ -128,9 +134,11 @@ module qps_slice_issue (
   end
 
   // Choose the operation, sweep first, register access next
+  // The late S4 hold decision joins the other descriptor conditions last.
   assign issue_sweep = issue_slot & sweep_pending;
   assign issue_access = issue_slot & ~sweep_pending & access_pending;
-  assign issue_descriptor = issue_slot & ~sweep_pending & ~access_pending & ~fifo_empty & descriptor_room & ~reserve_low;
+  assign descriptor_ready = issue_slot & ~sweep_pending & ~access_pending & ~fifo_empty & descriptor_room & ~reserve_known;
+  assign issue_descriptor = descriptor_ready & ~(hold_decided & reserve_late);
 
   // Check the credit loop
   assert property (@(posedge clock) disable iff (reset) !(dispatch_valid && fifo_full));

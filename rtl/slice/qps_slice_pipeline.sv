@@ -1,7 +1,7 @@
 // Slice score pipeline
 
 module qps_slice_pipeline #(
-  parameter int FENCE_CONTEXTS = 16
+  parameter int FENCE_CONTEXTS = 8
 ) (
   input  logic                            clock,
   input  logic                            reset,
