@@ -39,7 +39,7 @@ early: $(SLICE_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/1_synth.odb
 ci:
 	@for level in $(LEVELS); do \
 	  echo "== function $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(CORES) --out build/signoff/$$level.ci || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/$$level.ci || exit 1; \
 	done
 	$(MAKE) --no-print-directory ci-flow FLOW_THREADS=$(CORES)
 	$(MAKE) --no-print-directory early FLOW_THREADS=$(CORES)

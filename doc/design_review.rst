@@ -25,8 +25,9 @@ First review
      - serious
      - Each context counts its holds in flight and frees only when drained, empty and with none in
        flight.
-     - Slice pipeline model check. Slice ``test=fence`` places a lookup on the last release over
-       48 episodes, and every slice run ends with each pointer sent once and 128 entries free.
+     - Slice pipeline model check. Slice ``test=fence`` places a lookup on the last release in 96
+       episodes, 48 of them with the three descriptors issued 0, 2 and 6 cycles apart over all 24
+       event offsets, and every slice run ends with each pointer sent once and 128 entries free.
    * - R2
      - With the buffer full, up to three holds already past issue have no entry. Stopping issue
        blocks the shared dispatch bus for the rest of the fence.

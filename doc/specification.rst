@@ -259,12 +259,12 @@ S4 is forwarded to the fenced-way mask of that same following operation. A sweep
 over a table read, and a table read over a descriptor, so that traffic cannot starve the register
 port.
 
-An operation is issued only when its verdict has a place in the output FIFO, counting verdicts and
+A descriptor is issued only when its verdict has a place in the output FIFO, counting verdicts and
 releases already in flight, so the pipeline never stops once an operation is issued. A release and a
 descriptor are decided in the same cycle from the same count, which includes the verdict leaving in
 that cycle, and the release takes its place first, so that issue cannot take every place that
 releases need. The top returns a credit for every verdict it
-takes from the slice.
+takes from the slice. Sweep steps and table reads make no verdict and need no place.
 
 Redirect fence
 ~~~~~~~~~~~~~~
@@ -291,7 +291,8 @@ its holds that are still between lookup and the buffer write. The next pointers 
    flight. A descriptor whose lookup lands on the cycle of the last release is therefore still
    appended and released.
 7. Descriptor issue stops while the free entries of the hold buffer, less the holds in flight, are
-   three or fewer. The three reserve entries absorb the operations that can lie between issue and
+   three or fewer. A descriptor counts as a hold in flight from its lookup in S2 when its set has a
+   fenced way, or the way whose context is being reserved, and from S4 on exactly. The three reserve entries absorb the operations that can lie between issue and
    S5. Dequeue matching and releases go on, sweeps and table reads still issue, and
    ``RESERVE_STALLS`` counts the cycles in which a descriptor waited.
 

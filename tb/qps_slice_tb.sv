@@ -1780,6 +1780,43 @@ module qps_slice_tb;
       expect_register(SLICE_STATUS, 32'h0080_0000, "every fence free after the edge of the reserve");
     end
 
+    // Stop at the reserve with a new fence whose next descriptor joins it by forwarding. That hold
+    // counts in flight from the reservation, so at most max(2, free_before - 3) descriptors issue.
+    $display("reserve: a new fence and its followers at the edge of the reserve");
+    for (int margin = 0; margin < 4; margin++) begin
+      descriptor_t followers [$];
+      bit [31:0] digest;
+      int free_before;
+      int issued;
+      free_before = 4 + margin;
+      issued = (free_before - 3 > 2) ? free_before - 3 : 2;
+      digest = 32'hF011_0000 + margin;
+      fence_microflow(flow, 32'h5EED_0180 + margin, BUFFER_ENTRIES - free_before - 1, sanctioned);
+      send(make_descriptor(slice_flow(30), digest, 100, 10, 1'b1));
+      wait_quiet();
+      expect_register(SLICE_STATUS, {8'd0, 8'(free_before), 3'd0, 5'd1, 8'd0}, "one fence before the new one");
+      for (int packet = 0; packet < 7; packet++) begin
+        descriptor_t descriptor;
+        descriptor = (packet == 0) ? make_descriptor(slice_flow(30), digest, 16383, 8000, 1'b1)
+                                   : make_descriptor(slice_flow(30), digest, 100, 10, 1'b1);
+        followers.push_back(descriptor);
+        send(descriptor);
+      end
+      wait_cycles(200);
+      resolve_issued(100);
+      expect_register(SLICE_STATUS, {8'd0, 8'(free_before - issued), 3'd0, 5'd2, 8'd0},
+                      $sformatf("%0d free before the new fence: %0d of its descriptors held", free_before, issued));
+      for (int round = 0; round < 2; round++) begin
+        send_dequeue(flow, sequence_counter[flow]);
+        send_dequeue(slice_flow(30), sequence_counter[slice_flow(30)]);
+        wait_quiet(models[0].limbo_cycles + 20);
+      end
+      foreach (followers[index]) begin
+        expect_verdict(followers[index], 1'b1, CAUSE_RELEASED, "new fence and followers at the reserve, released");
+      end
+      expect_register(SLICE_STATUS, 32'h0080_0000, "every fence free after the followers");
+    end
+
     // Saturate RESERVE_STALLS with one long wait
     $display("reserve: RESERVE_STALLS saturation");
     fence_microflow(flow, 32'h5EED_0200, 134, sanctioned);
@@ -2042,7 +2079,7 @@ module qps_slice_tb;
     finish_run();
   endtask
 
-  // Sender keeps one microflow's descriptors waiting at dispatch
+  // Keep one microflow's descriptors waiting at dispatch
   task automatic keep_sending(bit [10:0] service_flow, bit [31:0] digest, int depth);
     while (dispatch_queue.size() < depth) begin
       send(make_descriptor(service_flow, digest, 100, 10, 1'b1));
@@ -2188,7 +2225,7 @@ module qps_slice_tb;
         int burst;
         int fewest;
         int most;
-        burst = 9 + episode % 2;
+        burst = (episode % 4 < 2) ? 6 + episode % 2 : 9 + episode % 2;
 
         // Fence one microflow with a single held descriptor
         fence_microflow(fenced_flow, 32'h91AC_0000 + episode, 0, sanctioned);
