@@ -36,6 +36,7 @@ export MACRO_ROWS_HALO_Y = 1
 # Power grid
 export PDN_TCL = $(QPS_FLOW_DIR)/scripts/top_pdn.tcl
 export POST_PDN_TCL = $(QPS_FLOW_DIR)/scripts/top_straps.tcl
+export PRE_FINAL_REPORT_TCL = $(QPS_FLOW_DIR)/scripts/upper_layer_rc.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -4,7 +4,7 @@
 # width and double spacing. The global router keeps these non-leaf nets on
 # the clock layers (routing_layers.tcl), while the leaf nets that reach the
 # registers route on the signal layers.
-create_ndr -name clock_trunk -width {M5:M7 0.064} -spacing {M5:M7 0.064}
+create_ndr -name clock_trunk -width {M5 0.048 M6:M7 0.064} -spacing {M5 0.048 M6:M7 0.064}
 set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 set trunks 0
 foreach net [[ord::get_db_block] getNets] {

@@ -21,9 +21,13 @@ show "Rows" false
 show "Tracks" false
 show "Misc/Scale bar" true
 
-# Write the whole die, 1200 pixels high
+# Write the whole die, IMAGE_HEIGHT pixels high
+set height 1200
+if {[info exists ::env(IMAGE_HEIGHT)]} {
+  set height $::env(IMAGE_HEIGHT)
+}
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-save_image -area $area -resolution [expr {[ord::dbu_to_microns [$die dy]] / 1200.0}] $::env(IMAGE_FILE)
+save_image -area $area -resolution [expr {[ord::dbu_to_microns [$die dy]] / double($height)}] $::env(IMAGE_FILE)
 puts "Wrote $::env(IMAGE_FILE)"
 exit

@@ -23,7 +23,7 @@ proc ports_of {patterns} {
   return $names
 }
 
-# Slots on a layer nearest a centre: every second signal track
+# Slots on every second signal track of a layer, nearest a centre first
 proc slots_of {layer_name centre} {
   set slots {}
   set index 0

@@ -1,0 +1,6 @@
+# Resistance of the power layers
+
+# The platform gives M8 and M9 no resistance, which stops the flow's own
+# drop analysis (PSM-0021). Use the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

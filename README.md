@@ -1,0 +1,73 @@
+# Tavistock-QPS
+
+Tavistock-QPS is the downstream queue-protection engine of one MAC pipe of a CMTS MAC chip. It
+takes one 128-bit descriptor per cycle from the classifier, scores each microflow of every service
+flow under DOCSIS queue protection, and tells the queue manager whether each packet stays in its
+low-latency queue or goes to the classic queue. A sanctioned microflow is fenced, so its later
+packets wait in the engine until the queue manager reports that its earlier low-latency packets
+have left. Four identical slices `qps_slice`, each tracking 1,024 microflows, are hardened once
+and placed four times under the top `qps_top`. The target is ASAP7 at 900 MHz.
+
+![Placed top: four slices around the spine with the configuration and counter SRAMs](runs/qps_top.placed.small.png)
+
+The design is **not signed off**. The trial netlist of both levels is placed at 1.111 ns. Scan,
+clock trees, routing, GDS and the full sign-off run are the next stage of work.
+
+## Targets
+
+Figures come from the run named beside them (records in `runs/`, table in `runs/runs.rst`).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput, top | 1 descriptor per cycle (goal 990 per 1,000 cycles) | 999 per 1,000 cycles | top bench `test=workload`, commit 5e09c90 |
+| Throughput, slice | 1 per 2 cycles (goal 495 per 1,000) | 499 per 1,000 cycles | slice bench `test=workload`, commit 5e09c90 |
+| Unfenced latency | at most 20 cycles | 19 cycles | top bench `test=latency`, commit 5e09c90 |
+| Collision storm acceptance | at least 0.99 | 0.999 | top bench `test=storm`, commit 5e09c90 |
+| Mutants, slice | 26 of 30, 14 of 20 control | pass, 2 survivors | signoff mutants, commit 5e09c90 |
+| Mutants, top | 26 of 30, 14 of 20 control | pass, 1 survivor | signoff mutants, commit 5e09c90 |
+| Slice placed setup slack, slow corner | no worse than -55 ps at this stage | -54.2 ps | `slice-place-1` |
+| Top placed setup slack, slow corner | no worse than -55 ps at this stage | +97.8 ps | `top-place-1` |
+| Hold, fast corner, placed | met after the clock tree | -6.5 ps slice, -5.3 ps top (no tree yet) | `slice-place-1`, `top-place-1` |
+| Cells per slice | about 21,000 | 22,064 without buffers and ties | `slice-place-1` |
+| Top cells | about 17,000 | 16,980 without buffers and ties | `top-place-1` |
+| Slice utilization | 53% | 53.3% | `slice-place-1` |
+| Top utilization | 52% | 52.0% | `top-place-1` |
+| SLVT share | at most 28% | 0.2% slice, 0.0% top | `slice-place-1`, `top-place-1` |
+| Setup and hold in every mode at SS and FF, skew, insertion delay, IR drop, DRC, LVS, rule report | as specified | not measured yet | |
+
+## Using the repository
+
+You need the installed `signoff` command, which is the project's sign-off, and OpenROAD-flow-scripts
+with OpenROAD, Yosys (with `read_slang`), Verilator and Icarus. `make model` also needs Rumur (Debian
+package `rumur`).
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | The test command: `make ci` on a clean checkout |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through global placement with its gate checks and the floorplan check, and `signoff run --early` on the placed slice and the synthesized top |
+| `make bench`, `make mutants` | The benches or the mutants at both levels |
+| `make slice-place`, `make top-place` | The flow of each level up to detailed placement, under `build/` |
+| `make check-floorplan` | Holds both placed levels to the floorplan targets |
+| `make model` | The two Murphi model checks of the fence, outside CI |
+
+`build/` holds every result and is rebuilt from the committed files. A stage is redone when the
+content of its inputs changes.
+
+## Open items
+
+- The locked limits give 42,000 cells for the slice and 34,000 for the top, twice the
+  specification's estimates of 21,000 and 17,000. They are kept as locked and listed in
+  `signoff/pending`.
+- Scan insertion, clock trees, routing, GDS, slice abstracts from the routed slice, the full
+  `signoff run` and the project's own checks of the routed design (flat timing, rule report,
+  channel widths, skew and insertion, scan flush, four-state simulation) are not done.
+- Three mutants survive: the first entry visited by the aging sweep after reset, the next pointer
+  of hold-buffer entry 127 (never used while three entries stay in reserve), and one term of the
+  reserve accounting in the slice's issue logic.
+
+## Documents
+
+- `doc/specification.rst`: the specification, with floorplan, clocking and derived sizes
+- `doc/interface.rst`: ports and registers, and what happens where requests meet
+- `doc/design_review.rst`: the review table
+- `runs/`: run records and the run table
