@@ -431,8 +431,9 @@ standard cells, leaving out buffers and ties (runs record ``fence-trial``).
      - 30,837
 
 Every value lies above the estimate of 21,000 cells per slice, so ``FENCE_CONTEXTS`` is 8, the
-nearest. The slice then stays about 15% over the estimate, and the design is neither padded nor
-cut to meet it.
+nearest. With clock gates on every FIFO entry, the placed slice at 8 contexts counts 22,304 cells
+and the top's own logic 16,980 (runs records ``slice-place-1`` and ``top-place-1``). The slice stays
+about 6% over its estimate, and the design is neither padded nor cut to meet it.
 
 Placement
 ~~~~~~~~~

@@ -19,20 +19,21 @@ Figures come from the run named beside them (records in `runs/`, table in `runs/
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, top | 1 descriptor per cycle (goal 990 per 1,000 cycles) | 999 per 1,000 cycles | top bench `test=workload`, commit 5e09c90 |
-| Throughput, slice | 1 per 2 cycles (goal 495 per 1,000) | 499 per 1,000 cycles | slice bench `test=workload`, commit 5e09c90 |
-| Unfenced latency | at most 20 cycles | 19 cycles | top bench `test=latency`, commit 5e09c90 |
-| Collision storm acceptance | at least 0.99 | 0.999 | top bench `test=storm`, commit 5e09c90 |
-| Mutants, slice | 26 of 30, 14 of 20 control | pass, 2 survivors | signoff mutants, commit 5e09c90 |
-| Mutants, top | 26 of 30, 14 of 20 control | pass, 1 survivor | signoff mutants, commit 5e09c90 |
-| Slice placed setup slack, slow corner | no worse than -55 ps at this stage | -54.2 ps | `slice-place-1` |
-| Top placed setup slack, slow corner | no worse than -55 ps at this stage | +97.8 ps | `top-place-1` |
-| Hold, fast corner, placed | met after the clock tree | -6.5 ps slice, -5.3 ps top (no tree yet) | `slice-place-1`, `top-place-1` |
-| Cells per slice | about 21,000 | 22,064 without buffers and ties | `slice-place-1` |
+| Throughput, top | 1 descriptor per cycle (goal 990 per 1,000 cycles) | 999 per 1,000 cycles | top bench `test=workload`, commit 2c656ca |
+| Throughput, slice | 1 per 2 cycles (goal 495 per 1,000) | 499 per 1,000 cycles | slice bench `test=workload`, commit 2c656ca |
+| Unfenced latency | at most 20 cycles | 19 cycles | top bench `test=latency`, commit 2c656ca |
+| Collision storm acceptance | at least 0.99 | 0.999 | top bench `test=storm`, commit 2c656ca |
+| Mutants, slice | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | signoff mutants, commit 2c656ca |
+| Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | signoff mutants, commit 5e09c90 |
+| Coverage, lines and branches | 90% each | 100% and 99.5% slice, 100% and 99.5% top | signoff coverage, commit 2c656ca |
+| Slice placed setup slack, slow corner | no worse than -55 ps at this stage | -53.3 ps | `slice-place-1` |
+| Top placed setup slack, slow corner | no worse than -55 ps at this stage | +88.3 ps | `top-place-1` |
+| Hold, fast corner, placed | met after the clock tree | -6.3 ps slice, -5.4 ps top (no tree yet) | `slice-place-1`, `top-place-1` |
+| Cells per slice | about 21,000 | 22,304 without buffers and ties | `slice-place-1` |
 | Top cells | about 17,000 | 16,980 without buffers and ties | `top-place-1` |
-| Slice utilization | 53% | 53.3% | `slice-place-1` |
+| Slice utilization | 53% | 53.2% | `slice-place-1` |
 | Top utilization | 52% | 52.0% | `top-place-1` |
-| SLVT share | at most 28% | 0.2% slice, 0.0% top | `slice-place-1`, `top-place-1` |
+| SLVT share | at most 28% | 0.1% slice, 0.0% top | `slice-place-1`, `top-place-1` |
 | Setup and hold in every mode at SS and FF, skew, insertion delay, IR drop, DRC, LVS, rule report | as specified | not measured yet | |
 
 ## Using the repository
@@ -61,9 +62,9 @@ content of its inputs changes.
 - Scan insertion, clock trees, routing, GDS, slice abstracts from the routed slice, the full
   `signoff run` and the project's own checks of the routed design (flat timing, rule report,
   channel widths, skew and insertion, scan flush, four-state simulation) are not done.
-- Three mutants survive: the first entry visited by the aging sweep after reset, the next pointer
-  of hold-buffer entry 127 (never used while three entries stay in reserve), and one term of the
-  reserve accounting in the slice's issue logic.
+- Two mutants survive. At the top, the first entry visited by the aging sweep after reset is not
+  tested (the specification now states it). In the slice, the next pointer of hold-buffer entry
+  127 is never used while three entries stay in reserve.
 
 ## Documents
 
