@@ -20,7 +20,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(if $(SLICE_RTL),'SLICE_RTL=$(SLICE_RTL)') $(if $(TOP_RTL),'TOP_RTL=$(TOP_RTL)')
 
 # Stage inputs
-FLOW_TOOLS := $(shell yosys -V 2>&1; openroad -version 2>&1 | tail -1)
+FLOW_TOOLS = $(shell yosys -V 2>&1; openroad -version 2>&1 | tail -1)
 SLICE_SOURCES = $(if $(SLICE_RTL),$(SLICE_RTL),$(sort $(wildcard rtl/slice/*.sv))) $(sort $(wildcard rtl/common/*.sv))
 TOP_SOURCES = $(if $(TOP_RTL),$(TOP_RTL),$(sort $(wildcard rtl/top/*.sv))) $(sort $(wildcard rtl/common/*.sv))
 FLOORPLAN_SCRIPTS = flow/scripts/track_plan.tcl flow/scripts/free_scan_controls.tcl \

@@ -788,9 +788,9 @@ module qps_top_tb;
       accepts = window_accepts;
     endtask
 
-    // Test helpers
+    // Test procedures
     int next_tag[SLICES] = '{1, 1, 1, 1};
-    int flow_helper[int];
+    int flow_sender[int];
 
     function automatic int new_microflow(bit [10:0] flow, int set, int kind = KIND_EXACT);
       int s;
@@ -834,8 +834,8 @@ module qps_top_tb;
             id = new_microflow(flow, set);
             set_profile(id, 90, 64, 1500, 0, 200);
             producer_pool[s].push_back(id);
-            if (k < first_k + scored_flows && !flow_helper.exists(int'(flow))) begin
-              flow_helper[int'(flow)] = id;
+            if (k < first_k + scored_flows && !flow_sender.exists(int'(flow))) begin
+              flow_sender[int'(flow)] = id;
             end
           end
         end
@@ -845,11 +845,11 @@ module qps_top_tb;
             id = new_microflow(flow, 20 + i);
             set_profile(id, 100, 1000, 1500, 400, 900);
             producer_pool[s].push_back(id);
-            if (!flow_helper.exists(int'(flow))) begin
+            if (!flow_sender.exists(int'(flow))) begin
               id = new_microflow(flow, 24 + i);
               set_profile(id, 90, 64, 1500, 0, 200);
               producer_pool[s].push_back(id);
-              flow_helper[int'(flow)] = id;
+              flow_sender[int'(flow)] = id;
             end
           end
         end
@@ -879,16 +879,16 @@ module qps_top_tb;
             if (model.slices[s].contexts[c].busy && !model.slices[s].contexts[c].drained) begin
               waiting = 1'b1;
               if (!ctx_closing[s][c] &&
-                  flow_helper.exists(int'(model.slices[s].contexts[c].service_flow))) begin
-                send_one(flow_helper[int'(model.slices[s].contexts[c].service_flow)], 1, 64, 0);
+                  flow_sender.exists(int'(model.slices[s].contexts[c].service_flow))) begin
+                send_one(flow_sender[int'(model.slices[s].contexts[c].service_flow)], 1, 64, 0);
               end
             end
           end
         end
-        foreach (flow_helper[f]) begin
+        foreach (flow_sender[f]) begin
           if (flow_wild[f] && wild_pending() > 0) begin
             waiting = 1'b1;
-            send_one(flow_helper[f], 1, 64, 0);
+            send_one(flow_sender[f], 1, 64, 0);
           end
         end
         if (!waiting) begin
@@ -1273,7 +1273,7 @@ module qps_top_tb;
           set_profile(ids[$], 100, 1000, 1500, 400, 900);
         end else begin
           set_profile(ids[$], 100, 64, 200, 0, 50);
-          flow_helper[63] = ids[$];
+          flow_sender[63] = ids[$];
         end
         producer_pool[3].push_back(ids[$]);
         producer_pool[3].push_back(ids[$]);

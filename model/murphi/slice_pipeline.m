@@ -98,7 +98,7 @@ var
   output_fill: output_count;
   outstanding: array [microflow_id] of order_count;
 
--- Helpers
+-- Functions
 
 function bit(value: 0..DRAIN_SETS; index: context_id): boolean;
 var
