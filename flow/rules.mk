@@ -170,3 +170,33 @@ flow-report: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 	  IMAGE_DATABASE=build/$$level/results/3_place.odb IMAGE_FILE=build/flow/images/$$level.placed.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/scripts/save_image.tcl > build/flow/images/$$level.log 2>&1 || exit 1; \
 	done
+
+# Flow gate on bad inputs
+# Each case in tests/cases/flow_gate damages the placed slice (Tcl) or its
+# SDC (sed) and names the finding that the gate must report.
+GATE_CASES = $(sort $(wildcard tests/cases/flow_gate/*))
+
+.PHONY: check-gate-cases
+check-gate-cases: $(SLICE_RESULTS)/3_3_place_gp.odb
+	@passed=0; failed=0; mkdir -p build/flow/gate_cases; \
+	for case in $(GATE_CASES); do \
+	  name=$$(basename $$case); \
+	  expected=$$(sed -n 's/^# Expect: //p' $$case); \
+	  log=build/flow/gate_cases/$${name%.*}.log; \
+	  sdc=constraints/qps_slice.func.sdc; damage=; \
+	  case $$case in \
+	    *.sed) sdc=build/flow/gate_cases/$${name%.*}.sdc; sed -f $$case constraints/qps_slice.func.sdc > $$sdc ;; \
+	    *.tcl) damage=$(CURDIR)/$$case ;; \
+	  esac; \
+	  echo "== flow gate case $$name, expecting: $$expected"; \
+	  if $(call flow_make,qps_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=gate_case \
+	      CHECK_STAGE=3_3_place_gp CHECK_SDC=$$sdc CHECK_ENDPOINTS=1 'CHECK_MACRO_ORIENTATIONS=R0 MY' CHECK_DAMAGE=$$damage > $$log 2>&1; then \
+	    echo "   gate passed a bad input"; failed=$$((failed + 1)); \
+	  elif grep "^FAIL" $$log | grep -F "$$expected" > /dev/null; then \
+	    echo "   gate failed as expected"; passed=$$((passed + 1)); \
+	  else \
+	    echo "   gate failed without the expected finding, see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,2 @@
+# Expect: not found
+s/access_read_data\*}\]$/access_read_data* verdict_ready}]/

@@ -1,0 +1,2 @@
+# Expect: unconstrained endpoints
+s/ event_\* / /

@@ -49,6 +49,7 @@ package `rumur`).
 | `make bench`, `make mutants` | The benches or the mutants at both levels |
 | `make slice-place`, `make top-place` | The flow of each level up to detailed placement, under `build/` |
 | `make check-floorplan` | Holds both placed levels to the floorplan targets |
+| `make check-floorplan-cases`, `make check-gate-cases` | Shows the floorplan check and the flow gate failing on the bad inputs in `tests/cases/` |
 | `make model` | The two Murphi model checks of the fence, outside CI |
 
 `build/` holds every result and is rebuilt from the committed files. A stage is redone when the
