@@ -414,8 +414,10 @@ module qps_top_tb;
     end
 
     // Take a verdict
+    // The outputs are undefined until the first core reset has acted, and a gate-level run starts
+    // its registers at random, so verdicts before then are not taken.
     verdict_stalled = 1'b0;
-    if (qm_verdict_valid === 1'b1) begin
+    if (qm_verdict_valid === 1'b1 && core_reset_acted) begin
       verdict = qm_verdict;
       if (qm_verdict_ready) begin
         check_verdict(verdict, edge_count, low_latency_entry);

@@ -97,10 +97,18 @@ module qps_slice_hold_buffer (
     end
   end
 
-  // Assertions are checked from the first reset on: the state before it is undefined.
+  // Arm the assertions once reset has been high for six cycles. The state before a reset is
+  // undefined, and in a gate-level run a shorter high can come from registers that start at random.
+  bit [2:0] reset_run;
   bit checks_armed;
-  initial checks_armed = 1'b0;
-  always @(posedge clock) if (reset) checks_armed <= 1'b1;
+  initial begin
+    reset_run = 3'd0;
+    checks_armed = 1'b0;
+  end
+  always @(posedge clock) begin
+    reset_run <= !reset ? 3'd0 : (reset_run == 3'd6 ? 3'd6 : reset_run + 3'd1);
+    if (reset && reset_run >= 3'd5) checks_armed <= 1'b1;
+  end
 
   // Check the buffer bounds
   assert property (@(posedge clock) disable iff (reset || !checks_armed) !(append && free_count == 8'd0));
