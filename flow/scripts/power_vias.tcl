@@ -56,6 +56,20 @@ proc track_index {tracks coordinate} {
   return [expr {round(double($coordinate - [lindex $tracks 0]) / $pitch)}]
 }
 
+# Whether a via's metal on one layer lies inside a shape
+proc via_inside {via x y layer_name shape} {
+  lassign $shape x0 y0 x1 y1
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] == "NULL" || [[$box getTechLayer] getName] != $layer_name} {
+      continue
+    }
+    if {$x + [$box xMin] < $x0 || $x + [$box xMax] > $x1 || $y + [$box yMin] < $y0 || $y + [$box yMax] > $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc add_crossing_vias {lower_name upper_name via_name pattern {shift_microns 0} {macro_master ""}} {
   set block [ord::get_db_block]
   set via [[ord::get_db_tech] findVia $via_name]
@@ -63,6 +77,7 @@ proc add_crossing_vias {lower_name upper_name via_name pattern {shift_microns 0}
   set upper_tracks [track_coordinates $upper_name]
   set shift [ord::microns_to_dbu $shift_microns]
   set count 0
+  set skipped 0
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set lower [supply_shapes $net $lower_name $macro_master]
@@ -102,10 +117,17 @@ proc add_crossing_vias {lower_name upper_name via_name pattern {shift_microns 0}
             set y [expr {$y + $offset}]
           }
         }
+
+        # Skip a via whose metal would stick out past the end of either
+        # shape, because that leaves a bend in the strap (M5.AUX.3)
+        if {![via_inside $via $x $y $lower_name $low] || ![via_inside $via $x $y $upper_name $high]} {
+          incr skipped
+          continue
+        }
         odb::dbSBox_create $swire $via $x $y STRIPE
         incr count
       }
     }
   }
-  puts "Placed $count $via_name vias between $lower_name and $upper_name supply shapes"
+  puts "Placed $count $via_name vias between $lower_name and $upper_name supply shapes, skipped $skipped at shape ends"
 }
