@@ -65,8 +65,27 @@ foreach line $lines {
     set group {}
   }
 }
+
+# Limit the input slew
+# Every ASAP7 cell input carries a 320 ps limit, and write_timing_model
+# writes none. Without it the top's placement leaves slow edges at the
+# slice's inputs, for the routed views' limit to fail at global route.
+set slew_limit 320
+set pin ""
+set limited {}
+set inputs 0
+foreach line $kept {
+  lappend limited $line
+  if {[regexp {^\s*bus\(} $line]} {
+    set pin ""
+  } elseif {[regexp {^\s*pin\("(.+)"\)} $line -> pin]} {
+  } elseif {$pin != "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    lappend limited "${indent}max_transition : $slew_limit;"
+    incr inputs
+  }
+}
 set target [open $view w]
-puts -nonewline $target [join $kept "\n"]
+puts -nonewline $target [join $limited "\n"]
 close $target
 write_abstract_lef -bloat_occupied_layers $views/qps_slice.lef
-puts "Wrote the $corner view and the LEF of the placed slice"
+puts "Wrote the $corner view, with $inputs inputs limited to $slew_limit ps, and the LEF of the placed slice"
