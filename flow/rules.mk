@@ -77,7 +77,7 @@ $(FLOW_STAMPS)/qps_slice.grt: $(FLOW_STAMPS)/qps_slice.cts flow-stamps-always
 	$(call refresh_stamp,$< $(ROUTE_SCRIPTS))
 
 $(FLOW_STAMPS)/qps_slice.route: $(FLOW_STAMPS)/qps_slice.grt flow-stamps-always
-	$(call refresh_stamp,$< flow/scripts/timing_eco.tcl constraints/qps_slice.shift.sdc)
+	$(call refresh_stamp,$< flow/scripts/timing_eco.tcl constraints/qps_slice.shift.sdc,$(SLICE_ROUTE_THREADS))
 
 $(FLOW_STAMPS)/qps_slice.final: $(FLOW_STAMPS)/qps_slice.route flow-stamps-always
 	$(call refresh_stamp,$<)
@@ -134,9 +134,12 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/qps_slice.grt $(SLICE_RESULTS)/4_ct
 
 # Detailed routing, then the timing ECO on the routed database
 # (timing_eco.tcl), then fill
+# The slice's detailed route sets the wall time of make signoff, and the top
+# waits for it, so it takes more threads.
+SLICE_ROUTE_THREADS ?= 12
 $(SLICE_RESULTS)/5_route.odb: $(FLOW_STAMPS)/qps_slice.route $(SLICE_RESULTS)/5_1_grt.odb
-	$(call flow_make,qps_slice) do-5_2_route
-	$(call flow_make,qps_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco
+	$(call flow_make,qps_slice) do-5_2_route NUM_CORES=$(SLICE_ROUTE_THREADS)
+	$(call flow_make,qps_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco NUM_CORES=$(SLICE_ROUTE_THREADS)
 	$(call flow_make,qps_slice) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(SLICE_RESULTS)/6_final.odb: $(FLOW_STAMPS)/qps_slice.final $(SLICE_RESULTS)/5_route.odb
@@ -533,17 +536,19 @@ routed-checks:
 # Each run's verdict goes to build/signoff/LEVEL.status, so that a failing
 # level does not stop the rest. The top's run waits for the slice's, whose
 # report its levels check reads, and the routed checks run beside it.
+# SIGNOFF_FLAGS passes more options to both runs, such as --release --record.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-slice signoff-top signoff-routed-checks
 signoff-slice: $(SLICE_RESULTS)/qps_slice.lef
 	@mkdir -p build/signoff
 	@echo "== signoff qps_slice"
-	@signoff run signoff/qps_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/qps_slice > build/signoff/qps_slice.log 2>&1; \
+	@signoff run signoff/qps_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/qps_slice > build/signoff/qps_slice.log 2>&1; \
 	  echo $$? > build/signoff/qps_slice.status; grep -E '^(PASS|FAIL|OPEN|SIGNOFF|  +fail|figures)' build/signoff/qps_slice.log
 
 signoff-top: signoff-slice $(TOP_RESULTS)/qps_top.lef
 	@echo "== signoff qps_top"
-	@signoff run signoff/qps_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/qps_top > build/signoff/qps_top.log 2>&1; \
+	@signoff run signoff/qps_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/qps_top > build/signoff/qps_top.log 2>&1; \
 	  echo $$? > build/signoff/qps_top.status; grep -E '^(PASS|FAIL|OPEN|SIGNOFF|  +fail|figures)' build/signoff/qps_top.log
 
 signoff-routed-checks: $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
