@@ -537,7 +537,10 @@ routed-checks:
 # level does not stop the rest. The top's run waits for the slice's, whose
 # report its levels check reads, and the routed checks run beside it.
 # SIGNOFF_FLAGS passes more options to both runs, such as --release --record.
+# The slice's run shares the machine with the top's route, and the top's
+# with the routed checks alone.
 SIGNOFF_JOBS ?= 6
+TOP_SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-slice signoff-top signoff-routed-checks
 signoff-slice: $(SLICE_RESULTS)/qps_slice.lef
@@ -548,7 +551,7 @@ signoff-slice: $(SLICE_RESULTS)/qps_slice.lef
 
 signoff-top: signoff-slice $(TOP_RESULTS)/qps_top.lef
 	@echo "== signoff qps_top"
-	@signoff run signoff/qps_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/qps_top > build/signoff/qps_top.log 2>&1; \
+	@signoff run signoff/qps_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/qps_top > build/signoff/qps_top.log 2>&1; \
 	  echo $$? > build/signoff/qps_top.status; grep -E '^(PASS|FAIL|OPEN|SIGNOFF|  +fail|figures)' build/signoff/qps_top.log
 
 signoff-routed-checks: $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
