@@ -899,6 +899,9 @@ module qps_top_tb;
     task automatic flush_fences(int rounds);
       bit waiting;
       for (int round = 0; round < rounds && !finished; round++) begin
+        // Wait until every queued descriptor is accepted. The model opens a fence only at
+        // acceptance, so a sanction still in the send queue would otherwise be left to its timer.
+        wait_sent();
         waiting = 1'b0;
         for (int s = 0; s < SLICES; s++) begin
           for (int c = 0; c < FENCE_CONTEXTS; c++) begin
