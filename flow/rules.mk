@@ -111,7 +111,7 @@ $(FLOW_STAMPS)/qps_top.final: $(FLOW_STAMPS)/qps_top.route flow-stamps-always
 	$(call refresh_stamp,$< $(FINISH_SCRIPTS))
 
 $(FLOW_STAMPS)/qps_top.views: $(FLOW_STAMPS)/qps_top.final flow-stamps-always
-	$(call refresh_stamp,$< flow/scripts/views.tcl)
+	$(call refresh_stamp,$< flow/scripts/views.tcl flow/scripts/feedthrough_lef.tcl)
 
 # Slice stages
 $(SLICE_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/qps_slice.synth
@@ -209,6 +209,7 @@ $(TOP_RESULTS)/qps_top.lef: $(FLOW_STAMPS)/qps_top.views $(TOP_RESULTS)/6_final.
 	$(call flow_make,qps_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEW_CORNER=slow
 	$(call flow_make,qps_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEW_CORNER=fast
 	$(call flow_make,qps_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEW_CORNER=typical
+	$(call flow_make,qps_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/feedthrough_lef.tcl RUN_LOG_NAME_STEM=feedthrough_lef
 
 # Hand-off views of both levels
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, under
