@@ -111,7 +111,7 @@ $(FLOW_STAMPS)/qps_top.final: $(FLOW_STAMPS)/qps_top.route flow-stamps-always
 	$(call refresh_stamp,$< $(FINISH_SCRIPTS))
 
 $(FLOW_STAMPS)/qps_top.views: $(FLOW_STAMPS)/qps_top.final flow-stamps-always
-	$(call refresh_stamp,$< flow/scripts/views.tcl flow/scripts/feedthrough_lef.tcl)
+	$(call refresh_stamp,$< flow/scripts/views.tcl flow/scripts/feedthrough_lef.tcl flow/scripts/clock_tree_path.tcl)
 
 # Slice stages
 $(SLICE_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/qps_slice.synth
@@ -210,6 +210,12 @@ $(TOP_RESULTS)/qps_top.lef: $(FLOW_STAMPS)/qps_top.views $(TOP_RESULTS)/6_final.
 	$(call flow_make,qps_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEW_CORNER=fast
 	$(call flow_make,qps_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEW_CORNER=typical
 	$(call flow_make,qps_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/feedthrough_lef.tcl RUN_LOG_NAME_STEM=feedthrough_lef
+	$(call flow_make,qps_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_tree_path.tcl RUN_LOG_NAME_STEM=clock_tree_path_slow \
+	  CORNERS=slow VIEW_CORNER=slow SLICE_VIEWS=$(CURDIR)/$(SLICE_RESULTS)
+	$(call flow_make,qps_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_tree_path.tcl RUN_LOG_NAME_STEM=clock_tree_path_fast \
+	  CORNERS=fast VIEW_CORNER=fast SLICE_VIEWS=$(CURDIR)/$(SLICE_RESULTS)
+	$(call flow_make,qps_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_tree_path.tcl RUN_LOG_NAME_STEM=clock_tree_path_typical \
+	  CORNERS=typical VIEW_CORNER=typical SLICE_VIEWS=$(CURDIR)/$(SLICE_RESULTS)
 
 # Hand-off views of both levels
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, under
