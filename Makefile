@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CORES ?= 8
 LEVELS := qps_slice qps_top
 
-.PHONY: all ci bench mutants early model signoff clean
+.PHONY: all ci bench mutants early model signoff release clean
 
 all: signoff
 
@@ -50,6 +50,25 @@ signoff:
 	  result=$$(cat build/signoff/$$part.status 2>/dev/null || echo missing); \
 	  echo "$$part: exit status $$result"; \
 	  [ "$$result" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# Release runs of both levels
+# signoff refuses --record in a release run: the figures are written by a
+# whole run with --record (make signoff SIGNOFF_FLAGS=--record), committed,
+# and then compared by these runs. They read the routed results of make
+# signoff and rebuild nothing.
+release:
+	@mkdir -p build/signoff
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "== release $$level"; \
+	  jobs=$$([ $$level = qps_top ] && echo $(TOP_SIGNOFF_JOBS) || echo $(SIGNOFF_JOBS)); \
+	  signoff run signoff/$$level.toml --release -j $$jobs --out build/signoff/$$level > build/signoff/$$level.release.log 2>&1; \
+	  result=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|  +fail|figures)' build/signoff/$$level.release.log; \
+	  echo "$$level: exit status $$result"; \
+	  [ $$result = 0 ] || status=1; \
 	done; \
 	exit $$status
 
