@@ -44,11 +44,12 @@ ROUTE_SCRIPTS = flow/stages/route.mk flow/scripts/routing_layers.tcl flow/script
 FINISH_SCRIPTS = flow/scripts/upper_layer_rc.tcl flow/scripts/supply_cleanup.tcl
 
 # Refresh a stamp only when the content of its inputs changes, so that a
-# stage reruns on a change of content and never on a change of date.
+# stage reruns on a change of content and never on a change of date. A
+# missing input stops make.
 # $(1) input files, $(2) words that also count
 define refresh_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@set -o pipefail; { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $@) changed"; fi
 endef
 
@@ -94,7 +95,10 @@ $(FLOW_STAMPS)/qps_top.synth: $(FLOW_STAMPS)/qps_slice.abstract flow-stamps-alwa
 $(FLOW_STAMPS)/qps_top.floorplan: $(FLOW_STAMPS)/qps_top.synth flow-stamps-always
 	$(call refresh_stamp,$< $(FLOORPLAN_SCRIPTS) flow/qps_top/layout.mk flow/scripts/top_pins.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl flow/scripts/top_straps.tcl)
 
-$(FLOW_STAMPS)/qps_top.place: $(FLOW_STAMPS)/qps_top.floorplan flow-stamps-always
+# The slice's chain lengths come from its global placement, so this stamp
+# waits for it: taken earlier, it would hash a missing file, and the next
+# make would find the top's placement stale.
+$(FLOW_STAMPS)/qps_top.place: $(FLOW_STAMPS)/qps_top.floorplan $(SLICE_RESULTS)/3_3_place_gp.odb flow-stamps-always
 	$(call refresh_stamp,$< $(PLACE_SCRIPTS) $(SLICE_RESULTS)/scan_chain_lengths.txt)
 
 TOP_TREE_STAMP = $(FLOW_STAMPS)/qps_slice.$(if $(filter grt,$(TOP_TREE_VIEWS)),grt_views,views)
