@@ -445,9 +445,11 @@ whole die height. Each carries neither signal nor supply. The four tracks after 
 a slot, and in every eight slots the first carries VDD and the second VSS as minimum-width wires.
 The rule report on the routed top found no signal shape on any free track (``top-route-5``).
 
-Note that the block's LEF abstract obstructs every layer from M1 to M9 over the whole die, so a
-router that reads it sees no free M7 track. To route feed-throughs you need an abstract that opens
-these tracks, and none is delivered yet.
+The block's LEF abstract opens these tracks. ``write_abstract_lef`` obstructs M7 over the whole
+die, so the views stage writes the M7 obstruction again as strips between the free tracks
+(``flow/scripts/feedthrough_lef.tcl``). Each strip ends at the edge of the wires on the tracks
+beside a free track, so a minimum-width wire on the free track keeps the track pitch's spacing to
+them. Every other layer stays obstructed over the whole die.
 
 Inside the slices one M6 track in five is kept free in the same way, 408 tracks a slice with no
 signal shape on them (``slice-route-5``). The slice's abstract and the block's abstract both
