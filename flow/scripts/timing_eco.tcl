@@ -370,6 +370,15 @@ puts "Cells sized down for hold: $hold_sizes"
 # Insert hold buffers
 log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
+# Read the extracted parasitics again
+# Where repair_timing undoes a trial buffer, it leaves the global router's
+# estimate on the net, which can be twice the extracted wire and hides a
+# miss from the checks below. The nets it rebuilt keep only their pin
+# capacitance or their old wire, which errs towards hold misses.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
 # Find the endpoints left below the margin, with the slack that each
 # should reach here at each corner. A mode's miss counts as mended by what
 # this session's own slack to that endpoint has gained at the same corner.
@@ -456,11 +465,23 @@ proc router_violations {report} {
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 set input_violations [router_violations $drc_report]
 
+# Find the signal nets left without wires
+# The undo of a trial buffer in repair_timing also takes the wires off the
+# net, so such nets are routed again with the nets of the changed cells.
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] == "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set unwired [$net getName] $net
+  }
+}
+puts "Nets left without wires: [dict size $unwired]"
+
 # Legalize the resized and new cells with every other cell locked, and
 # route their nets again, where there are any
-set touched {}
+set touched $unwired
 set route_violations $input_violations
-if {[dict size $changed] > 0} {
+if {[dict size $changed] > 0 || [dict size $unwired] > 0} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] == "PLACED" && ![dict exists $changed [$inst getName]]} {
