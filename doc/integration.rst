@@ -1,7 +1,7 @@
 Tavistock-QPS integration
 =========================
 
-``qps_top`` is a hard block of 423.294 x 282.930 um that you place once for each downstream MAC
+``qps_top`` is a hard block of 423.665 x 283.177 um that you place once for each downstream MAC
 pipe. Descriptors from the classifier enter at its west edge and verdicts leave for the queue
 manager at its east edge. The register port and both clocks enter at the north edge, and the scan
 ports at the south edge. Four copies of the hardened slice ``qps_slice`` stand two to a column at
@@ -9,11 +9,10 @@ the west and east edges, and the configuration and counter SRAMs stand in the sp
 columns. Signals are routed on M1 to M7, and M8 and M9 carry power.
 
 What you see at the ports and registers is described in Tavistock-QPS interface. Figures below
-come from the routed databases of runs ``slice-route-6`` and ``top-route-6`` where a row or
-sentence names them, and otherwise from ``slice-route-5`` and ``top-route-5``, each with its run
-record. The block is not signed off: the top's sign-off fails on gatesim from random starts, on 20
-DRC markers of one rule inside a slice, and on the record of its figures (listed under Hand-off
-views).
+come from the routed databases of release 1.0 (run record Release 1.0) where a row or sentence
+names ``release-1.0``, and otherwise from the earlier runs named, each with its run record. The
+block is not signed off: the top's sign-off fails on one hold path of 4.51 ps at the fast corner
+(listed under Hand-off views).
 
 Outline and placement
 ---------------------
@@ -172,33 +171,36 @@ of the slices' insertion. The delays below count from the block's clock pin.
      - Fast corner
      - Run
    * - the top's ``clk_core`` port registers, mean
-     - 427.2 ps
-     - not taken
-     - not taken
-     - ``top-route-6``, sign-off
+     - 429.7 ps
+     - 324.7 ps
+     - 264.8 ps
+     - ``release-1.0``, sign-off
    * - the clock pins of the four slices (4 buffers each)
-     - 203.8 to 209.5 ps
+     - 203.3 to 210.5 ps
      - not taken
      - not taken
-     - ``top-route-6``, clock report of the routed top
+     - ``release-1.0``, clock report of the routed top
    * - every ``clk_core`` register of the engine
-     - latest 528.7 ps, spread 90.5 ps
+     - latest 526.4 ps, spread 100.0 ps
      - not run
-     - latest 350.7 ps, spread 75.9 ps
-     - ``top-route-6``, flat timing
+     - latest 343.3 ps, spread 74.8 ps
+     - ``release-1.0``, flat timing
    * - the ``clk_reg`` port registers, mean
-     - 77.9 ps
-     - 59.0 ps
-     - 48.1 ps
-     - ``top-route-5``, sign-off
+     - 79.5 ps
+     - 59.9 ps
+     - 48.7 ps
+     - ``release-1.0``, sign-off
 
-The ``clk_reg`` figures are those of ``top-route-5``. Across the engine the registers stay within
-the specification's 100 ps of skew and 590 ps of insertion at both corners.
+Across the engine the registers stay within the specification's 590 ps of insertion at both
+corners, and within its 100 ps of skew, which the slow corner reaches exactly.
 
-The Liberty views state a clock-tree path for ``clk_core`` of 175 to 285 ps at the slow corner,
-well below the arrivals above, while their port arcs agree with them (``qm_verdict[0]`` about
-830 ps after the clock pin at 4 fF). If your clock tree balances the block by its views'
-clock-tree path, take the arrivals of this table instead.
+The Liberty views give each clock pin a clock-tree path from the earliest to the latest clock
+latency of the top's registers and SRAMs and of each slice's clock pin plus the slice view's own
+path, without derates. For ``clk_core`` that is 377.5 to 481.3 ps at the slow corner, 287.3 to
+377.0 ps at the typical and 234.6 to 317.1 ps at the fast (rising edge), and for ``clk_reg`` 56.7
+to 63.7, 44.2 to 50.5 and 37.2 to 43.1 ps. The slice's view ends its own path about 20 to 30 ps
+before its latest registers, so the latest registers of the engine lie that much beyond these
+figures.
 
 Port budgets
 ------------
@@ -267,9 +269,10 @@ The inside budgets are derived in Tavistock-QPS specification, section Port budg
 
 At sign-off every port path meets setup at every corner in both modes. The tightest are on the
 east edge, ``qm_dequeue_sequence[13]`` in with 7.7 ps and ``qm_verdict[0]`` out with 39.5 ps at
-the slow corner (``top-route-5``). In ``top-route-6`` every port path meets setup and hold at
-sign-off (worst hold +2.1 ps at the fast corner), and flat timing meets both in both modes at both
-corners. The ``scan_in`` hold misses of ``top-route-5`` (0.41 ps at the fast corner) are gone.
+the slow corner (``top-route-5``). In ``release-1.0`` every port path meets setup at sign-off,
+and every one meets hold except ``scan_in[1]``, which reaches the scan input of
+``u_slice_access/access_valid[1]`` 4.51 ps early at the fast corner in both modes. Drive
+``scan_in[1]`` with at least 5 ps of hold margin until that path is repaired.
 
 Resets
 ------
@@ -391,7 +394,7 @@ of their level.
 
 Every figure here is an estimate, because each SRAM's power is its typical Liberty view plus the
 specification's analysis figure (4 mW for a 256x64, 2 mW for a 128x64 and 6 mW for a top SRAM).
-In ``top-route-6`` each slice counts with the 38.14 mW of its own run, and the top draws 176.67 mW in all.
+In ``release-1.0`` each slice counts with the 38.30 mW of its own run, and the top draws 177.30 mW in all.
 
 IR drop
 ~~~~~~~
@@ -407,28 +410,28 @@ IR drop
      - Run
    * - ``qps_slice``
      - VDD
-     - 2.73 mV, 0.39%
+     - 2.96 mV, 0.42%
      - 0.5%
      - its 200 M6 pin shapes
-     - ``slice-route-5``
+     - ``release-1.0``
    * - ``qps_slice``
      - VSS
-     - 3.16 mV, 0.45%
+     - 2.87 mV, 0.41%
      - 0.5%
      - its 201 M6 pin shapes
-     - ``slice-route-5``
+     - ``release-1.0``
    * - ``qps_top``
      - VDD
-     - 14.6 mV, 2.09%
+     - 14.6 mV, 2.08%
      - 2.5%
      - 594 points on the M9 straps under the VDD bumps
-     - ``top-route-6``
+     - ``release-1.0``
    * - ``qps_top``
      - VSS
-     - 14.4 mV, 2.05%
+     - 14.3 mV, 2.04%
      - 2.5%
      - 450 points on the M9 straps under the VSS bumps
-     - ``top-route-6``
+     - ``release-1.0``
 
 The drops of the two levels add, to about 2.5% on each rail against the 3% limit. The top's
 analysis feeds each rail at its bumps, a 50 um grid per rail with 16 um pads, each pad modelled as
@@ -440,10 +443,10 @@ Feed-through tracks
 -------------------
 
 One M7 track in five stays free of the block's wiring for your feed-throughs. The free tracks are
-track 0 and every fifth track after it, at x = 0.016 um + k x 0.32 um, 1,323 of them across the
+track 0 and every fifth track after it, at x = 0.016 um + k x 0.32 um, 1,324 of them across the
 whole die height. Each carries neither signal nor supply. The four tracks after a free track form
 a slot, and in every eight slots the first carries VDD and the second VSS as minimum-width wires.
-The rule report on the routed top found no signal shape on any free track (``top-route-5``).
+The rule report on the routed top found no signal shape on any of them (``release-1.0``).
 
 The block's LEF abstract opens these tracks. ``write_abstract_lef`` obstructs M7 over the whole
 die, so the views stage writes the M7 obstruction again as strips between the free tracks
@@ -555,8 +558,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every level to its views and copies them to ``build/handoff/LEVEL``. Its
-rules are in ``flow/rules.mk``, and the views below come from ``top-route-5`` with the slice of
-``slice-route-5``.
+rules are in ``flow/rules.mk``, and the views below come from ``release-1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -581,8 +583,9 @@ rules are in ``flow/rules.mk``, and the views below come from ``top-route-5`` wi
        ``make top-views``
    * - LEF
      - ``qps_top.lef``
-     - ``make top-views``
-     - no check
+     - ``make top-views``, with the free M7 tracks opened (``flow/scripts/feedthrough_lef.tcl``,
+       1,324 tracks in ``release-1.0``)
+     - no check in the flow; OpenROAD read back the same script's LEF of ``top-route-6``
    * - Liberty, one a corner
      - ``qps_slice_slow.lib``, ``_typical``, ``_fast``
      - ``make slice-views``, one session a corner
@@ -590,7 +593,8 @@ rules are in ``flow/rules.mk``, and the views below come from ``top-route-5`` wi
        ``make top-views``
    * - Liberty, one a corner
      - ``qps_top_slow.lib``, ``_typical``, ``_fast``
-     - ``make top-views``, one session a corner
+     - ``make top-views``, one session a corner, then the clock-tree paths of each corner in a
+       session of its own (``flow/scripts/clock_tree_path.tcl``)
      - no check
    * - scan-inserted netlist
      - ``qps_slice.v``, ``qps_top.v``
@@ -633,7 +637,7 @@ The slice also has two earlier abstracts, used while the slice was still being b
      - the top's clock tree, routing and threshold-voltage repair with ``TOP_TREE_VIEWS=grt``
        (``top-route-4``, ``top-route-5``)
 
-Open items of the views' databases (``slice-route-6``, ``top-route-6``):
+Open items of the views' databases (``release-1.0``):
 
 .. list-table::
    :header-rows: 1
@@ -645,17 +649,17 @@ Open items of the views' databases (``slice-route-6``, ``top-route-6``):
      - 0 violations, no short
      - 0 violations, no short
    * - DRC markers in rules that stock blocks keep clean
-     - 0 on 36 of the die's 154 windows, but the top's run finds 20 M5 bends inside the slice
-     - 20 (M5 may not bend), on 250 of the die's 1,247 windows, all inside ``u_slice0``
+     - 0 on 36 of the die's 154 windows
+     - 0 on 250 of the die's 1,247 windows
    * - sign-off hold
-     - +2.4 ps
-     - +2.1 ps
+     - +2.0 ps
+     - -4.51 ps at the fast corner, one endpoint (``scan_in[1]``)
    * - gatesim
      - passes
-     - 13 of 24 items fail from random starts 1 and 2
+     - passes, 24 of 24 items
    * - rule report, clock trunks
-     - 2,011 trunk wires (587.01 of 3,907.12 um) off M5 and M6
-     - 1,602 trunk wires (1,424.80 of 6,160.90 um) off M6 and M7
+     - 2,096 trunk wires (589.35 of 4,091.06 um) off M5 and M6
+     - 1,635 trunk wires (1,312.25 of 6,532.18 um) off M6 and M7
 
 Slice abstracts against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

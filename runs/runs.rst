@@ -1,9 +1,8 @@
 Runs
 ====
 
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote: for ``qps_slice`` from
-``slice-route-2``, and for ``qps_top`` from ``top-route-6``; the tool writes it. Later runs of the
-slice stay within its 2% bars (``slice-route-6``: record 16 of 16).
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote for both levels in
+``release-1.0``; the tool writes it.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +167,15 @@ slice stay within its 2% bars (``slice-route-6``: record 16 of 16).
      - 0 (global route)
      - 0 after iteration 6; sign-off's rule check 0, DRC 20 markers (M5 bends)
      - 3,807 um2 of cells and 58,711 um2 of macros in a 118,493 um2 core (52.8%)
+   * - ``release-1.0``
+     - 38a0ea1 (release runs at 66c1359)
+     - both levels from an empty build folder to GDS with the timing ECO, views, whole sign-off runs
+       with ``--record`` (one make signoff, 115.5 min), routed checks, release runs: SIGNOFF PASS
+       qps_slice, qps_top fails on slack alone
+     - slice +2.3 ps, top +73.5 ps (sign-off, func, SS)
+     - 0
+     - slice +2.0 ps, top -4.5 ps (sign-off, FF, 1 endpoint)
+     - 0 (global route)
+     - 0 after iterations 6 (slice) and 4 (top); sign-off's rule check 0, DRC 0 markers judged
+     - slice 4,486 um2 of cells in a 12,871 um2 core (59.5%), top 3,637 um2 of cells and 58,692
+       um2 of macros in a 118,349 um2 core (52.7%)

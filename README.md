@@ -10,44 +10,47 @@ and placed four times under the top `qps_top`. The target is ASAP7 at 900 MHz.
 
 ![Routed top: four slices at the corners and the spine's two SRAMs between them](runs/qps_top.routed.small.png)
 
-The design is **not signed off**. Only a whole `signoff` run that ends SIGNOFF PASS at every
-level, with the project's own checks passing, signs it off. The slice's last whole run,
-`slice-route-6`, ends **SIGNOFF PASS qps_slice**. The top's, `top-route-6`, is open on gatesim
-and DRC (20 markers of one rule), and its first run also failed the record of its figures, and the project's rule report
-fails at both levels on clock trunk wire off the trunk layers. The RTL is frozen at bca9a6e; since
-then only the assertions' arming at the first reset has changed it (4cf06e9). What stays open is
-summed up at the end of this file.
+Release 1.0 is commit 66c1359. Its layout comes from one `make signoff` from an empty build
+folder, and its verdicts from `make release` on that build (run record `runs/release-1.0.rst`).
+The commits after it add the release's records and a corrected timing ECO (f784de1), which changes
+the route stage of both levels and has not yet been built.
+
+**Release 1.0 is not signed off.** Only a whole `signoff` run that ends SIGNOFF PASS at every
+level, with the project's own checks passing, signs the design off. `qps_slice` ends **SIGNOFF
+PASS**. `qps_top` fails on one hold path, 4.51 ps short at the fast corner from `scan_in[1]` to a
+scan input, and the project's rule report fails at both levels on clock trunk wire off the trunk
+layers. Every other sign-off group passes at the top, gatesim and DRC included. What stays open
+is summed up at the end of this file.
 
 ## Targets
 
 Each figure comes from the run named beside it (records in `runs/`, table in `runs/runs.rst`).
-The commit is the last one of the flow that the run used.
+`release-1.0` is the build of 38a0ea1 judged at 66c1359.
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Throughput, top | 1 descriptor per cycle (goal 990 per 1,000 cycles) | 999 per 1,000 cycles | `top-route-6` | cb87a85 |
-| Throughput, slice | 1 per 2 cycles (goal 495 per 1,000) | 499 per 1,000 cycles | `slice-route-6` | d986dd1 |
-| Unfenced latency | at most 20 cycles | 19 cycles | `top-route-6` | cb87a85 |
-| Collision-storm acceptance | at least 0.99 | 0.999 | `top-route-6` | cb87a85 |
-| Coverage, lines and branches | 90% each | slice 100% and 99.5%, top 100% and 99.5% | `slice-route-5`, `top-route-5` | e78dd70 |
-| Mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `slice-route-6` | d986dd1 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `top-route-6` | cb87a85 |
-| Setup and hold, slice | met in both modes at SS with OCV, hold also at FF | setup +2.3 ps, hold +2.4 ps | `slice-route-6` | d986dd1 |
-| Setup and hold, top | as for the slice | setup +71.8 ps, hold +2.1 ps | `top-route-6` | cb87a85 |
-| Flat timing of the engine | as for the slice | setup +2.3 ps, hold +13.6 ps (slow) and +2.1 ps (fast), both modes | `top-route-6` | cb87a85 |
-| Skew | within 100 ps | engine 90.5 ps (slow) and 75.9 ps (fast); slice registers and SRAMs 66.7 ps | `top-route-6`, `slice-route-6` | cb87a85 |
-| Insertion delay | at most 590 ps | engine 528.7 ps (slow) and 350.7 ps (fast) | `top-route-6` | cb87a85 |
-| Static IR drop per rail | 3%, 0.5% in the slice and 2.5% at the top | slice 0.44%, top 2.09% with bumps as sources and the slices' power, both estimates | `slice-route-6`, `top-route-6` | cb87a85 |
-| SLVT share | at most 28% | slice 2.0% of 31,133 cells, top 0.5% of 25,110 | `top-route-6` (routed checks) | cb87a85 |
-| Starting utilization | 53% slice, 52% top | 53.1% and 52.0% (59.4% and 52.8% routed) | `top-route-6` (routed checks) | cb87a85 |
-| Outline | slice 1:1.3, top 1.5:1; area within the RTL freeze goals | 100.6 x 130.5 um (13,133 um2), 423.7 x 283.2 um (120,019 um2) | `slice-route-6`, `top-route-6` | cb87a85 |
-| Scan chains | four balanced chains a level | slice 1,121 to 1,122, top 5,606 to 5,607, every chain shifts in both netlists | `top-route-6` (routed checks) | cb87a85 |
-| Rule report on the routed DEF | zero for each rule | reserved tracks 0 and padding 0 at both levels; trunk wire off its layers 587.01 um in the slice and 1,424.80 um at the top | `top-route-6` (routed checks) | cb87a85 |
-| Cells | about 21,000 a slice, 17,000 at the top | 24,022 and 18,865 synthesized, 107,282 over both levels | `slice-route-6`, `top-route-6` | cb87a85 |
-| Global route | no overflow | none at either level | `slice-route-6`, `top-route-6` | cb87a85 |
-| Detailed route | no violation | 0 at both levels | `slice-route-6`, `top-route-6` | cb87a85 |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 groups; the top's DRC finds 20 M5 bends inside the slice, outside the slice run's DRC sample | `slice-route-6`, `top-route-6` | d986dd1 |
-| Sign-off, top | SIGNOFF PASS | not passed: gatesim and DRC open, 27 groups pass; the first run also failed the record of figures, which a second run with `--record` wrote | `top-route-6` | cb87a85 |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput, top | 1 descriptor per cycle (goal 990 per 1,000 cycles) | 999 per 1,000 cycles | `release-1.0` |
+| Throughput, slice | 1 per 2 cycles (goal 495 per 1,000) | 499 per 1,000 cycles | `release-1.0` |
+| Unfenced latency | at most 20 cycles | 19 cycles | `release-1.0` |
+| Collision-storm acceptance | at least 0.99 | 0.999 | `release-1.0` |
+| Coverage, lines and branches | 90% each | slice 100% and 99.6%, top 100% and 99.5% | `release-1.0` |
+| Mutants caught | 26 of 30, 14 of 20 in control, at each level | 29 of 30 and 20 of 20 at each level | `release-1.0` |
+| Setup and hold, slice | met in both modes at SS with OCV, hold also at FF | setup +2.3 ps, hold +2.0 ps | `release-1.0` |
+| Setup and hold, top | as for the slice | setup +73.5 ps, hold **-4.5 ps** at FF (one scan input path) | `release-1.0` |
+| Flat timing of the engine | as for the slice | setup +2.3 ps, hold +12.7 ps (slow) and **-4.4 ps** (fast, the same path) | `release-1.0` |
+| Skew | within 100 ps | engine 100.0 ps (slow) and 74.8 ps (fast) | `release-1.0` |
+| Insertion delay | at most 590 ps | engine 526.4 ps (slow) and 343.3 ps (fast) | `release-1.0` |
+| Static IR drop per rail | 3%, 0.5% in the slice and 2.5% at the top | slice 0.42%, top 2.08% with bumps as sources and the slices' power, both estimates | `release-1.0` |
+| SLVT share | at most 28% | slice 1.9% of 31,172 cells, top 0.5% of 24,915 | `release-1.0` |
+| Starting utilization | 53% slice, 52% top | 53.1% and 52.0% (59.5% and 52.7% routed) | `release-1.0` |
+| Outline | slice 1:1.3, top 1.5:1; area within the RTL freeze goals | slice 13,128 um2, top 423.7 x 283.2 um (119,972 um2) | `release-1.0` |
+| Scan chains | four balanced chains a level | slice 1,121 to 1,122, top 5,606 to 5,607, every chain shifts in both netlists | `release-1.0` |
+| Rule report on the routed DEF | zero for each rule | reserved tracks 0 and padding 0 at both levels; trunk wire off its layers **589.35 um** in the slice and **1,312.25 um** at the top | `release-1.0` |
+| Cells | about 21,000 a slice, 17,000 at the top | 23,963 and 18,818 synthesized, 107,043 over both levels | `release-1.0` |
+| Global route | no overflow | none at either level | `release-1.0` |
+| Detailed route | no violation | 0 at both levels | `release-1.0` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 groups | `release-1.0` |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL** on slack alone, 28 groups pass | `release-1.0` |
 
 ## Using the repository
 
@@ -62,7 +65,8 @@ The project needs these tools:
 |---|---|
 | `bash .ci/run` | The test command: `make ci` on a clean checkout |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through global placement with its gate checks, the floorplan check and the scan chain check, and `signoff run --early` on the placed slice and the synthesized top |
-| `make signoff` | Both levels to GDS, the hand-off views, the whole `signoff run` of the slice and then the top, and the project's checks of the routed design |
+| `make signoff` | Both levels to GDS, the hand-off views, the whole `signoff run` of the slice and then the top, and the project's checks of the routed design; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make release` | `signoff run --release` at both levels on the routed results, after the figures of `make signoff SIGNOFF_FLAGS=--record` are committed |
 | `make bench`, `make mutants` | The benches or the mutants at both levels |
 | `make slice-place`, `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-final`, `make slice-views` | The slice flow up to that stage, under `build/qps_slice` |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | The same for the top, which needs the routed slice from its clock tree on, or with `TOP_TREE_VIEWS=grt` the global-routed slice |
@@ -78,21 +82,24 @@ content of its inputs changes.
 
 ## Closed and open
 
-Each open item has its row in `signoff/pending` with its figure and run, except the top's levels
-check, which the run record Top route 5 explains.
+Each open item has its row in `signoff/pending` with its figure and run.
 
-- Closed: function, coverage, mutants, equivalence and crossings at both levels, throughput and
-  latency, the whole sign-off run of the slice, routing, LVS, slack, electrical, IR and levels at
-  the top, flat timing, skew and insertion across the engine, scan chains, utilization, outline,
-  SLVT share, reserved tracks and padding.
-- Open: the top's gatesim from random starts, and its DRC (20 markers of one rule, at the slice's
-  M5 straps over SRAM bank 1).
-- Open: clock trunk wire off the trunk layers at both levels, and the slice's insertion of about
-  310 ps against the plan's 250 ps.
-- Open: the top's views, whose LEF obstructs the free M7 feed-through tracks and whose Liberty
-  clock-tree paths fall short of the measured insertion.
-- Open: `make signoff` from an empty build folder, with the timing ECO stage that was wired in after
-  the last runs.
+- Closed: function, coverage, mutants, equivalence, crossings, gatesim, routing, DRC, LVS,
+  electrical, IR and levels at both levels, and the whole sign-off run of the slice; throughput
+  and latency; setup across the engine, skew and insertion; scan chains and shifts; utilization,
+  outline, SLVT share, reserved tracks and padding; the top's views with open feed-through tracks
+  and measured clock-tree paths.
+- Open: hold at the top, 4.51 ps short at FF on `scan_in[1]` to one scan input, which the timing
+  ECO counted as mended from its estimated parasitics (row `qps_top:slack`). The ECO after the
+  release (f784de1) judges with the extracted parasitics and mended the path on a copy of the
+  release's database; it has not yet been built, and both levels' route stages depend on it.
+- Open: clock trunk wire off the trunk layers at both levels (row `routed_checks`). The top's
+  cause is the track plan's adjacent supply slots; a fix is tried at global route only.
+- Open: the slice's insertion of about 305 ps against the plan's 250 ps, and its views'
+  clock-tree path, which falls 20 to 30 ps short of its registers and leaves the engine's skew at
+  its 100 ps limit at the slow corner (rows `slice_clock_skew`, `slice_view_clock_tree_path`).
+- Open: `make signoff` in one command with the corrected stamp of the top's placement (row
+  `signoff_one_command`).
 
 ## Documents
 
