@@ -198,9 +198,8 @@ The Liberty views give each clock pin a clock-tree path from the earliest to the
 latency of the top's registers and SRAMs and of each slice's clock pin plus the slice view's own
 path, without derates. For ``clk_core`` that is 377.5 to 481.3 ps at the slow corner, 287.3 to
 377.0 ps at the typical and 234.6 to 317.1 ps at the fast (rising edge), and for ``clk_reg`` 56.7
-to 63.7, 44.2 to 50.5 and 37.2 to 43.1 ps. The slice's view ends its own path about 20 to 30 ps
-before its latest registers, so the latest registers of the engine lie that much beyond these
-figures.
+to 63.7, 44.2 to 50.5 and 37.2 to 43.1 ps. The paths leave out the drive of your clock net and
+the OCV derates, which the sign-off figures in the table above include.
 
 Port budgets
 ------------

@@ -164,10 +164,11 @@ their own on the same databases with ``make routed-checks``:
      - pass
      - pass
 
-The engine's skew at the slow corner reached its limit. The slice's view puts its clock-tree path at
-210.5 to 296.1 ps, while the clock report finds the slice's registers at 266.6 to 342.5 ps
-(mean 305.6 ps); the top balances its own registers (426.4 to 496.6 ps) to the middle of the view's
-path, so the slices' latest registers end up that much later (row ``slice_view_clock_tree_path``).
+The engine's skew at the slow corner reached its limit. In the slice's own view, without the port
+driver and the 5% derate, its registers and SRAMs spread from 210.5 to 296.1 ps (85.6 ps), and the
+top balances its own registers (426.4 to 496.6 ps in the clock report) to the middle of that range,
+so the slice's tree sets the engine's spread (row ``slice_clock_skew``). The clock report puts the
+slice's registers at 266.6 to 342.5 ps, with the driver and the derate.
 
 The cause of the trunk wire was traced on copies of the route-6 databases with the rule report's
 own procedures. In the slice the global-route guides keep to M5 and M6, and the detailed router

@@ -95,9 +95,9 @@ Each open item has its row in `signoff/pending` with its figure and run.
   release's database; it has not yet been built, and both levels' route stages depend on it.
 - Open: clock trunk wire off the trunk layers at both levels (row `routed_checks`). The top's
   cause is the track plan's adjacent supply slots; a fix is tried at global route only.
-- Open: the slice's insertion of about 305 ps against the plan's 250 ps, and its views'
-  clock-tree path, which falls 20 to 30 ps short of its registers and leaves the engine's skew at
-  its 100 ps limit at the slow corner (rows `slice_clock_skew`, `slice_view_clock_tree_path`).
+- Open: the slice's clock tree, with an insertion of about 305 ps against the plan's 250 ps and
+  a spread of 86 ps over its registers and SRAMs, which leaves the engine's skew at its 100 ps
+  limit at the slow corner (row `slice_clock_skew`).
 - Open: `make signoff` in one command with the corrected stamp of the top's placement (row
   `signoff_one_command`).
 
