@@ -444,7 +444,9 @@ Feed-through tracks
 One M7 track in five stays free of the block's wiring for your feed-throughs. The free tracks are
 track 0 and every fifth track after it, at x = 0.016 um + k x 0.32 um, 1,324 of them across the
 whole die height. Each carries neither signal nor supply. The four tracks after a free track form
-a slot, and in every eight slots the first carries VDD and the second VSS as minimum-width wires.
+a slot, and in every eight slots the first carries VDD and the fifth VSS as minimum-width wires,
+so that no supply band is wider than six tracks and every global-routing cell keeps signal tracks
+on M6 and M7 for the clock trunks.
 The rule report on the routed top found no signal shape on any of them (``release-1.0``).
 
 The block's LEF abstract opens these tracks. ``write_abstract_lef`` obstructs M7 over the whole

@@ -18,3 +18,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Clock trunk rule taken off $cleared nets"
+
+# Keep the clock layers at full capacity
+# The trunks have one layer in each direction, M6 and M7, which carry
+# little else at the top (2% of M7 and 11% of M6 in use in top-route-6).
+# Where the 25% derating leaves an edge no capacity on that layer, the
+# router moves the rest of the trunk net down to M5 and M4.
+set_global_routing_layer_adjustment $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER) 0

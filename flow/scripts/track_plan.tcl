@@ -2,7 +2,11 @@
 
 # Every fifth track of the feed-through layer stays free of block wiring.
 # The four tracks between two free ones form a slot. Power takes two slots
-# out of every power_slots, VDD first, in groups of minimum-width wires.
+# out of every power_slots, in groups of minimum-width wires, VDD the first
+# and VSS the one halfway along. Two supply slots side by side would block
+# 11 tracks (0.70 um), wider than a global-routing cell (0.57 um), and the
+# global router drops a clock trunk below its layer range wherever a cell
+# has no track left on the trunk layer.
 set ::track_plan(free_every) 5
 set ::track_plan(power_slots) 8
 
@@ -15,7 +19,7 @@ proc track_role {index} {
   if {$slot == 0} {
     return VDD
   }
-  if {$slot == 1} {
+  if {$slot == $::track_plan(power_slots) / 2} {
     return VSS
   }
   return signal
