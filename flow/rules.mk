@@ -36,7 +36,7 @@ FLOORPLAN_SCRIPTS = flow/stages/floorplan.mk flow/scripts/track_plan.tcl flow/sc
   flow/scripts/power_straps.tcl flow/scripts/power_vias.tcl flow/scripts/sram_tracks.tcl
 PLACE_SCRIPTS = flow/stages/place.mk flow/scripts/padding.tcl flow/scripts/connect_supplies.tcl flow/scripts/scan_stitch.tcl flow/scripts/global_place_finish.tcl
 CTS_SCRIPTS = flow/stages/cts.mk flow/scripts/clock_tree_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/clock_sram_hookup.tcl \
-  flow/scripts/clock_trunk.tcl flow/scripts/free_scan_controls.tcl
+  flow/scripts/clock_trunk.tcl flow/scripts/free_scan_controls.tcl flow/scripts/clock_sink_level.tcl
 # Only the top balances its clock gates and feeds hardened blocks
 TOP_CTS_SCRIPTS = $(CTS_SCRIPTS) flow/scripts/clock_balance.tcl flow/scripts/clock_block_hookup.tcl
 ROUTE_SCRIPTS = flow/stages/route.mk flow/scripts/routing_layers.tcl flow/scripts/padding.tcl

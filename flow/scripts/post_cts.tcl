@@ -1,5 +1,8 @@
 # Constraints and repair after the clock tree
 
+# Move registers that the builder left on a branch net to the leaf level
+source [file join [file dirname [info script]] clock_sink_level.tcl]
+
 # Read the SDC again now that the tree is built, so that port budgets count
 # from the measured mean register clock arrival. SDC_FILE is gone by this
 # stage, so the flow passes the path as QPS_SDC_FILE.
