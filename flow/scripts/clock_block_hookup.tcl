@@ -243,7 +243,10 @@ set trunk [tree_stage root $tree_master [$port getNet] [expr {$port_x - [$tree_m
 
 # Split east and west at the middle height
 # Both branch buffers stand side by side under the trunk, mirrored about
-# the center.
+# the center. The arrays of the tree's stages start empty, whatever an
+# earlier step of the same session left under their names (a scalar
+# 'branch' from clock_sink_level.tcl stopped the stage with a Tcl error).
+unset -nocomplain branch column leg
 set gap 1000
 foreach side {west east} {
   if {$side == "west"} {
