@@ -11,8 +11,9 @@ columns. Signals are routed on M1 to M7, and M8 and M9 carry power.
 What you see at the ports and registers is described in Tavistock-QPS interface. Figures below
 come from the routed databases of release 1.0 (run record Release 1.0) where a row or sentence
 names ``release-1.0``, and otherwise from the earlier runs named, each with its run record. The
-block is not signed off: the top's sign-off fails on one hold path of 4.51 ps at the fast corner
-(listed under Hand-off views).
+later build ``route-7`` (run record Route 7) ends SIGNOFF PASS at both levels, with hold met at every
+port; the figures of this document are not yet brought to it, and the block is not signed off
+while the project's rule report fails on clock trunk wire off the trunk layers.
 
 Outline and placement
 ---------------------
@@ -270,8 +271,9 @@ At sign-off every port path meets setup at every corner in both modes. The tight
 east edge, ``qm_dequeue_sequence[13]`` in with 7.7 ps and ``qm_verdict[0]`` out with 39.5 ps at
 the slow corner (``top-route-5``). In ``release-1.0`` every port path meets setup at sign-off,
 and every one meets hold except ``scan_in[1]``, which reaches the scan input of
-``u_slice_access/access_valid[1]`` 4.51 ps early at the fast corner in both modes. Drive
-``scan_in[1]`` with at least 5 ps of hold margin until that path is repaired.
+``u_slice_access/access_valid[1]`` 4.51 ps early at the fast corner in both modes. In ``route-7`` the
+timing ECO mended that path, and every port path meets hold at sign-off (+2.4 ps at the fast
+corner).
 
 Resets
 ------

@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for both levels in
-``release-1.0``; the tool writes it.
+``route-7``; the tool writes it.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +179,14 @@ Runs
      - 0 after iterations 6 (slice) and 4 (top); sign-off's rule check 0, DRC 0 markers judged
      - slice 4,486 um2 of cells in a 12,871 um2 core (59.5%), top 3,637 um2 of cells and 58,692
        um2 of macros in a 118,349 um2 core (52.7%)
+   * - ``route-7``
+     - 3c464aa (slice, from an empty build folder), c055a1e (top, from its clock tree)
+     - both levels to GDS with the timing ECO, views, whole sign-off runs with ``--record``,
+       routed checks: SIGNOFF PASS qps_slice and qps_top; rule report fails on trunk wire alone
+     - slice +4.5 ps, top +27.5 ps (sign-off, func, SS)
+     - 0
+     - slice +2.6 ps, top +2.4 ps (sign-off, FF)
+     - 0 (global route)
+     - 0 after iterations 6 (slice) and 6 (top); sign-off's rule check 0, DRC 0 markers judged
+     - slice 4,493 um2 of cells in a 12,871 um2 core, top 3,648 um2 of cells and the macros in a
+       118,350 um2 core
