@@ -118,5 +118,13 @@ plan, before the register move) the rule report's own procedures found 43.8 um o
 guide left below M6, against 1,051 um before the new track plan; the rest has the slice's cause,
 the detailed router's access jogs (38%) and joins between trunk pins below the trunk layers (55%).
 
-Not run on this build: the clock report, the routed pictures and the release runs. The pictures
+Release runs
+------------
+
+``make release`` (``signoff run --release`` at both levels) at 1ec3101, after the figures were
+committed, read the same databases: ``SIGNOFF PASS qps_slice: 29 passed`` and ``SIGNOFF PASS
+qps_top: 30 passed`` (not applicable: frozen, antenna, rebuilt, faults, and levels at the slice),
+with the record group passing at both levels, in 28.3 minutes.
+
+Not run on this build: the clock report and the routed pictures. The pictures
 in ``runs/`` are still those of release 1.0.

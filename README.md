@@ -12,7 +12,7 @@ and placed four times under the top `qps_top`. The target is ASAP7 at 900 MHz.
 
 Release 1.0 is commit 66c1359 (run record `runs/release-1.0.rst`). The latest build is `route-7`
 (run record `runs/route-7.rst`): the slice from an empty build folder at 3c464aa and the top, after
-a fix to its clock tree stage, from its clock tree on at c055a1e, both judged by whole sign-off runs.
+a fix to its clock tree stage, from its clock tree on at c055a1e, both judged by whole sign-off runs and by `make release`.
 
 **`route-7` ends SIGNOFF PASS at `qps_slice` and at `qps_top`.** Only a whole `signoff` run that
 ends SIGNOFF PASS at every level, with the project's own checks passing, signs the design off, and
@@ -91,7 +91,7 @@ Each open item has its row in `signoff/pending` with its figure and run.
   spread of 86 ps over its registers and SRAMs (row `slice_clock_skew`, `release-1.0`).
 - Open: `make signoff` in one command from an empty build folder: in `route-7` the top's clock
   tree stage stopped on a script error and the top was run again from its clock tree after the
-  fix (row `signoff_one_command`). The release runs of `route-7` are not recorded.
+  fix (row `signoff_one_command`). The release runs of `route-7` (`make release` at 1ec3101) end SIGNOFF PASS at both levels.
 
 ## Documents
 
