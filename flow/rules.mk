@@ -109,7 +109,7 @@ $(FLOW_STAMPS)/qps_top.grt: $(FLOW_STAMPS)/qps_top.cts flow-stamps-always
 	$(call refresh_stamp,$< $(ROUTE_SCRIPTS) flow/scripts/top_global_route.tcl)
 
 $(FLOW_STAMPS)/qps_top.route: $(FLOW_STAMPS)/qps_top.grt flow-stamps-always
-	$(call refresh_stamp,$< flow/scripts/timing_eco.tcl constraints/qps_top.shift.sdc)
+	$(call refresh_stamp,$< flow/scripts/timing_eco.tcl constraints/qps_top.shift.sdc flow/scripts/trunk_guides.tcl)
 
 $(FLOW_STAMPS)/qps_top.final: $(FLOW_STAMPS)/qps_top.route flow-stamps-always
 	$(call refresh_stamp,$< $(FINISH_SCRIPTS))

@@ -50,6 +50,9 @@ export QPS_BLOCK_CLOCK_PINS = qps_slice/clk_core
 # The top's global route takes the clock trunk rule off its clock nets
 # (flow/scripts/top_global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(QPS_FLOW_DIR)/scripts/top_global_route.tcl
+# Detailed routing follows trunk guides moved up to the clock layers where
+# the global router left them below (flow/scripts/trunk_guides.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(QPS_FLOW_DIR)/scripts/trunk_guides.tcl
 # Repair slews to 60% of the limit. On the routed top of top-route-2, 56
 # pins (buffers that drive the long nets to the slices' pins) were over the
 # 320 ps limit at sign-off, up to 446 ps, after repair on estimated wires to

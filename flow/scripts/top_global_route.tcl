@@ -17,7 +17,14 @@ source [file join [file dirname [info script]] padding.tcl]
 # slices were clocked 11 and 21 ps after the west ones. The feed is found
 # from each block clock pin named in QPS_BLOCK_CLOCK_PINS, back through
 # buffers and inverters to the port.
+#
+# The legs, the short nets from the last buffer to each block clock pin,
+# lose the rule with the rest: with it, the global router did not converge
+# on them in 120 extra iterations and dropped it there (GRT-0273, route-9),
+# which took the stage from 12.8 to 32.8 minutes and left a trunk net
+# elsewhere with a 74.65 um run on M4 and M5.
 set feed {}
+set legs {}
 foreach entry $::env(QPS_BLOCK_CLOCK_PINS) {
   lassign [split $entry /] master_name pin_name
   foreach inst [[ord::get_db_block] getInsts] {
@@ -29,6 +36,9 @@ foreach entry $::env(QPS_BLOCK_CLOCK_PINS) {
       error "Block [$inst getName] has no pin $pin_name"
     }
     set net [$iterm getNet]
+    if {$net != "NULL"} {
+      dict set legs [$net getName] 1
+    }
     while {$net != "NULL" && ![dict exists $feed [$net getName]]} {
       dict set feed [$net getName] 1
       set driver NULL
@@ -49,8 +59,11 @@ foreach entry $::env(QPS_BLOCK_CLOCK_PINS) {
     }
   }
 }
-if {[dict size $feed] == 0} {
-  error "No clock feed found for the hardened blocks ($::env(QPS_BLOCK_CLOCK_PINS))"
+foreach name [dict keys $legs] {
+  dict unset feed $name
+}
+if {[dict size $legs] == 0 || [dict size $feed] == 0} {
+  error "No clock feed found for the hardened blocks ($::env(QPS_BLOCK_CLOCK_PINS)) beyond [dict size $legs] legs"
 }
 set cleared 0
 set kept 0
@@ -68,7 +81,7 @@ foreach net [[ord::get_db_block] getNets] {
 if {$kept != [dict size $feed]} {
   error "Only $kept of the [dict size $feed] nets of the blocks' clock feed carry the clock trunk rule"
 }
-puts "Clock trunk rule taken off $cleared nets, kept on the blocks' clock feed: [join [lsort [dict keys $feed]] {, }]"
+puts "Clock trunk rule taken off $cleared nets, the [dict size $legs] legs to the block clock pins among them ([join [lsort [dict keys $legs]] {, }]), kept on the blocks' clock feed: [join [lsort [dict keys $feed]] {, }]"
 
 # Keep the clock layers at full capacity
 # The trunks have one layer in each direction, M6 and M7, which carry
