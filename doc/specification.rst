@@ -570,9 +570,10 @@ router's clock layer range but not the trunk rule, with which the global router 
 (run record Top route 1, section Global route). The nets that feed the slices' clock pins from the
 clock port keep the rule, so that no signal wire runs on the track next to them: without it, a
 signal wire beside the east column line for 66 um clocked the east slices 11 and 21 ps after the
-west ones (run record Route 8). The global router drops the rule again from the four short legs
-at the slices' pins, where it cannot converge with it, and keeps it on the trunk, the spine and the
-two column lines (run record Route 9).
+west ones (run record Route 8). The four short legs from the last buffers to the slices' pins
+lose the rule with the rest: with it on them the global router did not converge in 120 extra
+iterations and dropped it there itself (run record Route 9). The rule stays on the trunk, the spine
+and the two column lines.
 
 The static IR-drop limit of 3% per rail is shared as 0.5% in the slice and 2.5% at the top, because
 the drops of the two levels add. For the analysis a 256x64 SRAM draws 4 mW, a 128x64 one 2 mW and
@@ -625,6 +626,16 @@ and neither are its landing pads: the metal around each cut, a pad that joins a 
 cut from above where their metal meets, and the router's patch on a cut. The top's trunk nets lose
 the double-spacing rule before global routing (see Clock tree and power), so at the top the report
 shows which nets carry the rule but judges only their layers.
+
+The global router keeps the trunk nets' runs on the clock layers through its layer range for
+non-leaf clock nets, but at the top it still left some below them: on the global route of run
+record Route 8, 26 wire guides of seven trunk nets (96.33 um) lay on M2 to M5, one of them 38 um of
+M5 on a net routed again after timing repair. Before detailed routing at the top
+(``flow/scripts/trunk_guides.tcl``), every guide of a trunk net that is a run longer than one gcell
+below the clock layers moves to the clock layer of its direction (M6 for horizontal, M7 for
+vertical), with gcell guides for the via stack wherever another guide of the net overlaps it. The
+detailed router's own access jogs and joins between neighbouring pins below the clock layers remain,
+and the miss stays listed with its figure.
 
 Test
 ----

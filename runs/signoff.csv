@@ -17,16 +17,16 @@ qps_top,bench_descriptors_per_kcycle,999
 qps_top,bench_latency_cycles,19
 qps_top,bench_reserve_descriptors_per_kcycle,407
 qps_top,bench_storm_acceptance_permille,999
-qps_top,cell_area_um2,3644.84
+qps_top,cell_area_um2,3642.68
 qps_top,core_area_um2,118349
 qps_top,die_area_um2,119972
 qps_top,excepted_endpoints,376
 qps_top,exceptions,31
-qps_top,hold_slack_ns,0.002014
+qps_top,hold_slack_ns,0.002333
 qps_top,max_delays_ns,11.111
 qps_top,period_ns,1.111
-qps_top,power_mw,177.145
-qps_top,setup_slack_ns,0.024194
+qps_top,power_mw,177.16
+qps_top,setup_slack_ns,0.003647
 qps_top,synth_cells,18818
 qps_top,timed_endpoints,20980
-qps_top,wire_length_um,348212
+qps_top,wire_length_um,347957
