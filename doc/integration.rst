@@ -9,9 +9,9 @@ the west and east edges, and the configuration and counter SRAMs stand in the sp
 columns. Signals are routed on M1 to M7, and M8 and M9 carry power.
 
 What you see at the ports and registers is described in Tavistock-QPS interface. Figures below
-come from the run each row or sentence names, with its run record: the latest build ``route-9``
-(run record Route 9), release 1.0 (``release-1.0``, run record Release 1.0) or an earlier run.
-``route-9`` ends SIGNOFF PASS at both levels, with hold met at every port; figures still named
+come from the run each row or sentence names, with its run record: the latest build ``route-10``
+(run record Route 10), release 1.0 (``release-1.0``, run record Release 1.0) or an earlier run.
+``route-10`` ends SIGNOFF PASS at both levels, with hold met at every port; figures still named
 ``release-1.0`` were not taken again on it. The block is not signed off while the project's rule
 report fails on clock trunk wire off the trunk layers.
 
@@ -177,15 +177,15 @@ of the slices' insertion. The delays below count from the block's clock pin.
      - 264.8 ps
      - ``release-1.0``, sign-off
    * - the clock pins of the four slices (4 buffers each)
-     - 198.8 to 203.2 ps
+     - 198.9 to 207.3 ps
      - not taken
-     - 133.6 to 137.4 ps at the buffers beside the pins
-     - ``route-9``, clock report of the routed top
+     - 134.6 to 141.6 ps at the buffers beside the pins
+     - ``route-10``, clock report of the routed top
    * - every ``clk_core`` register of the engine
-     - latest 511.7 ps, spread 68.5 ps
+     - latest 515.5 ps, spread 70.3 ps
      - not run
-     - latest 332.4 ps, spread 64.1 ps
-     - ``route-9``, flat timing
+     - latest 335.7 ps, spread 65.3 ps
+     - ``route-10``, flat timing
    * - the ``clk_reg`` port registers, mean
      - 79.5 ps
      - 59.9 ps
@@ -193,13 +193,13 @@ of the slices' insertion. The delays below count from the block's clock pin.
      - ``release-1.0``, sign-off
 
 Across the engine the registers stay within the specification's 590 ps of insertion at both
-corners, and within its 100 ps of skew (``route-9``).
+corners, and within its 100 ps of skew (``route-10``).
 
 The Liberty views give each clock pin a clock-tree path from the earliest to the latest clock
 latency of the top's registers and SRAMs and of each slice's clock pin plus the slice view's own
-path, without derates. For ``clk_core`` that is 388.3 to 467.2 ps at the slow corner, 293.7 to
-365.1 ps at the typical and 238.5 to 306.7 ps at the fast (rising edge), and for ``clk_reg`` 58.3
-to 64.5, 45.8 to 51.2 and 38.7 to 43.7 ps (``route-9``). The paths leave out the drive of your clock net and
+path, without derates. For ``clk_core`` that is 389.4 to 471.1 ps at the slow corner, 295.5 to
+368.8 ps at the typical and 240.4 to 310.0 ps at the fast (rising edge), and for ``clk_reg`` 58.3
+to 64.7, 45.8 to 51.4 and 38.8 to 44.0 ps (``route-10``). The paths leave out the drive of your clock net and
 the OCV derates, which the sign-off figures in the table above include.
 
 Port budgets
@@ -272,8 +272,8 @@ east edge, ``qm_dequeue_sequence[13]`` in with 7.7 ps and ``qm_verdict[0]`` out 
 the slow corner (``top-route-5``). In ``release-1.0`` every port path meets setup at sign-off,
 and every one meets hold except ``scan_in[1]``, which reaches the scan input of
 ``u_slice_access/access_valid[1]`` 4.51 ps early at the fast corner in both modes. Since ``route-7``
-the timing ECO mends that path, and in ``route-9`` every port path meets hold at sign-off (the
-top's worst hold slack is +2.0 ps at the fast corner).
+the timing ECO mends that path, and in ``route-10`` every port path meets hold at sign-off (the
+top's worst hold slack is +2.3 ps at the fast corner).
 
 Resets
 ------
@@ -449,7 +449,7 @@ whole die height. Each carries neither signal nor supply. The four tracks after 
 a slot, and in every eight slots the first carries VDD and the fifth VSS as minimum-width wires,
 so that no supply band is wider than six tracks and every global-routing cell keeps signal tracks
 on M6 and M7 for the clock trunks.
-The rule report on the routed top found no signal shape on any of them (``route-9``).
+The rule report on the routed top found no signal shape on any of them (``route-10``).
 
 The block's LEF abstract opens these tracks. ``write_abstract_lef`` obstructs M7 over the whole
 die, so the views stage writes the M7 obstruction again as strips between the free tracks

@@ -555,8 +555,9 @@ At the top, the four slices' clock pins are taken off the clock before the tree 
 by an H-tree of their own: a BUFx24 beside the clock port, a trunk down the spine to the height
 midway between the two rows of slice clock pins, a split east and west to the two columns, a split
 north and south, and a BUFx24 beside each pin. Every branch has four buffers at mirrored places on
-M6 and M7, so the four pins are clocked within 10 ps of each other at both corners (4.4 ps at the
-slow corner in the routed top of run record Route 9). The column
+M6 and M7, so the four pins are clocked within 10 ps of each other at both corners (8.4 ps at the
+slow corner and 7.0 ps at the fast in the routed top of run record Route 10, where the global
+router took the east column line 8.5 um off its course; 4.4 ps in run record Route 9). The column
 lines stand clear of the M7 strap groups, because the global router drops a clock run below its
 layer range where a strap group leaves no free track. The top's own tree, with its clock gates on
 the builder's macro tree and the free registers on its register tree, is then delayed as a whole by

@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for both levels in
-``route-9``; the tool writes it.
+``route-10``; the tool writes it.
 
 .. list-table::
    :header-rows: 1
@@ -223,4 +223,27 @@ Runs
      - 0 (global route)
      - 0 after iterations 6 (slice) and 17 (top); sign-off's rule check 0, DRC 0 markers judged
      - slice 4,493 um2 of cells in a 12,871 um2 core, top 3,645 um2 of cells and the macros in a
+       118,349 um2 core
+   * - ``top-guide-trial``
+     - dbc2b99, on a copy of the top of ``route-9`` from its clock tree (run record Route 10,
+       section Trial on route 9's top)
+     - top global and detailed route with the legs off the trunk rule and the trunk guides moved up
+       to M6-M7: no GRT-0273, trunk wire off M6-M7 428.20 um before the timing ECO
+     - not timed
+     - not timed
+     - not timed
+     - 0 (global route)
+     - 0 after iteration 7
+     - not measured
+   * - ``route-10``
+     - dbc2b99, one make signoff from an empty build folder (145.8 min)
+     - both levels to GDS with the timing ECO, views, whole sign-off runs with ``--record``,
+       routed checks, release runs: SIGNOFF PASS qps_slice and qps_top; rule report fails on trunk
+       wire alone (top 428.20 um); slice clock pins within 8.4 ps
+     - slice +4.5 ps, top +3.6 ps (sign-off, func, SS)
+     - 0
+     - slice +2.6 ps, top +2.3 ps (sign-off, FF)
+     - 0 (global route)
+     - 0 after iterations 6 (slice) and 7 (top); sign-off's rule check 0, DRC 0 markers judged
+     - slice 4,493 um2 of cells in a 12,871 um2 core, top 3,643 um2 of cells and the macros in a
        118,349 um2 core

@@ -10,12 +10,12 @@ and placed four times under the top `qps_top`. The target is ASAP7 at 900 MHz.
 
 ![Routed top: four slices at the corners and the spine's two SRAMs between them](runs/qps_top.routed.small.png)
 
-Release 1.0 is commit 66c1359 (run record `runs/release-1.0.rst`). The latest build is `route-9`
-(run record `runs/route-9.rst`): one `make signoff` from an empty build folder at 993f925, with both
-levels to GDS, both sign-off runs and the project's checks in 168 minutes, and `make release` on
-its results at f8cd8f6 (SIGNOFF PASS at both levels, with the record group passing).
+Release 1.0 is commit 66c1359 (run record `runs/release-1.0.rst`). The latest build is `route-10`
+(run record `runs/route-10.rst`): one `make signoff` from an empty build folder at dbc2b99, with both
+levels to GDS, both sign-off runs and the project's checks in 146 minutes, and `make release` on
+its results at 5ee65ee (SIGNOFF PASS at both levels, with the record group passing).
 
-**`route-9` ends SIGNOFF PASS at `qps_slice` and at `qps_top`.** Only a whole `signoff` run that
+**`route-10` ends SIGNOFF PASS at `qps_slice` and at `qps_top`.** Only a whole `signoff` run that
 ends SIGNOFF PASS at every level, with the project's own checks passing, signs the design off, and
 the project's rule report still fails at both levels on clock trunk wire off the trunk layers, so
 the design is not yet signed off. What stays open is summed up at the end of this file.
@@ -23,8 +23,7 @@ the design is not yet signed off. What stays open is summed up at the end of thi
 ## Targets
 
 Each figure comes from the run named beside it (records in `runs/`, table in `runs/runs.rst`).
-`release-1.0` is the build of 38a0ea1 judged at 66c1359; `route-8` is one `make signoff` from an
-empty build folder at d598951; `route-9` is described above.
+`release-1.0` is the build of 38a0ea1 judged at 66c1359; `route-10` is described above.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,22 +33,22 @@ empty build folder at d598951; `route-9` is described above.
 | Collision-storm acceptance | at least 0.99 | 0.999 | `release-1.0` |
 | Coverage, lines and branches | 90% each | slice 100% and 99.6%, top 100% and 99.5% | `release-1.0` |
 | Mutants caught | 26 of 30, 14 of 20 in control, at each level | 29 of 30 and 20 of 20 at each level | `release-1.0` |
-| Setup and hold, slice | met in both modes at SS with OCV, hold also at FF | setup +4.5 ps, hold +2.6 ps | `route-9` |
-| Setup and hold, top | as for the slice | setup +24.2 ps, hold +2.0 ps | `route-9` |
-| Flat timing of the engine | as for the slice | setup +4.7 ps, hold +15.7 ps (slow) and +2.0 ps (fast) | `route-9` |
-| Skew | within 100 ps | engine 68.5 ps (slow) and 64.1 ps (fast); the four slice clock pins within 4.4 ps (slow) | `route-9` |
-| Insertion delay | at most 590 ps | engine 511.7 ps (slow) and 332.4 ps (fast) | `route-9` |
+| Setup and hold, slice | met in both modes at SS with OCV, hold also at FF | setup +4.5 ps, hold +2.6 ps | `route-10` |
+| Setup and hold, top | as for the slice | setup +3.6 ps, hold +2.3 ps | `route-10` |
+| Flat timing of the engine | as for the slice | setup +4.7 ps, hold +17.2 ps (slow) and +2.3 ps (fast) | `route-10` |
+| Skew | within 100 ps | engine 70.3 ps (slow) and 65.3 ps (fast); the four slice clock pins within 8.4 ps (slow) and 7.0 ps (fast) | `route-10` |
+| Insertion delay | at most 590 ps | engine 515.5 ps (slow) and 335.7 ps (fast) | `route-10` |
 | Static IR drop per rail | 3%, 0.5% in the slice and 2.5% at the top | slice 0.42%, top 2.08% with bumps as sources and the slices' power, both estimates | `release-1.0` |
 | SLVT share | at most 28% | slice 1.9% of 31,172 cells, top 0.5% of 24,915 | `release-1.0` |
 | Starting utilization | 53% slice, 52% top | 53.1% and 52.0% (59.5% and 52.7% routed) | `release-1.0` |
 | Outline | slice 1:1.3, top 1.5:1; area within the RTL freeze goals | slice 13,128 um2, top 423.7 x 283.2 um (119,972 um2) | `release-1.0` |
 | Scan chains | four balanced chains a level | slice 1,121 to 1,122, top 5,606 to 5,607, every chain shifts in both netlists | `release-1.0` |
-| Rule report on the routed DEF | zero for each rule | reserved tracks 0 and padding 0 at both levels; trunk wire off its layers **596.04 um** in the slice and **575.22 um** at the top | `route-9` |
+| Rule report on the routed DEF | zero for each rule | reserved tracks 0 and padding 0 at both levels; trunk wire off its layers **596.04 um** in the slice and **428.20 um** at the top | `route-10` |
 | Cells | about 21,000 a slice, 17,000 at the top | 23,963 and 18,818 synthesized, 107,043 over both levels | `release-1.0` |
-| Global route | no overflow | none at either level | `route-9` |
-| Detailed route | no violation | 0 at both levels | `route-9` |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 groups | `route-9` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 groups | `route-9` |
+| Global route | no overflow | none at either level | `route-10` |
+| Detailed route | no violation | 0 at both levels | `route-10` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 groups | `route-10` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 groups | `route-10` |
 
 ## Using the repository
 
@@ -83,19 +82,22 @@ content of its inputs changes.
 
 Each open item has its row in `signoff/pending` with its figure and run.
 
-- Closed: every sign-off group at both levels (`route-9`), hold at the top included; `make signoff`
-  in one command from an empty build folder (`route-8` at d598951 and `route-9` at 993f925); flat
-  timing, skew and insertion across the engine; the four slice clock pins within 4.4 ps; function,
+- Closed: every sign-off group at both levels (`route-10`), hold at the top included; `make signoff`
+  in one command from an empty build folder (`route-8` at d598951, `route-9` at 993f925 and
+  `route-10` at dbc2b99); flat timing, skew and insertion across the engine; the four slice clock
+  pins within 10 ps (8.4 ps slow and 7.0 ps fast in `route-10`); function,
   coverage, mutants, throughput and latency; scan chains and shifts; utilization, outline, SLVT
   share, reserved tracks and padding; the top's views.
-- Open: clock trunk wire off the trunk layers at both levels (row `routed_checks`). The track plan
-  cut the top's figure from 1,312.25 to 484.90 um (`route-8`); keeping the trunk rule on the
-  slices' clock feed raised it to 575.22 um (`route-9`). The rest at both levels comes from the
-  detailed router, and three attempts have left the slice's figure.
+- Open: clock trunk wire off the trunk layers at both levels (row `routed_checks`), each level's
+  figure left by three attempts. At the top the track plan cut it from 1,312.25 to 484.90 um
+  (`route-8`), and moving the trunk guides that the global router had left below M6 up to M6-M7
+  brought it to 428.20 um (`route-10`). What remains at both levels is the detailed router's short
+  wire round the buffers: access jogs and joins between neighbouring pins.
 - Open: the slice's clock insertion of about 311 ps against the plan's 250 ps; its spread of
   55.3 ps over registers and SRAMs meets the plan's 60 ps (row `slice_clock_skew`, `route-8`).
-- The top's global route takes 33 minutes in `route-9`, 20 of them spent before the router drops
-  the trunk rule from the four short legs at the slices' pins, which the feed still hands it.
+- Weakness: in `route-10` the global router ran the east column line of the slices' clock feed
+  8.5 um west of its straight course for 68 um, so the east slices are clocked 6 to 8 ps after the
+  west ones (4.4 ps spread in `route-9`); inside the plan's 10 ps, cause not traced.
 
 ## Documents
 
