@@ -57,8 +57,9 @@ and detailed route only), beside the slice's detailed route of this build:
    [rule report on the routed database, before the timing ECO]
    FAIL  1424 trunk wires (428.20 um of 6654.80 um) off M6-M7 in 215 nets
 
-Without the rule on the legs the global route moved more trunk runs below M6 (182.97 um of wire
-guide against 96.33 um on ``route-8``'s), and the new step moved all of them. The trial's figures
+This global route, with the rule on the six feed nets, left more trunk runs below M6 than
+``route-8``'s, which had the rule on no net (182.97 um of wire guide against 96.33 um), and the new
+step moved all of them. The trial's figures
 are the same as this build's below, since the same inputs ran at the same thread counts.
 
 How it ran
