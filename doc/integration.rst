@@ -9,11 +9,11 @@ the west and east edges, and the configuration and counter SRAMs stand in the sp
 columns. Signals are routed on M1 to M7, and M8 and M9 carry power.
 
 What you see at the ports and registers is described in Tavistock-QPS interface. Figures below
-come from the run each row or sentence names, with its run record: the latest build ``route-10``
-(run record Route 10), release 1.0 (``release-1.0``, run record Release 1.0) or an earlier run.
-``route-10`` ends SIGNOFF PASS at both levels, with hold met at every port; figures still named
-``release-1.0`` were not taken again on it. The block is not signed off while the project's rule
-report fails on clock trunk wire off the trunk layers.
+come from the run each row or sentence names, with its run record: release 1.1
+(``release-1.1``, run record Release 1.1), whose layout is the build ``route-10`` (run record Route
+10), or an earlier run. Release 1.1 ends SIGNOFF PASS at both levels, with hold met at every port.
+The block is not signed off while the project's rule report fails on clock trunk wire off the trunk
+layers.
 
 Outline and placement
 ---------------------
@@ -172,10 +172,10 @@ of the slices' insertion. The delays below count from the block's clock pin.
      - Fast corner
      - Run
    * - the top's ``clk_core`` port registers, mean
-     - 429.7 ps
-     - 324.7 ps
-     - 264.8 ps
-     - ``release-1.0``, sign-off
+     - 434.3 ps
+     - 329.3 ps
+     - 269.5 ps
+     - ``release-1.1``, sign-off
    * - the clock pins of the four slices (4 buffers each)
      - 198.9 to 207.3 ps
      - not taken
@@ -187,10 +187,10 @@ of the slices' insertion. The delays below count from the block's clock pin.
      - latest 335.7 ps, spread 65.3 ps
      - ``route-10``, flat timing
    * - the ``clk_reg`` port registers, mean
-     - 79.5 ps
-     - 59.9 ps
-     - 48.7 ps
-     - ``release-1.0``, sign-off
+     - 81.3 ps
+     - 61.2 ps
+     - 49.8 ps
+     - ``release-1.1``, sign-off
 
 Across the engine the registers stay within the specification's 590 ps of insertion at both
 corners, and within its 100 ps of skew (``route-10``).
@@ -350,8 +350,8 @@ Power by level
 ~~~~~~~~~~~~~~
 
 Power was computed at the typical corner (0.70 V) in ``func`` on the testbench's sustained
-workload, with parasitics extracted and no glitch power. VDD and VSS each carry the whole current
-of their level.
+workload, with parasitics extracted and no glitch power, in the release runs of release 1.1. VDD
+and VSS each carry the whole current of their level.
 
 .. list-table::
    :header-rows: 1
@@ -363,39 +363,39 @@ of their level.
      - Registers
      - Logic
      - Of which leakage
+     - Current on each rail
      - Pins annotated
-     - Run
    * - ``qps_slice``, one copy
-     - 38.17 mW
+     - 38.28 mW
      - 30.82 mW
-     - 2.54 mW
-     - 2.22 mW
-     - 2.59 mW
+     - 2.66 mW
+     - 2.19 mW
+     - 2.61 mW
      - 0.69 mW
-     - 100% of 104,401
-     - ``slice-route-5``
+     - 54.7 mA
+     - 100% of 103,756
    * - ``qps_top``, its own cells and SRAMs
-     - 24.21 mW
+     - 24.05 mW
      - 17.10 mW
-     - 3.31 mW
+     - 3.03 mW
      - 2.08 mW
-     - 1.71 mW
+     - 1.83 mW
      - 0.29 mW
-     - 100% of 84,297
-     - ``top-route-5``
+     - 34.4 mA
+     - 100% of 83,221
    * - engine, the top and four slices
-     - 176.9 mW
-     - 140.4 mW
-     - 13.47 mW
-     - 10.96 mW
-     - 12.07 mW
-     - 3.06 mW
+     - 177.16 mW
+     - 140.38 mW
+     - 13.67 mW
+     - 10.85 mW
+     - 12.27 mW
+     - 3.05 mW
+     - 253.1 mA
      -
-     - sum of the rows above
 
 Every figure here is an estimate, because each SRAM's power is its typical Liberty view plus the
 specification's analysis figure (4 mW for a 256x64, 2 mW for a 128x64 and 6 mW for a top SRAM).
-In ``release-1.0`` each slice counts with the 38.30 mW of its own run, and the top draws 177.30 mW in all.
+The top's run counts each slice with the 38.28 mW of the slice's own run.
 
 IR drop
 ~~~~~~~
@@ -408,37 +408,33 @@ IR drop
      - Worst static drop
      - Share of the 3%
      - Fed at
-     - Run
    * - ``qps_slice``
      - VDD
-     - 2.96 mV, 0.42%
+     - 2.78 mV, 0.40%
      - 0.5%
      - its 200 M6 pin shapes
-     - ``release-1.0``
    * - ``qps_slice``
      - VSS
-     - 2.87 mV, 0.41%
+     - 2.58 mV, 0.37%
      - 0.5%
-     - its 201 M6 pin shapes
-     - ``release-1.0``
+     - its 204 M6 pin shapes
    * - ``qps_top``
      - VDD
-     - 14.6 mV, 2.08%
+     - 14.5 mV, 2.08%
      - 2.5%
      - 594 points on the M9 straps under the VDD bumps
-     - ``release-1.0``
    * - ``qps_top``
      - VSS
-     - 14.3 mV, 2.04%
+     - 14.5 mV, 2.07%
      - 2.5%
      - 450 points on the M9 straps under the VSS bumps
-     - ``release-1.0``
 
-The drops of the two levels add, to about 2.5% on each rail against the 3% limit. The top's
-analysis feeds each rail at its bumps, a 50 um grid per rail with 16 um pads, each pad modelled as
-nine points 2 um apart on every M9 strap of its rail under it, and draws each slice's current at
-its M6 pins. The figures are estimates, because the SRAMs' power is their typical view plus the
-specification's analysis figures. Your bump placement decides the real drop.
+The figures come from the release runs of release 1.1. The drops of the two levels add, to about
+2.5% on each rail against the 3% limit. The top's analysis feeds each rail at its bumps, a 50 um
+grid per rail with 16 um pads, each pad modelled as nine points 2 um apart on every M9 strap of its
+rail under it, and draws each slice's current at its M6 pins. The figures are estimates, because
+the SRAMs' power is their typical view plus the specification's analysis figures. Your bump
+placement decides the real drop.
 
 Feed-through tracks
 -------------------
@@ -561,7 +557,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every level to its views and copies them to ``build/handoff/LEVEL``. Its
-rules are in ``flow/rules.mk``, and the views below come from ``release-1.0``.
+rules are in ``flow/rules.mk``, and the views below come from ``release-1.1``.
 
 .. list-table::
    :header-rows: 1
@@ -587,7 +583,7 @@ rules are in ``flow/rules.mk``, and the views below come from ``release-1.0``.
    * - LEF
      - ``qps_top.lef``
      - ``make top-views``, with the free M7 tracks opened (``flow/scripts/feedthrough_lef.tcl``,
-       1,324 tracks in ``release-1.0``)
+       1,324 tracks in ``release-1.1``)
      - no check in the flow; OpenROAD read back the same script's LEF of ``top-route-6``
    * - Liberty, one a corner
      - ``qps_slice_slow.lib``, ``_typical``, ``_fast``
@@ -640,7 +636,7 @@ The slice also has two earlier abstracts, used while the slice was still being b
      - the top's clock tree, routing and threshold-voltage repair with ``TOP_TREE_VIEWS=grt``
        (``top-route-4``, ``top-route-5``)
 
-Open items of the views' databases (``release-1.0``):
+Checks of the views' databases (``release-1.1``):
 
 .. list-table::
    :header-rows: 1
@@ -652,17 +648,17 @@ Open items of the views' databases (``release-1.0``):
      - 0 violations, no short
      - 0 violations, no short
    * - DRC markers in rules that stock blocks keep clean
-     - 0 on 36 of the die's 154 windows
-     - 0 on 250 of the die's 1,247 windows
-   * - sign-off hold
-     - +2.0 ps
-     - -4.51 ps at the fast corner, one endpoint (``scan_in[1]``)
+     - 0
+     - 0
+   * - sign-off setup and hold
+     - +4.46 ps and +2.56 ps
+     - +3.65 ps and +2.33 ps
    * - gatesim
-     - passes
-     - passes, 24 of 24 items
+     - passes, 22 of 22 runs
+     - passes, 24 of 24 runs
    * - rule report, clock trunks
-     - 2,096 trunk wires (589.35 of 4,091.06 um) off M5 and M6
-     - 1,635 trunk wires (1,312.25 of 6,532.18 um) off M6 and M7
+     - 2,025 trunk wires (596.04 of 3,741.35 um) off M5 and M6
+     - 1,424 trunk wires (428.20 of 6,654.80 um) off M6 and M7
 
 Slice abstracts against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -247,3 +247,15 @@ Runs
      - 0 after iterations 6 (slice) and 7 (top); sign-off's rule check 0, DRC 0 markers judged
      - slice 4,493 um2 of cells in a 12,871 um2 core, top 3,643 um2 of cells and the macros in a
        118,349 um2 core
+   * - ``release-1.1``
+     - 49d368c, ``make release`` (36.2 min) on the build of ``route-10``, no stage input changed
+     - release runs of both levels: SIGNOFF PASS qps_slice (29 groups) and qps_top (30 groups), record
+       group 16 of 16 and 19 of 19; not accepted, the rule report fails on trunk wire (slice
+       596.04 um, top 428.20 um)
+     - slice +4.5 ps, top +3.6 ps (sign-off, func, SS)
+     - 0
+     - slice +2.6 ps, top +2.3 ps (sign-off, FF)
+     - 0 (global route)
+     - 0; sign-off's rule check 0, DRC 0 markers judged
+     - slice 4,493 um2 of cells in a 12,871 um2 core, top 3,643 um2 of cells and the macros in a
+       118,349 um2 core

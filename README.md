@@ -10,45 +10,50 @@ and placed four times under the top `qps_top`. The target is ASAP7 at 900 MHz.
 
 ![Routed top: four slices at the corners and the spine's two SRAMs between them](runs/qps_top.routed.small.png)
 
-Release 1.0 is commit 66c1359 (run record `runs/release-1.0.rst`). The latest build is `route-10`
-(run record `runs/route-10.rst`): one `make signoff` from an empty build folder at dbc2b99, with both
-levels to GDS, both sign-off runs and the project's checks in 146 minutes, and `make release` on
-its results at 5ee65ee (SIGNOFF PASS at both levels, with the record group passing).
+Release 1.1 is commit 49d368c (run record `runs/release-1.1.rst`). Its layout is the build of
+`route-10` (run record `runs/route-10.rst`): one `make signoff` from an empty build folder at
+dbc2b99, with both levels to GDS, both sign-off runs and the project's checks in 146 minutes. No
+stage input changed up to 49d368c, where `make release` judged that build. Release 1.0 was commit
+66c1359.
 
-**`route-10` ends SIGNOFF PASS at `qps_slice` and at `qps_top`.** Only a whole `signoff` run that
-ends SIGNOFF PASS at every level, with the project's own checks passing, signs the design off, and
-the project's rule report still fails at both levels on clock trunk wire off the trunk layers, so
-the design is not yet signed off. What stays open is summed up at the end of this file.
+**Release 1.1 passes `signoff` at both levels but is not accepted.** `qps_slice` and `qps_top` end
+SIGNOFF PASS, and the project's rule report fails at both levels on clock trunk wire off the trunk
+layers: 596.04 um in the slice (off M5-M6, of 3,741.35 um of trunk wire) and 428.20 um at the top
+(off M6-M7, of 6,654.80 um). At both levels the cause is the detailed router's short wire round
+the clock buffers, joins between neighbouring pins of one net below the trunk layers and access
+jogs at the pins, which three attempts at each level have not removed. The design is therefore not
+signed off. What stays open is summed up at the end of this file.
 
 ## Targets
 
 Each figure comes from the run named beside it (records in `runs/`, table in `runs/runs.rst`).
-`release-1.0` is the build of 38a0ea1 judged at 66c1359; `route-10` is described above.
+`release-1.1` is the build of `route-10` judged at 49d368c; the project's checks in it ran in
+`route-10`'s `make signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, top | 1 descriptor per cycle (goal 990 per 1,000 cycles) | 999 per 1,000 cycles | `release-1.0` |
-| Throughput, slice | 1 per 2 cycles (goal 495 per 1,000) | 499 per 1,000 cycles | `release-1.0` |
-| Unfenced latency | at most 20 cycles | 19 cycles | `release-1.0` |
-| Collision-storm acceptance | at least 0.99 | 0.999 | `release-1.0` |
-| Coverage, lines and branches | 90% each | slice 100% and 99.6%, top 100% and 99.5% | `release-1.0` |
-| Mutants caught | 26 of 30, 14 of 20 in control, at each level | 29 of 30 and 20 of 20 at each level | `release-1.0` |
-| Setup and hold, slice | met in both modes at SS with OCV, hold also at FF | setup +4.5 ps, hold +2.6 ps | `route-10` |
-| Setup and hold, top | as for the slice | setup +3.6 ps, hold +2.3 ps | `route-10` |
-| Flat timing of the engine | as for the slice | setup +4.7 ps, hold +17.2 ps (slow) and +2.3 ps (fast) | `route-10` |
-| Skew | within 100 ps | engine 70.3 ps (slow) and 65.3 ps (fast); the four slice clock pins within 8.4 ps (slow) and 7.0 ps (fast) | `route-10` |
-| Insertion delay | at most 590 ps | engine 515.5 ps (slow) and 335.7 ps (fast) | `route-10` |
-| Static IR drop per rail | 3%, 0.5% in the slice and 2.5% at the top | slice 0.42%, top 2.08% with bumps as sources and the slices' power, both estimates | `release-1.0` |
-| SLVT share | at most 28% | slice 1.9% of 31,172 cells, top 0.5% of 24,915 | `release-1.0` |
-| Starting utilization | 53% slice, 52% top | 53.1% and 52.0% (59.5% and 52.7% routed) | `release-1.0` |
-| Outline | slice 1:1.3, top 1.5:1; area within the RTL freeze goals | slice 13,128 um2, top 423.7 x 283.2 um (119,972 um2) | `release-1.0` |
-| Scan chains | four balanced chains a level | slice 1,121 to 1,122, top 5,606 to 5,607, every chain shifts in both netlists | `release-1.0` |
-| Rule report on the routed DEF | zero for each rule | reserved tracks 0 and padding 0 at both levels; trunk wire off its layers **596.04 um** in the slice and **428.20 um** at the top | `route-10` |
-| Cells | about 21,000 a slice, 17,000 at the top | 23,963 and 18,818 synthesized, 107,043 over both levels | `release-1.0` |
-| Global route | no overflow | none at either level | `route-10` |
-| Detailed route | no violation | 0 at both levels | `route-10` |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 groups | `route-10` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 groups | `route-10` |
+| Throughput, top | 1 descriptor per cycle (goal 990 per 1,000 cycles) | 999 per 1,000 cycles | `release-1.1` |
+| Throughput, slice | 1 per 2 cycles (goal 495 per 1,000) | 499 per 1,000 cycles | `release-1.1` |
+| Unfenced latency | at most 20 cycles | 19 cycles | `release-1.1` |
+| Collision-storm acceptance | at least 0.99 | 0.999 | `release-1.1` |
+| Coverage, lines and branches | 90% each | slice 100% and 99.6%, top 100% and 99.5% | `release-1.1` |
+| Mutants caught | 26 of 30, 14 of 20 in control, at each level | 29 of 30 and 20 of 20 at each level | `release-1.1` |
+| Setup and hold, slice | met in both modes at SS with OCV, hold also at FF | setup +4.5 ps, hold +2.6 ps | `release-1.1` |
+| Setup and hold, top | as for the slice | setup +3.6 ps, hold +2.3 ps | `release-1.1` |
+| Flat timing of the engine | as for the slice | setup +4.7 ps, hold +17.2 ps (slow) and +2.3 ps (fast) | `release-1.1` |
+| Skew | within 100 ps | engine 70.3 ps (slow) and 65.3 ps (fast); the four slice clock pins within 8.4 ps (slow) and 7.0 ps (fast) | `release-1.1` |
+| Insertion delay | at most 590 ps | engine 515.5 ps (slow) and 335.7 ps (fast) | `release-1.1` |
+| Static IR drop per rail | 3%, 0.5% in the slice and 2.5% at the top | slice 0.40%, top 2.08% with bumps as sources and the slices' power, both estimates | `release-1.1` |
+| SLVT share | at most 28% | slice 2.5% of 31,254 cells, top 0.6% of 25,085 | `release-1.1` |
+| Starting utilization | 53% slice, 52% top | 53.1% and 52.0% (59.5% and 52.7% routed) | `release-1.1` |
+| Outline | slice 1:1.3, top 1.5:1; area within the RTL freeze goals | slice 13,128 um2, top 423.7 x 283.2 um (119,972 um2) | `release-1.1` |
+| Scan chains | four balanced chains a level | slice 1,121 to 1,122, top 5,606 to 5,607, every chain shifts in both netlists | `release-1.1` |
+| Rule report on the routed DEF | zero for each rule | reserved tracks 0 and padding 0 at both levels; trunk wire off its layers **596.04 um** in the slice and **428.20 um** at the top | `release-1.1` |
+| Cells | about 21,000 a slice, 17,000 at the top | 23,963 and 18,818 synthesized, 107,043 over both levels | `release-1.1` |
+| Global route | no overflow | none at either level | `release-1.1` |
+| Detailed route | no violation | 0 at both levels | `release-1.1` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 groups | `release-1.1` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 groups | `release-1.1` |
 
 ## Using the repository
 
@@ -71,6 +76,7 @@ The project needs these tools:
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level, under `build/handoff` |
 | `make routed-checks` | The project's checks of the routed design: rule report, utilization, channels and SLVT share, flat timing, the paths between the two clocks, scan chain count and balance, a shift through every chain and the four-state reset check |
 | `make clock-report` | Clock arrival at every sink of both routed levels, by kind and by leaf net |
+| `python3 scripts/worst_paths.py build/signoff/LEVEL` | The five worst setup and hold paths of each mode and corner from a sign-off run's timing reports |
 | `make check-floorplan` | Holds both placed levels to the floorplan targets |
 | `make check-floorplan-cases`, `make check-gate-cases`, `make check-scan-cases`, `make check-routed-cases`, `make check-flat-cases`, `make scan-shift-cases`, `make xcheck-cases`, `make check-crossings-cases` | Shows each of the project's own checks failing on its bad inputs in `tests/cases/` |
 | `make model` | The two Murphi model checks of the fence, outside CI |
@@ -82,7 +88,8 @@ content of its inputs changes.
 
 Each open item has its row in `signoff/pending` with its figure and run.
 
-- Closed: every sign-off group at both levels (`route-10`), hold at the top included; `make signoff`
+- Closed: every sign-off group at both levels (`release-1.1`, the build of `route-10`), hold at the
+  top included; `make signoff`
   in one command from an empty build folder (`route-8` at d598951, `route-9` at 993f925 and
   `route-10` at dbc2b99); flat timing, skew and insertion across the engine; the four slice clock
   pins within 10 ps (8.4 ps slow and 7.0 ps fast in `route-10`); function,
