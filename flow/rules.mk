@@ -396,6 +396,21 @@ check-routed: $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	done; \
 	test $$failed -eq 0
 
+# Clock trunk census
+# Sorts each level's trunk nets by span and their wire off the trunk layers
+# into joins between pins, access jogs and the rest, on the routed DEFs.
+.PHONY: trunk-census
+trunk-census: $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+	@mkdir -p $(ROUTED_WORK); failed=0; \
+	for level in qps_slice qps_top; do \
+	  database=$(abspath $(ROUTED_SLICE)); \
+	  if [ $$level = qps_top ]; then database=$(abspath $(ROUTED_TOP)); fi; \
+	  echo "== trunk census: $$level"; \
+	  $(call flow_make,$$level) LOG_DIR=$(CURDIR)/$(ROUTED_WORK) run RUN_SCRIPT=$(CURDIR)/scripts/trunk_census.tcl \
+	    RUN_LOG_NAME_STEM=trunk_census_$$level ROUTED_DATABASE=$$database || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
 # Bad inputs of the routed check
 # Each case damages a level's database and names the finding that the check
 # must report. A case passes when the check fails with that finding.

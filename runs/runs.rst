@@ -259,3 +259,15 @@ Runs
      - 0; sign-off's rule check 0, DRC 0 markers judged
      - slice 4,493 um2 of cells in a 12,871 um2 core, top 3,643 um2 of cells and the macros in a
        118,349 um2 core
+   * - ``trunk-preroute-trial``
+     - bc4c564 with ``flow/scripts/trunk_preroute.tcl`` as ``PRE_DETAIL_ROUTE_TCL``, on copies of
+       release 1.1's global-routed databases (run record Trunk pre-route trial)
+     - detailed route, timing ECO and final stage of each level, sign-off routing, DRC and LVS: third
+       round leaves 216.46 um (slice) and 267.85 um (top) of trunk wire off the trunk layers, 2 and 8
+       violations in sign-off's rule check, DRC and LVS pass
+     - slice +6.1 ps, top +7.4 ps (timing ECO, slow)
+     - not measured
+     - slice +2.2 ps, top +2.2 ps (timing ECO, fast)
+     - not measured
+     - router 0 at both levels; sign-off's rule check 2 and 8
+     - not measured

@@ -75,6 +75,7 @@ The project needs these tools:
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | The same for the top, which needs the routed slice from its clock tree on, or with `TOP_TREE_VIEWS=grt` the global-routed slice |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level, under `build/handoff` |
 | `make routed-checks` | The project's checks of the routed design: rule report, utilization, channels and SLVT share, flat timing, the paths between the two clocks, scan chain count and balance, a shift through every chain and the four-state reset check |
+| `make trunk-census` | Sorts each routed level's clock trunk wire off the trunk layers by net span and into joins between pins, access jogs and the rest, and the jogs by what stands over their pins |
 | `make clock-report` | Clock arrival at every sink of both routed levels, by kind and by leaf net |
 | `python3 scripts/worst_paths.py build/signoff/LEVEL` | The five worst setup and hold paths of each mode and corner from a sign-off run's timing reports |
 | `make check-floorplan` | Holds both placed levels to the floorplan targets |
@@ -96,10 +97,14 @@ Each open item has its row in `signoff/pending` with its figure and run.
   coverage, mutants, throughput and latency; scan chains and shifts; utilization, outline, SLVT
   share, reserved tracks and padding; the top's views.
 - Open: clock trunk wire off the trunk layers at both levels (row `routed_checks`), each level's
-  figure left by three attempts. At the top the track plan cut it from 1,312.25 to 484.90 um
+  figure left by four attempts. At the top the track plan cut it from 1,312.25 to 484.90 um
   (`route-8`), and moving the trunk guides that the global router had left below M6 up to M6-M7
-  brought it to 428.20 um (`route-10`). What remains at both levels is the detailed router's short
-  wire round the buffers: access jogs and joins between neighbouring pins.
+  brought it to 428.20 um (`route-10`, release 1.1). What remains at both levels is the detailed
+  router's short wire round the buffers: access jogs and joins between neighbouring pins
+  (`make trunk-census`, run record `runs/trunk-preroute-trial.rst`). A scripted pre-route of the
+  trunk nets as fixed wire (`flow/scripts/trunk_preroute.tcl`), tried on copies of release 1.1,
+  left 216.46 um in the slice and 267.85 um at the top and a few spacing violations between
+  pre-routed nets, so it was not put into the flow.
 - Open: the slice's clock insertion of about 311 ps against the plan's 250 ps; its spread of
   55.3 ps over registers and SRAMs meets the plan's 60 ps (row `slice_clock_skew`, `route-8`).
 - Weakness: in `route-10` the global router ran the east column line of the slices' clock feed
