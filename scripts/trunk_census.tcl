@@ -873,5 +873,195 @@ foreach row [lrange $net_rows 0 4] {
   puts [format "  %-12s %8s %8s %8s %8s %8s  %s" $span_class [microns $span] [microns $net_off] \
     [microns [dict get $split joins]] [microns [dict get $split jogs]] [microns [dict get $split rest]] $name]
 }
+# Trunk nets by what made them
+# A net's origin is the step of the flow that placed its driver, told by
+# the driver's name and by whether a clock gate stands above it: the clock
+# port, the top's delay buffers between the port and the roots and its
+# H-tree to the slices, the tree builder's levels (above or below a clock
+# gate) and delay buffers, the clock gates' outputs, the balance buffers in
+# front of clock gates and the SRAM clock lines' repeaters. The depth is
+# the number of cells between the clock port and the net's driver output.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc net_origin {net} {
+  set driver [driver_of $net]
+  if {$driver == "NULL"} {
+    return [list "clock port" 0]
+  }
+  set name [[$driver getInst] getName]
+  set master [[[$driver getInst] getMaster] getName]
+  # Walk up to the port
+  set depth 0
+  set gated 0
+  set inst [$driver getInst]
+  while {1} {
+    incr depth
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input == "NULL" || $depth > 40} {
+      break
+    }
+    set up [driver_of $input]
+    if {$up == "NULL"} {
+      break
+    }
+    set inst [$up getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated 1
+    }
+  }
+  if {[string match ICG* $master]} {
+    set origin "clock gate output"
+  } elseif {[string match clock_trunk_delay_* $name]} {
+    set origin "port-to-root delay buffers"
+  } elseif {[string match block_clock_* $name]} {
+    set origin "H-tree to the slices"
+  } elseif {[string match *clock_balance_* $name]} {
+    set origin "balance buffers before gates"
+  } elseif {[string match sram_clock_* $name]} {
+    set origin "SRAM line repeaters"
+  } elseif {[string match *delaybuf_* $name]} {
+    set origin "builder's delay buffers"
+  } elseif {$gated} {
+    set origin "builder's levels below a gate"
+  } else {
+    set origin "builder's levels, free tree"
+  }
+  return [list $origin $depth]
+}
+
+# Nets left to the router by a pre-route trial, one per line as the
+# pre-route printed them, when TRUNK_LEFT names such a list
+set left {}
+if {[info exists ::env(TRUNK_LEFT)] && $::env(TRUNK_LEFT) != ""} {
+  set stream [open $::env(TRUNK_LEFT)]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {left to the router: (\S+) \((.*)\)$} $line -> left_net reason]} {
+      dict set left $left_net $reason
+    } elseif {[string trim $line] != "" && ![string match "#*" $line]} {
+      close $stream
+      fail "unparsed line in $::env(TRUNK_LEFT): $line"
+    }
+  }
+  close $stream
+  if {[dict size $left] == 0} {
+    fail "no net in $::env(TRUNK_LEFT)"
+  }
+  foreach left_net [dict keys $left] {
+    if {[$block findNet $left_net] == "NULL"} {
+      fail "net $left_net of $::env(TRUNK_LEFT) is not in $design"
+    }
+  }
+}
+
+set origin_sums {}
+set depth_sums {}
+set origin_order {}
+foreach row $net_rows {
+  lassign $row name span_class span net_trunk net_off split net_count
+  lassign [net_origin [$block findNet $name]] origin depth
+  if {$origin ni $origin_order} {
+    lappend origin_order $origin
+  }
+  foreach key [list "o $origin" "d $depth"] {
+    dict incr origin_sums "$key nets"
+    dict incr origin_sums "$key trunk" $net_trunk
+    dict incr origin_sums "$key off" $net_off
+    if {$span_class == "under 5 um"} {
+      dict incr origin_sums "$key short"
+      dict incr origin_sums "$key short_off" $net_off
+    }
+    if {$net_count > 0} {
+      dict incr origin_sums "$key off_nets"
+    }
+    if {[dict exists $left $name]} {
+      dict incr origin_sums "$key left"
+      dict incr origin_sums "$key left_off" $net_off
+    }
+  }
+}
+set origin_order [lsort $origin_order]
+puts ""
+puts "Trunk nets by what made them"
+puts [format "  %-30s %5s %8s %9s %8s %6s %8s %6s %8s" origin nets "off nets" "trunk um" "off um" "<5 um" "off um" left "off um"]
+foreach origin [concat $origin_order [list all]] {
+  if {$origin == "all"} {
+    set figures [lmap key {nets off_nets trunk off short short_off left left_off} {
+      set sum 0
+      foreach other $origin_order {
+        incr sum [value_of $origin_sums "o $other $key"]
+      }
+      set sum
+    }]
+  } else {
+    set figures [lmap key {nets off_nets trunk off short short_off left left_off} {value_of $origin_sums "o $origin $key"}]
+  }
+  lassign $figures nets class_off_nets trunk off short short_off left_count left_off
+  puts [format "  %-30s %5d %8d %9s %8s %6d %8s %6s %8s" $origin $nets $class_off_nets [microns $trunk] [microns $off] \
+    $short [microns $short_off] {*}[expr {[dict size $left] > 0 ? [list $left_count [microns $left_off]] : {- -}}]]
+}
+puts "  (<5 um: nets whose pins span under 5 um, with their wire off the trunk layers; left: nets that the listed pre-route left to the router)"
+puts ""
+puts "Trunk nets by depth, cells from the clock port to the driver"
+puts [format "  %-6s %5s %8s %9s %8s %6s %8s" depth nets "off nets" "trunk um" "off um" "<5 um" "off um"]
+set depths [lsort -integer -unique [lmap key [dict keys $origin_sums "d * nets"] {lindex $key 1}]]
+foreach depth $depths {
+  set figures [lmap key {nets off_nets trunk off short short_off} {value_of $origin_sums "d $depth $key"}]
+  lassign $figures nets class_off_nets trunk off short short_off
+  puts [format "  %-6d %5d %8d %9s %8s %6d %8s" $depth $nets $class_off_nets [microns $trunk] [microns $off] $short [microns $short_off]]
+}
+
+# Leaf nets made leaves by clock gates or SRAMs
+# A net whose loads are tree buffers and inverters, save for clock gates or
+# SRAM clock pins, leaves the count by the definition above while part of
+# the tree still hangs below it. With two or more gates or SRAMs, each of
+# them is tapped from a net that reaches other gates; with one, that gate
+# alone makes the net a leaf.
+set alone 0
+set shared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set buffers 0
+  set gates 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] && [macro_kind [$iterm getInst]] == "slice"} {
+      incr buffers
+    } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      incr buffers
+    } elseif {[string match ICG* [$master getName]] || [$master isBlock]} {
+      incr gates
+    } else {
+      incr others
+    }
+  }
+  if {$buffers > 0 && $gates > 0 && $others == 0} {
+    if {$gates == 1} {
+      incr alone
+      set kind "one gate or SRAM alone"
+    } else {
+      incr shared
+      set kind "$gates gates or SRAMs"
+    }
+    puts "  leaf by $kind: [$net getName] ($buffers buffer loads)"
+  }
+}
+puts "trunk_census: $alone clock nets with tree buffers are leaves by one clock gate or SRAM alone, $shared by two or more"
 puts ""
 puts "trunk_census: done"
