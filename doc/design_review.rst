@@ -224,3 +224,104 @@ Further findings
      - No change in the design. The three conditions on the traffic are stated in the
        specification.
      - Fence message model check, which fails with each condition removed.
+
+Clock trunk review
+------------------
+
+The trunk placement and pre-route (run record Trunk build trial, section Redesign) was read
+against the specification's clock sections before its first trial, hunting faults in skew, hold,
+insertion, routing and IR drop at both levels and corners. Each row gives the case, the fix that
+went into the scripts before the trial, or the reason for none, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - T1
+     - Trunk wire written in the clock tree stage keeps its nets out of the global route, which then
+       gives them no guides. The top's guide step stops on a trunk net without guides before the
+       detailed route, and a net whose wire is taken off there cannot be routed.
+     - serious
+     - The clock tree stage keeps each plan as a property on its net, and the wire is written ahead
+       of the detailed route, after the global route has routed every net.
+     - Slice trials A to C: the plans were written ahead of the detailed route after a global
+       route of every net, with no overflow.
+   * - T2
+     - The global route stage times a pre-routed trunk net with no parasitics, so its hold and
+       setup repairs work against clock arrivals that lack the trunk's wire delay.
+     - serious
+     - As T1: the trunk nets are globally routed on the clock layers like any clock net, and the
+       timing ECO works on the extracted wire.
+     - Not covered: no trial reached the ECO (run record Trunk build trial).
+   * - T3
+     - The SRAM lines' cells and the top's delays between the clock port and the roots stand off the
+       row grid until the legalizer runs. The search stepped whole rows from the cell's own y, found
+       no site, and the cell was then fixed where it stood, overlapping its neighbours.
+     - serious
+     - The search starts from the nearest row and site. A cell that finds no site keeps its status
+       and is legalized with the rest.
+     - Slice trials A to C and top trial C: every trunk cell found a site, none off the grid.
+   * - T4
+     - The line-end keep-out of M4 to M7 reaches 0.25 nm past the side spacing, so a stack's pad on
+       the next track near another net's line end breaks it. The cells' own M2 (the clock gates'
+       CLK pin and obstruction) was not in the index, and a stack's M2 could reach past its cell
+       towards a neighbour's M2.
+     - serious
+     - One nanometre more side spacing on M4 to M7, the trunk cells' own M2 indexed at each site,
+       and a stack's M2 held over its own cell.
+     - Not covered: no trial reached sign-off.
+   * - T5
+     - The top's H-tree buffers, fixed by the hookup, could never keep their mirrored sites, because
+       their own boxes counted as taken.
+     - moderate
+     - The trunk cells' own boxes are left out of the taken places, and each cell tries its own
+       site first.
+     - Not covered: top trial C stopped before timing.
+   * - T6
+     - Every trunk net was marked dont_touch, the nets left to the router among them, so a router
+       retry on such a net in the timing ECO stopped the ECO.
+     - minor
+     - Only the planned nets and their cells are marked.
+     - Not covered: no trial reached the ECO.
+   * - T7
+     - Past the cap on tree searches, a cell took its next site and left every net it completed,
+       including one whose tree had been found.
+     - minor
+     - Only the nets whose search failed are left.
+     - Slice trials B and C, clock tree stage log.
+   * - T8
+     - The stacks of a net that is later left stay in the index and crowd the nets placed after it.
+     - minor
+     - None in this trial. The count of nets left measures it.
+     - Slice trial C left 22 nets, top trial C 32.
+   * - T9
+     - The balances (the SRAM lines' 12 ps rebuild, the top's gate balance and port delays) are set
+       before the trunk cells move by up to 1.6 um.
+     - minor
+     - None before the trial. The trial reports skew, insertion and the slice pins' spread after
+       the ECO at both corners.
+     - Not covered: no trial reached timing on extracted wire.
+   * - T10
+     - IR drop at the top: no supply shape changes, and the clock power rises little.
+     - none
+     - None needed.
+     - Not covered: needs a routed top.
+   * - T11
+     - Found in the trials: the detailed router stopped on DRT-1231 at a BUFx12f output whose input
+       and output nets were both pre-routed, while ``pin_access`` on the same database found an
+       access point on every pin.
+     - serious
+     - Open. The next trial starts each stack at the access point of the global route stage and
+       checks the written pins against them.
+     - Slice trials A to C.
+   * - T12
+     - Found in the trials: the trunk cells marked dont_touch bar the global route stage's repairs
+       from their data pins, and ``repair_design`` stopped on a clock gate's SE net (RSZ-3006).
+     - serious
+     - Open. Only the trunk nets are to be marked, with the ECO's guard on the cells of planned nets.
+     - Top trial C.

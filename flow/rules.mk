@@ -36,10 +36,13 @@ FLOORPLAN_SCRIPTS = flow/stages/floorplan.mk flow/scripts/track_plan.tcl flow/sc
   flow/scripts/power_straps.tcl flow/scripts/power_vias.tcl flow/scripts/sram_tracks.tcl
 PLACE_SCRIPTS = flow/stages/place.mk flow/scripts/padding.tcl flow/scripts/connect_supplies.tcl flow/scripts/scan_stitch.tcl flow/scripts/global_place_finish.tcl
 CTS_SCRIPTS = flow/stages/cts.mk flow/scripts/clock_tree_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/clock_sram_hookup.tcl \
-  flow/scripts/clock_trunk.tcl flow/scripts/free_scan_controls.tcl flow/scripts/clock_sink_level.tcl
-# Only the top balances its clock gates and feeds hardened blocks
-TOP_CTS_SCRIPTS = $(CTS_SCRIPTS) flow/scripts/clock_balance.tcl flow/scripts/clock_block_hookup.tcl
-ROUTE_SCRIPTS = flow/stages/route.mk flow/scripts/routing_layers.tcl flow/scripts/padding.tcl
+  flow/scripts/clock_trunk.tcl flow/scripts/free_scan_controls.tcl flow/scripts/clock_sink_level.tcl \
+  flow/scripts/trunk_place.tcl flow/scripts/trunk_wire.tcl
+# Only the top balances its clock gates, feeds hardened blocks and keeps
+# the trunk rule on their clock feed alone
+TOP_CTS_SCRIPTS = $(CTS_SCRIPTS) flow/scripts/clock_balance.tcl flow/scripts/clock_block_hookup.tcl flow/scripts/clock_trunk_feed.tcl
+ROUTE_SCRIPTS = flow/stages/route.mk flow/scripts/routing_layers.tcl flow/scripts/padding.tcl \
+  flow/scripts/trunk_preroute.tcl flow/scripts/trunk_wire.tcl
 # The final report's hook runs at the top alone
 FINISH_SCRIPTS = flow/scripts/upper_layer_rc.tcl flow/scripts/supply_cleanup.tcl
 
@@ -72,7 +75,7 @@ $(FLOW_STAMPS)/qps_slice.abstract: $(FLOW_STAMPS)/qps_slice.place flow-stamps-al
 	$(call refresh_stamp,$< flow/scripts/slice_abstract.tcl)
 
 $(FLOW_STAMPS)/qps_slice.cts: $(FLOW_STAMPS)/qps_slice.place flow-stamps-always
-	$(call refresh_stamp,$< $(CTS_SCRIPTS))
+	$(call refresh_stamp,$< $(CTS_SCRIPTS),trunk build $(QPS_TRUNK_BUILD))
 
 $(FLOW_STAMPS)/qps_slice.grt: $(FLOW_STAMPS)/qps_slice.cts flow-stamps-always
 	$(call refresh_stamp,$< $(ROUTE_SCRIPTS))
@@ -103,10 +106,10 @@ $(FLOW_STAMPS)/qps_top.place: $(FLOW_STAMPS)/qps_top.floorplan $(SLICE_RESULTS)/
 
 TOP_TREE_STAMP = $(FLOW_STAMPS)/qps_slice.$(if $(filter grt,$(TOP_TREE_VIEWS)),grt_views,views)
 $(FLOW_STAMPS)/qps_top.cts: $(FLOW_STAMPS)/qps_top.place $(TOP_TREE_STAMP) flow-stamps-always
-	$(call refresh_stamp,$(FLOW_STAMPS)/qps_top.place $(TOP_TREE_STAMP) $(TOP_CTS_SCRIPTS),$(TOP_TREE_VIEWS))
+	$(call refresh_stamp,$(FLOW_STAMPS)/qps_top.place $(TOP_TREE_STAMP) $(TOP_CTS_SCRIPTS),$(TOP_TREE_VIEWS) trunk build $(QPS_TRUNK_BUILD))
 
 $(FLOW_STAMPS)/qps_top.grt: $(FLOW_STAMPS)/qps_top.cts flow-stamps-always
-	$(call refresh_stamp,$< $(ROUTE_SCRIPTS) flow/scripts/top_global_route.tcl)
+	$(call refresh_stamp,$< $(ROUTE_SCRIPTS) flow/scripts/top_global_route.tcl flow/scripts/clock_trunk_feed.tcl)
 
 $(FLOW_STAMPS)/qps_top.route: $(FLOW_STAMPS)/qps_top.grt flow-stamps-always
 	$(call refresh_stamp,$< flow/scripts/timing_eco.tcl constraints/qps_top.shift.sdc flow/scripts/trunk_guides.tcl)
@@ -398,7 +401,9 @@ check-routed: $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 
 # Clock trunk census
 # Sorts each level's trunk nets by span and their wire off the trunk layers
-# into joins between pins, access jogs and the rest, on the routed DEFs.
+# into joins between pins, access jogs and the rest, on the routed DEFs, and
+# by what made them, with the nets that the pre-route trial's third round
+# left to the router (runs/trunk-preroute-trial.LEVEL.left.txt).
 .PHONY: trunk-census
 trunk-census: $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	@mkdir -p $(ROUTED_WORK); failed=0; \
@@ -407,7 +412,8 @@ trunk-census: $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	  if [ $$level = qps_top ]; then database=$(abspath $(ROUTED_TOP)); fi; \
 	  echo "== trunk census: $$level"; \
 	  $(call flow_make,$$level) LOG_DIR=$(CURDIR)/$(ROUTED_WORK) run RUN_SCRIPT=$(CURDIR)/scripts/trunk_census.tcl \
-	    RUN_LOG_NAME_STEM=trunk_census_$$level ROUTED_DATABASE=$$database || failed=$$((failed + 1)); \
+	    RUN_LOG_NAME_STEM=trunk_census_$$level ROUTED_DATABASE=$$database \
+	    TRUNK_LEFT=$(CURDIR)/runs/trunk-preroute-trial.$$level.left.txt || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
 

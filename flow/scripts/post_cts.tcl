@@ -27,6 +27,17 @@ if {[env_var_exists_and_non_empty QPS_BALANCE_CLOCK]} {
 # Clock trunk rules
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
+# Place the trunk cells for the clock trunk rule and plan the trunk nets'
+# fixed wire, in the trunk build trial alone (QPS_TRUNK_BUILD). Its
+# placement needs each net's final rule, so at the top the rule comes off
+# all but the slices' clock feed here, ahead of the global route.
+if {[env_var_exists_and_non_empty QPS_TRUNK_BUILD]} {
+  if {[llength $::block_clock_pins] > 0} {
+    source [file join [file dirname [info script]] clock_trunk_feed.tcl]
+  }
+  source [file join [file dirname [info script]] trunk_place.tcl]
+}
+
 # Report the tree before repair
 estimate_parasitics -placement
 report_clock_skew

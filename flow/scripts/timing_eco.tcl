@@ -302,6 +302,10 @@ proc repair_paths {label kind margin moves step} {
         lassign $entry inst_name pin_name
         set inst [get_cells $inst_name]
         set pin [get_pins $pin_name]
+        # The trunk cells stay as the clock tree stage fixed them
+        if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+          continue
+        }
         foreach target [$moves [get_property $inst ref_name] $step] {
           set slack [worst_to $kind $endpoint]
           if {$slack >= $margin} {
@@ -504,6 +508,13 @@ if {[dict size $changed] > 0 || [dict size $unwired] > 0} {
       }
     }
   }
+  # A trunk net keeps the fixed wire of the clock tree stage: the stock
+  # router would take it off the clock layers
+  dict for {name net} $touched {
+    if {[$net isDoNotTouch]} {
+      error "The timing ECO would route the dont_touch net $name again"
+    }
+  }
   set wired 0
   dict for {name net} $touched {
     if {[$net getWire] != "NULL"} {
@@ -553,6 +564,9 @@ if {[dict size $changed] > 0 || [dict size $unwired] > 0} {
       error "detailed routing failed: $message"
     }
     dict for {name net} $stuck {
+      if {[$net isDoNotTouch]} {
+        error "detailed routing failed on the dont_touch net $name: $message"
+      }
       puts "DRT-1231 on net $name: its wires are taken off"
       if {[$net getWire] != "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -19,6 +19,11 @@
 # sinks are all buffers, inverters or a hardened block's clock pin, as the
 # routed checks count them (scripts/check_routed.tcl).
 
+# Write the trunk nets' planned wire, in the trunk build trial
+if {[env_var_exists_and_non_empty QPS_TRUNK_BUILD]} {
+  source [file join [file dirname [info script]] trunk_preroute.tcl]
+}
+
 proc trunk_guides_apply {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]

@@ -1,1244 +1,138 @@
-# Clock trunk pre-route
+# Clock trunk wire ahead of the detailed route
+#
+# The clock tree stage placed the trunk cells and planned each trunk net
+# that it could as fixed wire, kept on the net as its trunk_wire property
+# (trunk_place.tcl). This step, the level's PRE_DETAIL_ROUTE_TCL, writes
+# that wire once the global route has given every net its guides and the
+# global route stage's repairs are done, and checks it: a trunk net counts
+# as pre-routed where its wire is all fixed and reaches every pin. The wire
+# of any other trunk net is taken off, so that the router routes it whole
+# from its guides, and each such net is listed.
 
-# The flow sources this script inside a proc, so the names that the procs
-# below read are made global.
-global script_dir net_tops row_spans patch_side wide_spacing corner_spacing block tech lower_level upper_level lower_vertical dbu bin_size rule cut_via pad shapes supply_only trunk_names blocker
-
-set script_dir [file dirname [info script]]
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set lower [$tech findLayer $::env(MIN_CLK_ROUTING_LAYER)]
-set upper [$tech findLayer $::env(MAX_CLK_ROUTING_LAYER)]
-set lower_level [$lower getRoutingLevel]
-set upper_level [$upper getRoutingLevel]
-set lower_vertical [expr {[$lower getDirection] == "VERTICAL"}]
-set dbu [$block getDbUnitsPerMicron]
-set bin_size [expr {2 * $dbu}]
-
-proc layer_at {level} {
-  return [$::tech findRoutingLayer $level]
+# The flow sources this file inside a procedure, whose local names (such as
+# "block") would clash with the global names of trunk_wire.tcl, so it runs
+# again at global scope.
+if {[info level] > 0} {
+  uplevel #0 [list source [info script]]
+  return
 }
 
-proc via_between {bottom top} {
-  foreach via [$::tech getVias] {
-    if {[$via getBottomLayer] == $bottom && [$via getTopLayer] == $top && [llength [$via getBoxes]] == 3} {
-      return $via
-    }
-  }
-  error "trunk_preroute: no via from [$bottom getName] to [$top getName]"
-}
+# The trunk nets, by the rule report's definition, come from the library
+source [file join [file dirname [info script]] trunk_wire.tcl]
 
-# Layer rules by routing level
-# Wires on the trunk layers keep the spacing of the trunk rule, one free
-# track each side, so the router never has to move a signal off a fixed
-# trunk. Line ends keep a pitch below the trunk layers.
-foreach level {2 3 4 5 6 7} {
-  set layer [layer_at $level]
-  set width [$layer getWidth]
-  set pitch [$layer getPitch]
-  set rule(width,$level) $width
-  set rule(vertical,$level) [expr {[$layer getDirection] == "VERTICAL"}]
-  set rule(area,$level) [expr {[$layer getArea] * $dbu * $dbu}]
-  if {$level >= $lower_level} {
-    set rule(spacing,$level) [expr {2 * ($pitch - $width)}]
-    set rule(end,$level) [expr {2 * ($pitch - $width)}]
-  } else {
-    set rule(spacing,$level) [expr {$pitch - $width}]
-    set rule(end,$level) $pitch
-  }
-  set grid [$block findTrackGrid $layer]
-  if {$rule(vertical,$level)} {
-    set rule(tracks,$level) [lsort -integer -unique [$grid getGridX]]
-  } else {
-    set rule(tracks,$level) [lsort -integer -unique [$grid getGridY]]
-  }
-}
-for {set level 1} {$level < $upper_level} {incr level} {
-  set cut_via($level) [via_between [layer_at $level] [layer_at [expr {$level + 1}]]]
-  foreach box [$cut_via($level) getBoxes] {
-    set layer [$box getTechLayer]
-    if {[$layer getType] == "ROUTING"} {
-      set pad($level,[$layer getRoutingLevel]) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-}
-
-# Tracks of a level within reach of a coordinate, nearest first
-proc tracks_near {level coordinate reach} {
-  set tracks $::rule(tracks,$level)
-  set index [lsearch -integer -sorted -bisect $tracks [expr {$coordinate - $reach}]]
-  set found {}
-  for {set index [expr {max($index, 0)}]} {$index < [llength $tracks]} {incr index} {
-    set track [lindex $tracks $index]
-    if {$track > $coordinate + $reach} {
-      break
-    }
-    if {abs($track - $coordinate) <= $reach} {
-      lappend found [list [expr {abs($track - $coordinate)}] $track]
-    }
-  }
-  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
-}
-
-# Shape index
-# Shapes are kept per level in bins of 2 um, each with its owner: a net
-# name, or an empty owner for blockages and obstructions.
-proc add_shape {level x_min y_min x_max y_max owner} {
-  if {$level < 2 || $level > $::upper_level} {
-    return
-  }
-  set shape [list $x_min $y_min $x_max $y_max $owner]
-  for {set bx [expr {$x_min / $::bin_size}]} {$bx <= $x_max / $::bin_size} {incr bx} {
-    for {set by [expr {$y_min / $::bin_size}]} {$by <= $y_max / $::bin_size} {incr by} {
-      lappend ::shapes($level,$bx,$by) $shape
-    }
-  }
-}
-
-# Whether a box keeps its spacing to every shape of another owner
-# A stack's owner is its net's name with the pin's index after a '#', so
-# two stacks of one net keep their spacing as two nets do, while the net's
-# trunk wire may touch them. On M4 to M7, wide supply wires take the
-# spacing of the wide class (72 nm) on every side, and others the corner
-# spacing (40 nm).
-proc clear {level x_min y_min x_max y_max owner} {
-  if {$level < 2} {
-    return 1
-  }
-  set spacing $::rule(spacing,$level)
-  set end $::rule(end,$level)
-  set wide $::wide_spacing
-  if {$::rule(vertical,$level)} {
-    set box [list [expr {$x_min - $spacing}] [expr {$y_min - $end}] [expr {$x_max + $spacing}] [expr {$y_max + $end}]]
-  } else {
-    set box [list [expr {$x_min - $end}] [expr {$y_min - $spacing}] [expr {$x_max + $end}] [expr {$y_max + $spacing}]]
-  }
-  set reach [expr {max($spacing, $end, $wide)}]
-  set prefix "$owner#"
-  set prefix_length [string length $prefix]
-  for {set bx [expr {($x_min - $reach) / $::bin_size}]} {$bx <= ($x_max + $reach) / $::bin_size} {incr bx} {
-    for {set by [expr {($y_min - $reach) / $::bin_size}]} {$by <= ($y_max + $reach) / $::bin_size} {incr by} {
-      if {![info exists ::shapes($level,$bx,$by)]} {
-        continue
-      }
-      foreach shape $::shapes($level,$bx,$by) {
-        lassign $shape a_x_min a_y_min a_x_max a_y_max a_owner
-        if {$a_owner ne "" && ($a_owner eq $owner || [string equal -length $prefix_length $prefix $a_owner])} {
-          continue
-        }
-        if {$::supply_only && $a_owner ni {VDD VSS}} {
-          continue
-        }
-        if {$a_owner in {VDD VSS} && $level >= 4} {
-          set wide [expr {min($a_x_max - $a_x_min, $a_y_max - $a_y_min) > $::rule(width,$level) ? $::wide_spacing : $::corner_spacing}]
-          lassign [list [expr {$x_min - $wide}] [expr {$y_min - $wide}] [expr {$x_max + $wide}] [expr {$y_max + $wide}]] b_x_min b_y_min b_x_max b_y_max
-          lassign [list [expr {min($b_x_min, [lindex $box 0])}] [expr {min($b_y_min, [lindex $box 1])}] [expr {max($b_x_max, [lindex $box 2])}] [expr {max($b_y_max, [lindex $box 3])}]] b_x_min b_y_min b_x_max b_y_max
-        } else {
-          lassign $box b_x_min b_y_min b_x_max b_y_max
-        }
-        if {$a_x_min < $b_x_max && $a_x_max > $b_x_min && $a_y_min < $b_y_max && $a_y_max > $b_y_min} {
-          set ::blocker "[[layer_at $level] getName] [expr {$a_owner eq "" ? "obstruction" : $a_owner}]"
-          return 0
-        }
-      }
-    }
-  }
-  return 1
-}
-
-# Whether the cuts of one tree keep their spacing: two cuts on one level
-# either coincide or lie two pitches of the lower trunk layer apart
-proc cuts_apart {cuts} {
-  set distance [expr {2 * [[layer_at $::lower_level] getPitch]}]
-  set count [llength $cuts]
-  for {set first 0} {$first < $count} {incr first} {
-    lassign [lindex $cuts $first] level x y
-    for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
-      lassign [lindex $cuts $second] other_level other_x other_y
-      if {$level == $other_level && ($x != $other_x || $y != $other_y)
-          && abs($x - $other_x) < $distance && abs($y - $other_y) < $distance} {
-        set ::blocker "cuts of one net too close: $level $x $y and $other_level $other_x $other_y"
+# Whether every path of a wire is fixed
+proc wire_fixed {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+      incr paths
+      if {[$decoder getWireType] != "FIXED"} {
         return 0
       }
     }
   }
-  return 1
+  return [expr {$paths > 0}]
 }
 
-# Routing-layer boxes of a placed via
-proc via_boxes {via x y} {
-  set boxes {}
-  foreach box [$via getBoxes] {
-    set layer [$box getTechLayer]
-    if {[$layer getType] == "ROUTING"} {
-      lappend boxes [list [$layer getRoutingLevel] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-    }
-  }
-  return $boxes
-}
-
-# Box of a master's shape in an instance
-proc placed_box {inst box} {
-  return [placed_rect $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-proc placed_rect {inst x_min y_min x_max y_max} {
-  set master [$inst getMaster]
-  lassign [$inst getLocation] x y
-  set width [$master getWidth]
-  set height [$master getHeight]
-  switch [$inst getOrient] {
-    R0 {}
-    MX {lassign [list [expr {$height - $y_max}] [expr {$height - $y_min}]] y_min y_max}
-    MY {lassign [list [expr {$width - $x_max}] [expr {$width - $x_min}]] x_min x_max}
-    R180 {
-      lassign [list [expr {$width - $x_max}] [expr {$width - $x_min}]] x_min x_max
-      lassign [list [expr {$height - $y_max}] [expr {$height - $y_min}]] y_min y_max
-    }
-    default {error "trunk_preroute: orientation [$inst getOrient] of [$inst getName]"}
-  }
-  return [list [expr {$x + $x_min}] [expr {$y + $y_min}] [expr {$x + $x_max}] [expr {$y + $y_max}]]
-}
-
-set supply_only 0
-set net_tops {}
-set wide_spacing 80
-set corner_spacing 48
-
-# Index supply wiring
-puts "trunk_preroute: indexing supply wiring, obstructions and macros"
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via == "NULL"} {
-          set via [$box getBlockVia]
-        }
-        lassign [$box getViaXY] x y
-        foreach entry [via_boxes $via $x $y] {
-          add_shape {*}$entry [$net getName]
-        }
-      } elseif {[$box getTechLayer] != "NULL" && [[$box getTechLayer] getType] == "ROUTING"} {
-        add_shape [[$box getTechLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]
-      }
-    }
-  }
-}
-
-# Index obstructions
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] != "NULL" && [[$box getTechLayer] getType] == "ROUTING"} {
-    add_shape [[$box getTechLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax] ""
-  }
-}
-
-# Index macro obstructions and pins
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  foreach box [$master getObstructions] {
-    if {[$box getTechLayer] != "NULL" && [[$box getTechLayer] getType] == "ROUTING"} {
-      add_shape [[$box getTechLayer] getRoutingLevel] {*}[placed_box $inst $box] ""
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set owner [expr {[$iterm getNet] == "NULL" ? "" : [[$iterm getNet] getName]}]
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] != "NULL" && [[$box getTechLayer] getType] == "ROUTING"} {
-          add_shape [[$box getTechLayer] getRoutingLevel] {*}[placed_box $inst $box] $owner
-        }
-      }
-    }
-  }
-}
-
-# Index block pins
-foreach bterm [$block getBTerms] {
-  set owner [expr {[$bterm getNet] == "NULL" ? "" : [[$bterm getNet] getName]}]
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      add_shape [[$box getTechLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $owner
-    }
-  }
-}
-
-# Find the trunk nets
-# A trunk net is a clock net whose sinks are all tree buffers, inverters or
-# a hardened block's clock pin.
-set trunks {}
-foreach net [$block getNets] {
-  if {[$net getSigType] != "CLOCK" || [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] && [$master getName] == "qps_slice"} {
-      continue
-    }
-    if {[$iterm isInputSignal] && ![string match {BUF*} [$master getName]] && ![string match {INV*} [$master getName]]} {
-      set leaf 1
-    }
-  }
-  if {!$leaf} {
-    lappend trunks $net
-  }
-}
-puts "trunk_preroute: [llength $trunks] trunk nets on [$lower getName]-[$upper getName]"
-
-# Access points of a pin
-# A standard cell's pin is reached from its preferred access point, or
-# else from the other points on the same M1 shape where its x meets a track
-# of M2. A block's or macro's pin is reached from the middle of its lowest
-# shape. Returns the pin's level and its points.
-proc terminal {term} {
-  if {[string match *dbITerm* $term] && ![[[$term getInst] getMaster] isBlock]} {
-    set preferred [$term getPrefAccessPoints]
-    if {[llength $preferred] == 0} {
-      return {}
-    }
-    set point [lindex $preferred 0]
-    set level [[$point getLayer] getRoutingLevel]
-    lassign [$point getPoint] x y
-    set inst [$term getInst]
-    set points [list [lrange [placed_rect $inst $x $y $x $y] 0 1]]
-    foreach mpin [[$term getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] != "NULL" && [[$box getTechLayer] getRoutingLevel] == $level
-            && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
-          lassign [placed_box $inst $box] x_min y_min x_max y_max
-          lassign [lindex $points 0] pin_x pin_y
-          set margin [expr {[lindex $::pad($level,$level) 3]}]
-          set others {}
-          foreach track [tracks_near [expr {$level + 1}] [expr {($y_min + $y_max) / 2}] [expr {($y_max - $y_min) / 2}]] {
-            if {$track != $pin_y && $track - $margin >= $y_min && $track + $margin <= $y_max} {
-              lappend others [list [expr {abs($track - $pin_y)}] $pin_x $track]
-            }
-          }
-          foreach entry [lsort -integer -index 0 $others] {
-            lappend points [lrange $entry 1 2]
-          }
-        }
-      }
-    }
-    return [list $level $points]
-  }
-  set best {}
-  if {[string match *dbITerm* $term]} {
-    set inst [$term getInst]
-    foreach mpin [[$term getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] != "NULL" && [[$box getTechLayer] getType] == "ROUTING"} {
-          lappend best [list [[$box getTechLayer] getRoutingLevel] {*}[placed_box $inst $box]]
-        }
-      }
-    }
-  } else {
-    foreach bpin [$term getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend best [list [[$box getTechLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  if {$best == {}} {
-    return {}
-  }
-  lassign [lindex [lsort -integer -index 0 $best] 0] level x_min y_min x_max y_max
-  set x [expr {($x_min + $x_max) / 2}]
-  set y [expr {($y_min + $y_max) / 2}]
-  if {$::rule(vertical,$level)} {
-    set near [tracks_near $level $x [expr {($x_max - $x_min) / 2}]]
-    if {$near != {}} {
-      set x [lindex $near 0]
-    }
-  } else {
-    set near [tracks_near $level $y [expr {($y_max - $y_min) / 2}]]
-    if {$near != {}} {
-      set y [lindex $near 0]
-    }
-  }
-  return [list $level [list [list $x $y]]]
-}
-
-# Patch that brings a piece of metal up to its layer's minimum area
-# A patch lies centred on its cut, or reaches out to one side of it.
-set patch_side 0
-proc area_patch {level x y length} {
-  set width $::rule(width,$level)
-  if {$length * $width >= $::rule(area,$level)} {
-    return {}
-  }
-  set half [expr {int(ceil($::rule(area,$level) / $width / 2.0)) + 1}]
-  set side [expr {$width / 2}]
-  set low [expr {-$half + $::patch_side * ($half - $side)}]
-  set high [expr {$half + $::patch_side * ($half - $side)}]
-  if {$::rule(vertical,$level)} {
-    return [list $level $x $y [expr {-$side}] $low $side $high]
-  }
-  return [list $level $x $y $low [expr {-$side}] $high $side]
-}
-
-proc patch_box {patch} {
-  lassign $patch level x y left bottom right top
-  return [list $level [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
-}
-
-# Box of a wire
-proc wire_box {level x1 y1 x2 y2} {
-  set half [expr {$::rule(width,$level) / 2}]
-  return [list $level [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
-}
-
-# Metal of a stack of cuts, each given as {level x y} with the level of its
-# bottom metal: the cuts' pads, the wires that join them, and patches on the
-# metal between two cuts that falls short of the minimum area
-proc stack_shapes {cuts} {
-  set boxes {}
-  set patches {}
-  set previous {}
-  foreach cut $cuts {
-    lassign $cut level x y
-    set extent {}
-    foreach box [via_boxes $::cut_via($level) $x $y] {
-      lappend boxes $box
-      if {[lindex $box 0] == $level} {
-        set extent [lrange $box 1 end]
-      }
-    }
-    if {$previous != {}} {
-      lassign $previous below_level below_x below_y
-      foreach box [via_boxes $::cut_via($below_level) $below_x $below_y] {
-        if {[lindex $box 0] == $level} {
-          lassign [lrange $box 1 end] a b c d
-          lassign $extent e f g h
-          set extent [list [expr {min($a, $e)}] [expr {min($b, $f)}] [expr {max($c, $g)}] [expr {max($d, $h)}]]
-        }
-      }
-      if {$below_x != $x || $below_y != $y} {
-        lappend boxes [wire_box $level $below_x $below_y $x $y]
-      }
-      lassign $extent x_min y_min x_max y_max
-      set length [expr {$::rule(vertical,$level) ? $y_max - $y_min : $x_max - $x_min}]
-      set patch [area_patch $level $below_x $below_y $length]
-      if {$patch != {}} {
-        lappend patches $patch
-        lappend boxes [patch_box $patch]
-      }
-    }
-    set previous $cut
-  }
-  return [list $boxes $patches]
-}
-
-# Stack from a pin up to the lower trunk layer
-# Each cut sits on a track of its upper metal within half a pitch of the
-# cut below, so that the pads of two cuts meet and the metal between them
-# is a landing pad, not wire. The stacks of one net end on one track of the
-# lower trunk layer or two tracks apart, so that their cuts up to the upper
-# trunk layer keep their spacing.
-proc find_stack {level points owner} {
-  set candidates [lmap point $points {list [list $level {*}$point]}]
-  for {set metal [expr {$level + 1}]} {$metal < $::lower_level} {incr metal} {
-    set above [expr {$metal + 1}]
-    set reach [expr {[[layer_at $above] getPitch] / 2}]
-    set grown {}
-    foreach cuts $candidates {
-      lassign [lindex $cuts end] below x y
-      if {$::rule(vertical,$above)} {
-        foreach track [tracks_near $above $x $reach] {
-          lappend grown [concat $cuts [list [list $metal $track $y]]]
-        }
-      } else {
-        foreach track [tracks_near $above $y $reach] {
-          lappend grown [concat $cuts [list [list $metal $x $track]]]
-        }
-      }
-    }
-    set candidates $grown
-  }
-  set pitch [[layer_at $::lower_level] getPitch]
-  foreach cuts $candidates {
-    lassign [lindex $cuts end] top_level top_x top_y
-    set across [expr {$::lower_vertical ? $top_x : $top_y}]
-    set apart 1
-    foreach other $::net_tops {
-      if {$other != $across && abs($other - $across) < 2 * $pitch} {
-        set apart 0
-      }
-    }
-    if {!$apart} {
-      set ::blocker "a stack top of the same net one track away"
-      continue
-    }
-    foreach side {0 -1 1} {
-      set ::patch_side $side
-      lassign [stack_shapes $cuts] boxes patches
-      set ::patch_side 0
-      set fits 1
-      foreach box $boxes {
-        if {![clear {*}$box $owner]} {
-          set fits 0
-          break
-        }
-      }
-      if {$fits} {
-        return [list $cuts $boxes $patches]
-      }
-    }
-  }
-  return {}
-}
-
-# Legs on the lower trunk layer and a spine on the upper one
-# Every stack top runs along its track on the lower layer to the spine, a
-# wire on one track of the upper layer. The spine's track is the one with
-# the least leg wire whose legs, cuts and spine are all clear.
-proc find_spine {tops fixed_spine owner} {
-  set lower $::lower_level
-  set upper $::upper_level
-  set along {}
-  set across {}
-  foreach top $tops {
-    lassign $top level x y
-    lappend along [expr {$::lower_vertical ? $y : $x}]
-    lappend across [expr {$::lower_vertical ? $x : $y}]
-  }
-  set first [tcl::mathfunc::min {*}$along]
-  set last [tcl::mathfunc::max {*}$along]
-  set low [tcl::mathfunc::min {*}$across]
-  set high [tcl::mathfunc::max {*}$across]
-  set leg_length [expr {int(ceil($::rule(area,$lower) / $::rule(width,$lower)))}]
-
-  # Join stacks that share one track of the lower layer there
-  if {$fixed_spine == {} && $low == $high} {
-    set wire [expr {$::lower_vertical ? [list $lower $low $first $low $last] : [list $lower $first $low $last $low]}]
-    set boxes [list [wire_box {*}$wire]]
-    set patches {}
-    set patch [area_patch $lower {*}[lrange $wire 1 2] [expr {$last - $first}]]
-    if {$patch != {}} {
-      lappend patches $patch
-      lappend boxes [patch_box $patch]
-    }
-    set fits 1
-    foreach box $boxes {
-      if {![clear {*}$box $owner]} {
-        set fits 0
-      }
-    }
-    if {$fits} {
-      return [list $boxes {} [list $wire] $patches]
-    }
-  }
-
-  # Order the spine's tracks by leg wire
-  if {$fixed_spine != {}} {
-    set choices [list $fixed_spine]
-  } else {
-    set reach [expr {20 * $::dbu}]
-    set choices {}
-    foreach track $::rule(tracks,$upper) {
-      if {$track < $first - $reach || $track > $last + $reach} {
-        continue
-      }
-      set cost 0
-      foreach coordinate $along {
-        incr cost [expr {abs($track - $coordinate)}]
-      }
-      lappend choices [list $cost $track]
-    }
-    set choices [lmap entry [lsort -integer -index 0 $choices] {lindex $entry 1}]
-  }
-
-  set tried 0
-  foreach spine $choices {
-    if {[incr tried] > 400} {
-      break
-    }
-    set spine_wire [expr {$::lower_vertical ? [list $upper $low $spine $high $spine] : [list $upper $spine $low $spine $high]}]
-    set boxes {}
-    set wires {}
-    set patches {}
-    if {$high > $low} {
-      lappend wires $spine_wire
-      lappend boxes [wire_box {*}$spine_wire]
-    }
-    set patch [area_patch $upper {*}[lrange $spine_wire 1 2] [expr {$high - $low + 2 * $::rule(width,$upper)}]]
-    if {$patch != {}} {
-      lappend patches $patch
-      lappend boxes [patch_box $patch]
-    }
-    set cuts {}
-    foreach top $tops {
-      lassign $top level x y
-      if {$level == $upper} {
-        continue
-      }
-      set end [expr {$::lower_vertical ? [list $x $spine] : [list $spine $y]}]
-      set distance [expr {abs([lindex $end 0] - $x) + abs([lindex $end 1] - $y)}]
-      if {$distance > 0} {
-        set wire [list $lower $x $y {*}$end]
-        lappend wires $wire
-        lappend boxes [wire_box {*}$wire]
-      }
-      set patch [area_patch $lower $x $y [expr {$distance + 2 * $::rule(width,$lower)}]]
-      if {$patch != {}} {
-        lappend patches $patch
-        lappend boxes [patch_box $patch]
-      }
-      lappend cuts [list $lower {*}$end]
-      foreach box [via_boxes $::cut_via($lower) {*}$end] {
-        lappend boxes $box
-      }
-    }
-    set cuts [lsort -unique $cuts]
-    set fits [cuts_apart $cuts]
-    foreach box $boxes {
-      if {$fits && ![clear {*}$box $owner]} {
-        set fits 0
-        break
-      }
-    }
-    if {$fits} {
-      return [list $boxes $cuts $wires $patches]
-    }
-  }
-  return {}
-}
-
-# Binary heap of {cost key} pairs
-proc heap_push {name cost key} {
-  upvar 1 $name heap
-  lappend heap [list $cost $key]
-  set child [expr {[llength $heap] - 1}]
-  while {$child > 0} {
-    set parent [expr {($child - 1) / 2}]
-    if {[lindex $heap $parent 0] <= $cost} {
-      break
-    }
-    set item [lindex $heap $parent]
-    lset heap $parent [lindex $heap $child]
-    lset heap $child $item
-    set child $parent
-  }
-}
-
-proc heap_pop {name} {
-  upvar 1 $name heap
-  set top [lindex $heap 0]
-  set last [lindex $heap end]
-  set heap [lreplace $heap end end]
-  set size [llength $heap]
-  if {$size == 0} {
-    return $top
-  }
-  lset heap 0 $last
-  set parent 0
-  while {1} {
-    set left [expr {2 * $parent + 1}]
-    if {$left >= $size} {
-      break
-    }
-    set child $left
-    set right [expr {$left + 1}]
-    if {$right < $size && [lindex $heap $right 0] < [lindex $heap $left 0]} {
-      set child $right
-    }
-    if {[lindex $heap $child 0] >= [lindex $heap $parent 0]} {
-      break
-    }
-    set item [lindex $heap $parent]
-    lset heap $parent [lindex $heap $child]
-    lset heap $child $item
-    set child_index $child
-    set parent $child_index
-  }
-  return $top
-}
-
-# Point of a node on the trunk layers
-# A node is {layer v u}: v is the coordinate across the lower trunk layer,
-# u the coordinate along it.
-proc node_xy {v u} {
-  if {$::lower_vertical} {
-    return [list $v $u]
-  }
-  return [list $u $v]
-}
-
-# Whether a wire between two nodes on one layer, or a cut at a node, is clear
-proc edge_clear {from to owner} {
-  if {[info exists ::edge_cache($from,$to)]} {
-    return $::edge_cache($from,$to)
-  }
-  lassign $from layer v1 u1
-  lassign $to next_layer v2 u2
-  if {$layer != $next_layer} {
-    set fits 1
-    foreach box [via_boxes $::cut_via($::lower_level) {*}[node_xy $v1 $u1]] {
-      if {![clear {*}$box $owner]} {
-        set fits 0
-        break
-      }
-    }
-  } else {
-    set fits [clear {*}[wire_box $layer {*}[node_xy $v1 $u1] {*}[node_xy $v2 $u2]] $owner]
-  }
-  set ::edge_cache($from,$to) $fits
-  set ::edge_cache($to,$from) $fits
-  return $fits
-}
-
-# Route the stack tops of a net on the two trunk layers
-# Each top in turn is joined to the tree built so far by the cheapest path
-# over the tracks of both layers within a window round the net. Every wire
-# runs along its layer's direction, and a cut costs two pitches of wire.
-proc find_tree {tops fixed_spine owner} {
-  set spine [find_spine $tops $fixed_spine $owner]
-  if {$spine != {}} {
-    return $spine
-  }
-  set lower $::lower_level
-  set upper $::upper_level
-  array unset ::edge_cache
-  set nodes {}
-  foreach top $tops {
-    lassign $top level x y
-    set v [expr {$::lower_vertical ? $x : $y}]
-    set u [expr {$::lower_vertical ? $y : $x}]
-    lappend nodes [list $level $v $u]
-  }
-  set v_values [lmap node $nodes {lindex $node 1}]
-  set u_values [lmap node $nodes {lindex $node 2}]
-  set cut_cost [expr {2 * [[layer_at $upper] getPitch]}]
-
-  foreach margin [list [expr {2 * $::dbu}] [expr {5 * $::dbu}]] {
-    set v_low [expr {[tcl::mathfunc::min {*}$v_values] - $margin}]
-    set v_high [expr {[tcl::mathfunc::max {*}$v_values] + $margin}]
-    set u_low [expr {[tcl::mathfunc::min {*}$u_values] - $margin}]
-    set u_high [expr {[tcl::mathfunc::max {*}$u_values] + $margin}]
-    set lower_tracks [lmap track $::rule(tracks,$lower) {expr {$track >= $v_low && $track <= $v_high ? $track : [continue]}}]
-    set upper_tracks [lmap track $::rule(tracks,$upper) {expr {$track >= $u_low && $track <= $u_high ? $track : [continue]}}]
-
-    # Stops along each track: the other layer's tracks and the pins on it
-    array unset along
-    foreach v $lower_tracks {
-      set along(1,$v) $upper_tracks
-    }
-    foreach u $upper_tracks {
-      set along(2,$u) $lower_tracks
-    }
-    foreach node $nodes {
-      lassign $node level v u
-      if {$level == $lower} {
-        lappend along(1,$v) $u
-      } else {
-        lappend along(2,$u) $v
-      }
-    }
-    foreach key [array names along] {
-      set along($key) [lsort -integer -unique $along($key)]
-    }
-
-    # Join the pins one by one
-    set tree [dict create]
-    set first [lindex $nodes 0]
-    lassign $first level v u
-    set start [expr {$level == $lower ? [list 1 $v $u] : [list 2 $u $v]}]
-    dict set tree $start 1
-    set edges {}
-    set tree_cuts {}
-    set routed 1
-    foreach node [lrange $nodes 1 end] {
-      lassign $node level v u
-      set source [expr {$level == $lower ? [list 1 $v $u] : [list 2 $u $v]}]
-      if {[dict exists $tree $source]} {
-        continue
-      }
-      set heap {}
-      array unset cost
-      array unset came
-      array unset closed
-      set cost($source) 0
-      heap_push heap 0 $source
-      set tree_low_track [expr {1e18}]
-      set tree_high_track [expr {-1e18}]
-      set tree_low_position [expr {1e18}]
-      set tree_high_position [expr {-1e18}]
-      foreach tree_node [dict keys $tree] {
-        lassign [node_on_layer $tree_node] tree_layer tree_v tree_u
-        set tree_low_track [expr {min($tree_low_track, $tree_v)}]
-        set tree_high_track [expr {max($tree_high_track, $tree_v)}]
-        set tree_low_position [expr {min($tree_low_position, $tree_u)}]
-        set tree_high_position [expr {max($tree_high_position, $tree_u)}]
-      }
-      set reached {}
-      while {[llength $heap] > 0} {
-        lassign [heap_pop heap] here_estimate here
-        if {[info exists closed($here)]} {
-          continue
-        }
-        set closed($here) 1
-        if {[array size closed] > 20000} {
-          break
-        }
-        set here_cost $cost($here)
-        if {[dict exists $tree $here]} {
-          set reached $here
-          break
-        }
-        lassign $here side track position
-        set stops $along($side,$track)
-        set index [lsearch -sorted -integer -exact $stops $position]
-        set moves {}
-        foreach step {-1 1} {
-          set next_index [expr {$index + $step}]
-          if {$next_index >= 0 && $next_index < [llength $stops]} {
-            set next_position [lindex $stops $next_index]
-            lappend moves [list [list $side $track $next_position] [expr {abs($next_position - $position)}]]
-          }
-        }
-        if {$side == 1 && [info exists along(2,$position)] && [lsearch -sorted -integer -exact $along(2,$position) $track] >= 0} {
-          lappend moves [list [list 2 $position $track] $cut_cost]
-        }
-        if {$side == 2 && [info exists along(1,$position)] && [lsearch -sorted -integer -exact $along(1,$position) $track] >= 0} {
-          lappend moves [list [list 1 $position $track] $cut_cost]
-        }
-        foreach move $moves {
-          lassign $move next step_cost
-          if {[lindex $next 0] != $side && ![cut_room $tree_cuts {*}[node_xy {*}[lrange [node_on_layer $here] 1 2]]]} {
-            continue
-          }
-          set next_cost [expr {$here_cost + $step_cost}]
-          if {[info exists cost($next)] && $cost($next) <= $next_cost} {
-            continue
-          }
-          if {![edge_clear [node_on_layer $here] [node_on_layer $next] $owner]} {
-            continue
-          }
-          set cost($next) $next_cost
-          set came($next) $here
-          lassign [node_on_layer $next] next_layer next_v next_u
-          set remaining [expr {max(0, $tree_low_track - $next_v, $next_v - $tree_high_track) + max(0, $tree_low_position - $next_u, $next_u - $tree_high_position)}]
-          heap_push heap [expr {$next_cost + $remaining}] $next
-        }
-      }
-      if {$reached == {}} {
-        set routed 0
-        break
-      }
-      set here $reached
-      while {$here != $source} {
-        set previous $came($here)
-        lappend edges [list $previous $here]
-        if {[lindex $previous 0] != [lindex $here 0]} {
-          lappend tree_cuts [node_xy {*}[lrange [node_on_layer $here] 1 2]]
-        }
-        dict set tree $previous 1
-        set here $previous
-      }
-      dict set tree $source 1
-    }
-    if {$routed} {
-      set metal [tree_metal $edges $nodes $owner]
-      set fits [cuts_apart [lindex $metal 1]]
-      foreach patch [lindex $metal 3] {
-        if {![clear {*}[patch_box $patch] $owner]} {
-          set fits 0
-        }
-      }
-      if {$fits} {
-        return $metal
-      }
-    }
-  }
-  return {}
-}
-
-# Whether a cut at a point keeps its spacing to the tree's other cuts
-proc cut_room {cuts x y} {
-  set distance [expr {2 * [[layer_at $::lower_level] getPitch]}]
-  foreach cut $cuts {
-    lassign $cut other_x other_y
-    if {($x != $other_x || $y != $other_y) && abs($x - $other_x) < $distance && abs($y - $other_y) < $distance} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Node in {layer v u} form, from a search node {side track position}
-proc node_on_layer {node} {
-  lassign $node side track position
-  if {$side == 1} {
-    return [list $::lower_level $track $position]
-  }
-  return [list $::upper_level $position $track]
-}
-
-# Wires, cuts, patches and boxes of a routed tree
-proc tree_metal {edges nodes owner} {
-  set runs {}
-  set cuts {}
-  foreach edge $edges {
-    lassign $edge from to
-    lassign [node_on_layer $from] layer v1 u1
-    lassign [node_on_layer $to] next_layer v2 u2
-    if {$layer != $next_layer} {
-      lappend cuts [list $::lower_level {*}[node_xy $v1 $u1]]
-      continue
-    }
-    if {$layer == $::lower_level} {
-      dict lappend runs "$layer $v1" [list [expr {min($u1, $u2)}] [expr {max($u1, $u2)}]]
-    } else {
-      dict lappend runs "$layer $u1" [list [expr {min($v1, $v2)}] [expr {max($v1, $v2)}]]
-    }
-  }
-
-  # Merge the pieces on each track into runs
-  set wires {}
-  set boxes {}
-  set patches {}
-  dict for {key pieces} $runs {
-    lassign $key layer track
-    set merged {}
-    foreach piece [lsort -integer -index 0 $pieces] {
-      lassign $piece low high
-      if {$merged != {} && $low <= [lindex $merged end 1]} {
-        lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
-      } else {
-        lappend merged $piece
-      }
-    }
-    foreach piece $merged {
-      lassign $piece low high
-      if {$layer == $::lower_level} {
-        set wire [list $layer {*}[node_xy $track $low] {*}[node_xy $track $high]]
-      } else {
-        set wire [list $layer {*}[node_xy $low $track] {*}[node_xy $high $track]]
-      }
-      lappend wires $wire
-      lappend boxes [wire_box {*}$wire]
-      set patch [area_patch $layer {*}[lrange $wire 1 2] [expr {$high - $low + 2 * $::rule(width,$layer)}]]
-      if {$patch != {}} {
-        lappend patches $patch
-        lappend boxes [patch_box $patch]
-      }
-    }
-  }
-
-  # Patch the stack tops and cuts that no run reaches far enough
-  set points {}
-  foreach node $nodes {
-    lassign $node level v u
-    lappend points [list $level {*}[node_xy $v $u]]
-  }
-  foreach cut $cuts {
-    lassign $cut level x y
-    lappend points [list $::lower_level $x $y] [list $::upper_level $x $y]
-    foreach box [via_boxes $::cut_via($::lower_level) $x $y] {
-      lappend boxes $box
-    }
-  }
-  foreach point $points {
-    lassign $point layer x y
-    set length 0
-    foreach wire $wires {
-      lassign $wire wire_layer x1 y1 x2 y2
-      if {$wire_layer == $layer && min($x1, $x2) <= $x && $x <= max($x1, $x2) && min($y1, $y2) <= $y && $y <= max($y1, $y2)} {
-        set length [expr {max($length, abs($x2 - $x1) + abs($y2 - $y1))}]
-      }
-    }
-    set patch [area_patch $layer $x $y [expr {$length + 2 * $::rule(width,$layer)}]]
-    if {$patch != {}} {
-      lappend patches $patch
-      lappend boxes [patch_box $patch]
-    }
-  }
-  return [list $boxes [lsort -unique $cuts] $wires $patches]
-}
-
-# Route the trunk nets, the widest first
-set ordered {}
+# Write the planned wire
+set written 0
+set length 0
 foreach net $trunks {
-  set x_min 1e12
-  set y_min 1e12
-  set x_max -1e12
-  set y_max -1e12
-  foreach term [concat [$net getITerms] [$net getBTerms]] {
-    set box [$term getBBox]
-    set x_min [expr {min($x_min, [$box xMin])}]
-    set y_min [expr {min($y_min, [$box yMin])}]
-    set x_max [expr {max($x_max, [$box xMax])}]
-    set y_max [expr {max($y_max, [$box yMax])}]
-  }
-  lappend ordered [list [expr {int($x_max - $x_min + $y_max - $y_min)}] $net]
-}
-
-# Move trunk cells off the supply stacks
-# A pin under an M5 strap pair has no straight stack, because the straps'
-# via stacks down to the M2 rails take M3 to M5 above it, and at the top a
-# pin under an M6 supply slot has none either. Each such cell (tree buffer,
-# inverter or clock gate) moves to the nearest free place within three rows
-# and 12 sites where every trunk pin has one, and stays there while the
-# legalizer makes room for it.
-set trunk_names [lmap net $trunks {$net getName}]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-proc supply_clear {inst shift} {
-  set ::supply_only 1
-  set fits 1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net == "NULL" || [$net getName] ni $::trunk_names} {
-      continue
-    }
-    set access [terminal $iterm]
-    if {$access == {}} {
-      continue
-    }
-    lassign $access level points
-    set moved [lmap point $points {list [expr {[lindex $point 0] + $shift}] [lindex $point 1]}]
-    if {[find_stack $level $moved ""] == {}} {
-      set fits 0
-      break
-    }
-  }
-  set ::supply_only 0
-  return $fits
-}
-global_route -start_incremental
-set row_orients {}
-set row_spans {}
-set moved {}
-foreach row [$block getRows] {
-  lassign [$row getOrigin] row_x row_y
-  dict set row_orients $row_y [$row getOrient]
-  set row_box [$row getBBox]
-  dict lappend row_spans $row_y [list [$row_box xMin] [$row_box xMax]]
-}
-foreach inst [$block getInsts] {
-  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    dict lappend moved [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-# Whether a cell's place lies in a row and clear of fixed cells and the
-# cells moved before
-proc free_place {inst moved} {
-  set box [$inst getBBox]
-  set fits 0
-  foreach span [dict get $::row_spans [$box yMin]] {
-    lassign $span low high
-    if {[$box xMin] >= $low && [$box xMax] <= $high} {
-      set fits 1
-    }
-  }
-  if {![dict exists $moved [$box yMin]]} {
-    return $fits
-  }
-  foreach other [dict get $moved [$box yMin]] {
-    lassign $other x_min y_min x_max y_max
-    if {[$box xMin] < $x_max && [$box xMax] > $x_min && [$box yMin] < $y_max && [$box yMax] > $y_min} {
-      return 0
-    }
-  }
-  return $fits
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set steps {}
-foreach rows {0 1 -1 2 -2 3 -3} {
-  foreach sites {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12} {
-    if {$rows != 0 || $sites != 0} {
-      lappend steps [list [expr {abs($rows) * $row_height + abs($sites) * $site_width}] $rows $sites]
-    }
-  }
-}
-set steps [lsort -integer -index 0 $steps]
-set moves 0
-set locked {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$inst isFixed] || (![string match {BUF*} [$master getName]] && ![string match {INV*} [$master getName]] && ![string match {ICG*} [$master getName]])} {
+  set property [odb::dbStringProperty_find $net trunk_wire]
+  if {$property == "NULL"} {
     continue
   }
-  set on_trunk 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] != "NULL" && [[$iterm getNet] getName] in $trunk_names} {
-      set on_trunk 1
-    }
-  }
-  if {!$on_trunk || [supply_clear $inst 0]} {
+  lassign [$property getValue] stacks tree
+  incr length [write_trunk_wire $net $stacks $tree]
+  odb::dbProperty_destroy $property
+  incr written
+}
+puts [format "trunk_preroute: fixed wire written for %d of %d trunk nets, %.2f um on %s-%s" $written [llength $trunks] \
+  [expr {double($length) / $dbu}] [$lower getName] [$upper getName]]
+
+set pre_routed 0
+set left {}
+foreach net $trunks {
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    dict set left [$net getName] "no plan"
+  } elseif {![wire_fixed $wire]} {
+    dict set left [$net getName] "wire not all fixed"
+  } elseif {![wire_reaches_pins $net]} {
+    dict set left [$net getName] "wire misses a pin"
+  } else {
+    incr pre_routed
     continue
   }
-  lassign [$inst getLocation] x y
-  set orient [$inst getOrient]
-  set found 0
-  foreach step $steps {
-    lassign $step distance rows sites
-    set new_y [expr {$y + $rows * $row_height}]
-    if {![dict exists $row_orients $new_y]} {
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+# Keep an access point on every pin
+# The detailed router needs one on each pin, a pre-routed one too, and a
+# stack next to a pin can leave it without one (DRT-1231), so the
+# pre-routed nets with metal within 0.3 um of it are handed to the router.
+proc pins_without_access {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
       continue
     }
-    $inst setOrient [dict get $row_orients $new_y]
-    $inst setLocation [expr {$x + $sites * $site_width}] $new_y
-    if {[free_place $inst $moved] && [supply_clear $inst 0]} {
-      set found 1
-      incr moves
-      set box [$inst getBBox]
-      dict lappend moved [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-      break
-    }
-  }
-  if {!$found} {
-    $inst setOrient $orient
-    $inst setLocation $x $y
-  }
-}
-puts "trunk_preroute: $moves trunk cells moved off the supply stacks"
-source [file join $script_dir padding.tcl]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_route -end_incremental
-
-set routed 0
-set failed {}
-set stack_count 0
-set wire_length 0
-
-# Find a stack from every pin of every trunk net
-# Stacks have few places to go and spines many, so every stack is placed
-# and held before the first spine.
-set plans {}
-foreach entry [lsort -integer -decreasing -index 0 $ordered] {
-  set net [lindex $entry 1]
-  set owner [$net getName]
-  set stacks {}
-  set tops {}
-  set net_tops {}
-  set fixed_spine {}
-  set problem ""
-  foreach term [concat [$net getITerms] [$net getBTerms]] {
-    set access [terminal $term]
-    if {$access == {}} {
-      set problem "no access point at [$term getName]"
-      break
-    }
-    lassign $access level points
-    lassign [lindex $points 0] x y
-    if {$level > $upper_level} {
-      set problem "pin [$term getName] above the trunk layers"
-      break
-    }
-    if {$level == $upper_level} {
-      set spine [expr {$lower_vertical ? $y : $x}]
-      if {$fixed_spine != {} && $fixed_spine != $spine} {
-        set problem "two pins on [$upper getName] off one track"
-        break
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock] && [llength [$iterm getPrefAccessPoints]] == 0} {
+        lappend pins $iterm
       }
-      set fixed_spine $spine
-      lappend tops [list $level $x $y]
-      continue
     }
-    if {$level == $lower_level} {
-      lappend tops [list $level $x $y]
-      continue
-    }
-    set stack_owner "$owner#[llength $stacks]"
-    set stack [find_stack $level $points $stack_owner]
-    if {$stack == {}} {
-      set problem "no clear stack at [$term getName], blocked on $::blocker"
-      break
-    }
-    lappend stacks $stack
-    foreach box [lindex $stack 1] {
-      add_shape {*}$box $stack_owner
-    }
-    lassign [lindex [lindex $stack 0] end] level x y
-    lappend net_tops [expr {$lower_vertical ? $x : $y}]
-    lappend tops [list $lower_level $x $y]
   }
-  if {$problem != ""} {
-    lappend failed "$owner ($problem)"
-    continue
-  }
-  lappend plans [list $net $stacks $tops $fixed_spine]
+  return $pins
 }
-puts "trunk_preroute: stacks found for [llength $plans] trunk nets"
-
-# Find the legs and spine of each net
-foreach plan $plans {
-  lassign $plan net stacks tops fixed_spine
-  set owner [$net getName]
-  set tree [find_tree $tops $fixed_spine $owner]
-  if {$tree == {}} {
-    lappend failed "$owner (no clear spine, blocked on $::blocker)"
-    continue
+set access_arguments {}
+append_env_var access_arguments dbProcessNode -db_process_node 1
+append_env_var access_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+for {set round 1} {$round <= 3} {incr round} {
+  pin_access {*}$access_arguments
+  set blocked [pins_without_access]
+  puts "trunk_preroute: [llength $blocked] pins without an access point"
+  if {[llength $blocked] == 0} {
+    break
   }
-  lassign $tree tree_boxes tree_cuts tree_wires tree_patches
-
-  # Write the net's wire as fixed
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [odb::dbWire_create $net]
-  set patches $tree_patches
-  foreach stack $stacks {
-    lassign $stack cuts boxes stack_patches
-    lassign [lindex $cuts 0] level x y
-    $encoder newPath [layer_at $level] FIXED
-    $encoder addPoint $x $y
-    foreach cut $cuts {
-      lassign $cut level next_x next_y
-      if {$next_x != $x || $next_y != $y} {
-        $encoder addPoint $next_x $next_y
-        set x $next_x
-        set y $next_y
+  set stripped 0
+  foreach iterm $blocked {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set box [$iterm getBBox]
+    set reach 300
+    foreach net $trunks {
+      if {[$net getWire] == "NULL"} {
+        continue
       }
-      $encoder addTechVia $::cut_via($level)
+      if {![info exists trunk_metal([$net getName])]} {
+        set trunk_metal([$net getName]) [wire_metal [$net getWire]]
+      }
+      set near 0
+      foreach shape $trunk_metal([$net getName]) {
+        lassign $shape level x_min y_min x_max y_max
+        if {$x_min < [$box xMax] + $reach && $x_max > [$box xMin] - $reach && $y_min < [$box yMax] + $reach && $y_max > [$box yMin] - $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        odb::dbWire_destroy [$net getWire]
+        dict set left [$net getName] "its wire left $pin without an access point"
+        incr pre_routed -1
+        incr stripped
+      }
     }
-    lappend patches {*}$stack_patches
-    incr stack_count
   }
-  foreach wire $tree_wires {
-    lassign $wire level x1 y1 x2 y2
-    $encoder newPath [layer_at $level] FIXED
-    $encoder addPoint $x1 $y1
-    $encoder addPoint $x2 $y2
-    set wire_length [expr {$wire_length + abs($x2 - $x1) + abs($y2 - $y1)}]
-  }
-  foreach cut $tree_cuts {
-    lassign $cut level x y
-    $encoder newPath [layer_at $level] FIXED
-    $encoder addPoint $x $y
-    $encoder addTechVia $::cut_via($level)
-  }
-  foreach patch $patches {
-    lassign $patch level x y left bottom right top
-    $encoder newPath [layer_at $level] FIXED
-    $encoder addPoint $x $y
-    $encoder addRect $left $bottom $right $top
-  }
-  $encoder end
-  foreach box $tree_boxes {
-    add_shape {*}$box $owner
-  }
-  incr routed
+  puts "trunk_preroute: $stripped pre-routed nets handed to the router for pins without an access point"
 }
-puts "trunk_preroute: $routed of [llength $trunks] trunk nets pre-routed with $stack_count stacks and [format %.2f [expr {double($wire_length) / $dbu}]] um on [$lower getName]-[$upper getName]"
-foreach entry $failed {
-  puts "trunk_preroute: left to the router: $entry"
+if {[llength $blocked] > 0} {
+  error "trunk_preroute: [llength $blocked] pins still without an access point, [lmap iterm [lrange $blocked 0 4] {[$iterm getInst] getName}]"
+}
+puts "trunk_preroute: $pre_routed of [llength $trunks] trunk nets pre-routed as fixed wire, [dict size $left] left to the router"
+foreach name [lsort [dict keys $left]] {
+  puts "trunk_preroute: left to the router: $name ([dict get $left $name])"
 }

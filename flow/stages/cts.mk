@@ -10,3 +10,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL = $(QPS_FLOW_DIR)/scripts/clock_tree_prepare.tcl
 export POST_CTS_TCL = $(QPS_FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# The trunk build trial places the trunk cells for the clock trunk rule and
+# pre-routes the trunk nets when QPS_TRUNK_BUILD is set (run record Trunk
+# build trial). It is not part of the flow.
+export QPS_TRUNK_BUILD ?=
