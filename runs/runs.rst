@@ -271,3 +271,15 @@ Runs
      - not measured
      - router 0 at both levels; sign-off's rule check 2 and 8
      - not measured
+   * - ``trunk-build-trial``
+     - the scripts of the run record Trunk build trial with ``QPS_TRUNK_BUILD`` set, on copies of
+       release 1.1's placed databases (trials A and B on earlier states of the same scripts)
+     - slice A to C: clock tree and global route, detailed route stopped at 40% on DRT-1231; top C:
+       clock tree, global route stopped on RSZ-3006; 362 of 384 slice and 186 of 218 top trunk nets
+       planned as fixed wire (trial C)
+     - not measured
+     - not measured
+     - not measured
+     - 0 (slice global route, trials A to C)
+     - not run
+     - not measured

@@ -73,7 +73,8 @@ with a window twice as wide, 548 of the slice's jogs find another net's metal in
 Pre-route
 ---------
 
-``flow/scripts/trunk_preroute.tcl`` runs as the level's ``PRE_DETAIL_ROUTE_TCL``, after the global
+``flow/scripts/trunk_preroute.tcl`` (as it stood at 204d1f4; the file now writes the trunk build
+trial's planned wire) runs as the level's ``PRE_DETAIL_ROUTE_TCL``, after the global
 route stage has placed the last cell and before the detailed route. It is not part of the flow:
 the trials below set it in a copy's layout settings (``flow/qps_slice/layout.mk``, and at the top
 after ``flow/scripts/trunk_guides.tcl`` in a hook of two lines). The trials ran the flow's own

@@ -1,0 +1,237 @@
+Trunk build trial
+=================
+
+The fifth attempt at the clock trunk wire that the rule report finds off the trunk layers (row
+``routed_checks``): the trunk nets of release 1.1 sorted by what made them, a redesign that places
+the trunk cells for the rule and pre-routes every trunk net as fixed wire in the clock tree stage,
+and trials of it on copies. Figures are at the slow corner with OCV unless a line says otherwise.
+
+Measurement
+-----------
+
+``make trunk-census`` (``scripts/trunk_census.tcl``) read release 1.1's routed DEFs and now also
+sorts the trunk nets by the step of the flow that placed each net's driver, told by the driver's
+name and by whether a clock gate stands above it, and gives each class the nets that the fourth
+attempt's third round left to the router (its lists are in ``runs/trunk-preroute-trial.qps_slice.left.txt``
+and ``runs/trunk-preroute-trial.qps_top.left.txt``, lines of that trial's stage output). The span of
+a net is the half-perimeter of the box round its pins; ``<5 um`` counts the nets under 5 um with
+their wire off the trunk layers.
+
+.. code-block:: text
+
+   qps_slice                      nets off nets  trunk um   off um  <5 um   off um   left   off um
+   SRAM line repeaters               6        6    214.07     3.77      0     0.00      0     0.00
+   builder's delay buffers          16       16    304.85    24.66      1     1.25      1     5.45
+   builder's levels below a gate   190      190   2513.95   390.19    117   216.97     46   117.92
+   builder's levels, free tree       7        7    388.31    27.94      0     0.00      4    21.38
+   clock gate output               164      163    241.94   144.26    164   144.26     42    29.29
+   clock port                        1        1     78.22     5.23      0     0.00      1     5.23
+   all                             384      383   3741.35   596.04    282   362.47     94   179.27
+
+   qps_top
+   H-tree to the slices              9        8    666.92     6.33      0     0.00      4     1.31
+   SRAM line repeaters               3        3    109.40     1.32      0     0.00      1     0.23
+   balance buffers before gates      4        4      2.57     2.57      4     2.57      4     2.57
+   builder's delay buffers          11       11    437.35    13.02      0     0.00      5     6.92
+   builder's levels below a gate    83       83   2294.69   235.44     14    31.26     53   169.06
+   builder's levels, free tree      44       42   2887.29   106.68      2     7.28     22    59.54
+   clock gate output                55       55     76.44    54.82     55    54.82     15    13.54
+   clock port                        2        2     52.80     0.61      0     0.00      2     0.61
+   port-to-root delay buffers        7        7    127.34     7.41      6     6.66      2     1.58
+   all                             218      215   6654.80   428.20     81   102.59    108   255.37
+
+The trees behind the clock gates carry most of it. In the slice, 354 of the 384 trunk nets lie
+below a gate (its output net and the builder's levels under it) with 534.45 of the 596.04 um; every
+gate output net spans under 5 um, an ICGx1 and the one buffer that it drives side by side, and 117
+of the builder's levels under a gate are as short. The path to a slice register behind a gate is
+the root, two levels to the gate, the gate and three levels behind it. At the top the same part
+holds 138 of 218 nets and 290.26 of 428.20 um, and the short cascades are the gate outputs (55),
+the four balance buffers in front of three gates and six of the seven delay buffers between the
+clock port and the roots, each a buffer beside the next. The SRAM lines, the H-tree and the
+builder's delay buffers are long nets with little wire off the layers.
+
+By the depth of its driver, cells from the clock port, the slice's trunk nets lie mostly at depths 7
+and 8 (330 of 384 nets, 497.48 um off), the top's at 12 to 16 (181 of 218, 368.92 um off).
+
+No clock gate makes a net a leaf alone: at either level no clock net with tree buffers among its
+loads is a leaf by one clock gate or SRAM. In the slice, five nets of the builder's gate tree
+(``clknet_leaf_0_clk_core`` and ``clknet_leaf_37_clk_core`` to ``clknet_leaf_40_clk_core``) drive
+two or three clock gates and one of the builder's delay buffers each, so each gate on them is tapped
+from a net that reaches other gates.
+
+What the measurement chooses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The short nets are cascades of cells whose delay holds the skew: a gate and the buffer that gives
+it drive, a tree level under a gate, a balance buffer, a port delay. Tapping a gate from a later net
+does not serve here, since every gate already hangs on a leaf net of the builder's gate tree and its
+registers would then come one gate delay late, and a larger gate would change the cells that make
+the delay. The redesign therefore keeps every cell and every level, and changes where the cells of
+the trunk stand and how their nets are wired: each cell on a trunk net goes to a site where its
+trunk pins have clear straight stacks to the lower trunk layer, at least two tracks from the stacks
+of its own net and a free track from any other trunk net, and every trunk net is written as fixed
+wire on the trunk layers from those stacks before any other cell is legalized round it. A cascade
+of two cells side by side becomes two stacks joined by a trunk-layer leg as short as the stack
+rules allow.
+
+Redesign
+--------
+
+The clock tree stage (``flow/scripts/post_cts.tcl``) builds, hooks up and balances the trees as
+release 1.1 does, gives the trunk nets the clock_trunk rule, and at the top keeps it on the clock
+feed of the slices alone (``flow/scripts/clock_trunk_feed.tcl``, moved from the global route). Then,
+before the hold repair and the legalizer, ``flow/scripts/trunk_place.tcl`` places the trunk cells and
+plans the trunk nets' wire, with the procedures of ``flow/scripts/trunk_wire.tcl``:
+
+1. The trunk nets are taken by the rule report's definition. The trunk cells are the tree buffers,
+   inverters and clock gates with a pin on one (in release 1.1's slice, 1,064 cells, because the
+   leaf buffers' inputs are trunk pins).
+2. The clock ports' and slices' clock pins get their stacks first. The cells follow, those of the
+   longest nets first, so that the long runs find their tracks before the short nets fill the area.
+3. Each cell tries the free sites within four rows and 30 sites of the place that the tree builder
+   or the hookups gave it (snapped to the row grid, since the hookups' cells stand off it until the
+   legalizer runs), nearest first, at most 120 of them. A site must lie on a row, off blockages,
+   fixed cells and the trunk cells placed before, and may lie on an ordinary cell, which the
+   legalizer moves afterwards. On a site, every trunk pin must have a straight stack from its M1
+   shape up to the lower trunk layer: each cut on a track of its upper metal within half a pitch of
+   the cut below, so the metal between two cuts is a landing pad, with patches where a pad falls
+   short of the minimum area, and its M2 over its own cell. The stack keeps its spacing to supply
+   metal (the wide-wire spacing to straps wider than the minimum), obstructions (the reserved
+   tracks), macros, block pins, the cell's own M2 (the clock gates' CLK pin and obstruction), and
+   every stack and trunk wire placed before: the layer's side spacing across its direction (one
+   nanometre more on M4 to M7, for the line-end keep-out), a pitch at line ends, and the kit's
+   corner spacing between shapes apart on both axes (0.02 um on M2 and M3, 0.04 um on M4 to M7). On
+   the trunk layers the side spacing between signal nets doubles where either carries the
+   clock_trunk rule. Stack tops of one net end on one track of the lower trunk layer or at least two
+   tracks apart, and stacks of one net keep their spacing to each other as two nets do.
+4. Where the cell is the last of a short net to be placed and the net's other stack tops share one
+   track, the sites that put the cell's stack on that track come first, so that a leg along the
+   track joins them without the upper layer. Otherwise the site must give the net a clear tree on
+   the trunk layers: legs along the lower layer to one spine track of the upper layer, or a maze
+   route over both layers' tracks within 2 or 5 um (for nets over 20 um also 10 um) of the pins, with
+   the net's cuts between the layers two tracks apart and every run brought to the minimum area. A
+   run's metal is counted from its centre line plus half a width at each end, which the fourth
+   attempt overstated by a width (the minimum-area faults on M6 at the top). A tree that fails on
+   ten sites (one for a net over 20 um) leaves its net to the router.
+5. The first site where all holds is taken and the cell is fixed (FIRM). A cell that finds no site
+   keeps its place and status, and the nets of its trunk pins are left to the router and listed with
+   the cause.
+6. Each complete net keeps its plan (cuts, wires and patches) as a property on the net, and the
+   planned nets and their cells are marked dont_touch.
+
+The hold repair and the legalizer with the flow's padding then run as before, round the fixed trunk
+cells. The global router routes every net, the trunk nets included, so the global route stage and
+its repairs time the trunk on wire estimated on the clock layers; a net that has wire is left out
+of the global route and would be timed without any. Ahead of the detailed route,
+``flow/scripts/trunk_preroute.tcl`` (the level's ``PRE_DETAIL_ROUTE_TCL``; at the top, run first by
+``flow/scripts/trunk_guides.tcl``) writes each plan as fixed wire and checks every trunk net: its
+wire must be all fixed and reach every pin, or it is taken off and the net is routed by the router
+from its guides, listed. The timing ECO (``flow/scripts/timing_eco.tcl``) skips dont_touch cells in
+its threshold-voltage and size moves, and stops with an error where a net that it would route again,
+or that the router's retry would strip, is dont_touch, so a pre-routed trunk net never meets the
+stock router again.
+
+What stays as released: the tree builder's settings, the SRAM lines, the top's H-tree and the
+delays between the clock port and the roots, the balance of the top's gates, the track plan and
+the supply. Every delay is still made by cells. A cell moves at most four rows (1.08 um) and 30
+sites (1.62 um), and the hold repair runs after the moves on the final places.
+
+Trials
+------
+
+Each trial ran the flow's stage targets on a copy, from release 1.1's placed database (the clock
+tree stage on ``3_place.odb``), at 8 threads. Trial A carried the redesign as the review left it;
+trial B added the cap of ten tree searches for short nets, the test of a spine within reach for the
+stacks of short nets, the M2 keep-out over the cells' pins that the router still had to reach, a
+check with ``pin_access`` ahead of the detailed route, and the fix that lets the search move the
+hookups' fixed tree buffers; trial C widened the keep-out to every signal pin of a trunk cell, owned
+by the pin's net, and let the access check look at pre-routed nets' pins too. Trial C is the code of
+this record, behind ``QPS_TRUNK_BUILD``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice A
+     - slice B
+     - slice C
+     - top C
+   * - trunk cells moved, mean, largest
+     - 326, 0.28 um, 1.62 um
+     - 328, 0.29 um, 1.62 um
+     - 342, 0.28 um, 1.62 um
+     - 294, 0.32 um, 1.51 um
+   * - trunk nets planned as fixed wire
+     - 356 of 384
+     - 365 of 384
+     - 362 of 384
+     - 186 of 218
+   * - clock tree stage
+     - 14.6 min
+     - 16.5 min
+     - 16.0 min
+     - 31.7 min
+   * - hold buffers, clock tree and global route (release 1.1: slice 3,656 + 184, top 4,174 + 137)
+     - 3,123 + 213
+     - 3,120 + 219
+     - 3,118 + 263
+     - 4,157 + stopped
+   * - global route overflow
+     - 0
+     - 0
+     - 0
+     - stopped, RSZ-3006
+   * - detailed route
+     - stopped at 40%, DRT-1231
+     - stopped at 40%, DRT-1231
+     - stopped at 40%, DRT-1231
+     - not run
+
+No trial reached the detailed route's end, so none has a rule report, a sign-off routing, DRC or
+LVS run, an ECO or a timing figure on extracted wire. Every trial missed the first gate at the clock
+tree stage already: with 19 to 32 trunk nets left to the router per level, the trunk wire off the
+trunk layers cannot be 0.00 um. The slice trials went on to the detailed route all the same,
+because the pre-route's wire had to meet the router before a full build could use it, and that is
+where they stopped. The top was run once, on trial B's global-route views of the slice, and stopped
+in its global route stage.
+
+The clock tree stage's skew report before the hold repair, on placement parasitics, matched
+release 1.1 to a fraction of a picosecond (slice A: latency 142.63 to 349.64 ps, 207.02 ps, against
+142.78 to 349.47 ps, 206.69 ps), since the cells move at most 1.62 um. The hold repair needed fewer
+buffers than release 1.1 at both stages of the slice.
+
+What stops it
+-------------
+
+Three faults, each seen in every run where it could arise:
+
+- **DRT-1231 in the slice.** The detailed router stops at 40% of its first iteration on
+  ``Pin clkbuf_3_5_0_pipeline\/s2_clock/Y does not have access point``, a BUFx12f whose input and
+  output nets are both pre-routed. ``pin_access`` run on the same database after the wire was
+  written found an access point on every pin (``0 pins without an access point``), so the check
+  ahead of the route does not see what the router sees, and neither M2 keep-out moved the fault.
+  The fourth attempt started each stack at the router's own preferred access point and did not meet
+  it; this redesign starts from the pin's M1 shape, because the clock tree stage has no access
+  points yet. Starting the stacks at the access points that the global route stage computes, and
+  checking each written pin against them, is the next thing to try.
+- **RSZ-3006 at the top's global route.** ``repair_design`` could not buffer the net of
+  ``u_dispatch/u_bus_gate/u_icg/SE``, because the clock gate is dont_touch. Marking the trunk cells
+  dont_touch bars the repairs from their data pins too; marking the trunk nets alone, with the ECO's
+  own guard on the cells of planned nets, is the fix.
+- **Nets without a tree.** In slice C, 22 nets were left: five long nets whose pins lie 20 to 80 um
+  apart (the clock port's net and four roots of gated trees), whose single spine or maze within 10 um
+  found no clear course, and 17 nets from a clock gate of ``hold_buffer`` to its first buffer, whose
+  stack tops find no usable M6 track within reach. In the slice, M6 keeps every fifth track free for
+  the top's feed-throughs and two slots in eight for the supply, and with the trunk rule's free track
+  each side at most one trunk spine fits in five tracks, so the 128 gates of ``hold_buffer`` and
+  their buffers compete for few spine tracks. At the top, 32 of 218 nets were left, all without a
+  tree.
+
+The clock tree stage also grew from 5.6 to 16 minutes in the slice and from 1.9 to 32 minutes at
+the top, most of it in maze searches that fail.
+
+The flow stays as released, and release 1.1 stands. The redesign's scripts are in the repository
+behind ``QPS_TRUNK_BUILD`` (unset, the flow builds as released) for the next trial.
+
+Not done: the east column line guides of the slices' clock feed, the rule report, sign-off checks,
+timing, skew and insertion of any trial, and a full build.

@@ -21,7 +21,7 @@ SIGNOFF PASS, and the project's rule report fails at both levels on clock trunk 
 layers: 596.04 um in the slice (off M5-M6, of 3,741.35 um of trunk wire) and 428.20 um at the top
 (off M6-M7, of 6,654.80 um). At both levels the cause is the detailed router's short wire round
 the clock buffers, joins between neighbouring pins of one net below the trunk layers and access
-jogs at the pins, which three attempts at each level have not removed. The design is therefore not
+jogs at the pins, which five attempts at each level have not removed. The design is therefore not
 signed off. What stays open is summed up at the end of this file.
 
 ## Targets
@@ -75,7 +75,8 @@ The project needs these tools:
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | The same for the top, which needs the routed slice from its clock tree on, or with `TOP_TREE_VIEWS=grt` the global-routed slice |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level, under `build/handoff` |
 | `make routed-checks` | The project's checks of the routed design: rule report, utilization, channels and SLVT share, flat timing, the paths between the two clocks, scan chain count and balance, a shift through every chain and the four-state reset check |
-| `make trunk-census` | Sorts each routed level's clock trunk wire off the trunk layers by net span and into joins between pins, access jogs and the rest, and the jogs by what stands over their pins |
+| `make trunk-census` | Sorts each routed level's clock trunk wire off the trunk layers by net span and into joins between pins, access jogs and the rest, the jogs by what stands over their pins, and the trunk nets by the flow step that made them |
+| `QPS_TRUNK_BUILD=1` on a flow target | The trunk build trial: trunk cells placed for the clock trunk rule in the clock tree stage and the trunk nets written as fixed wire ahead of the detailed route (run record `runs/trunk-build-trial.rst`); not part of the flow, and it does not yet finish |
 | `make clock-report` | Clock arrival at every sink of both routed levels, by kind and by leaf net |
 | `python3 scripts/worst_paths.py build/signoff/LEVEL` | The five worst setup and hold paths of each mode and corner from a sign-off run's timing reports |
 | `make check-floorplan` | Holds both placed levels to the floorplan targets |
@@ -83,7 +84,10 @@ The project needs these tools:
 | `make model` | The two Murphi model checks of the fence, outside CI |
 
 `build/` holds every result and is rebuilt from the committed files. A stage is redone when the
-content of its inputs changes.
+content of its inputs changes. The clock tree and later stages' inputs changed after release 1.1
+when the trunk build trial went in behind its switch, so the next `make signoff` rebuilds both
+levels from the clock tree; with the switch unset the flow is release 1.1's, which no build since
+has confirmed.
 
 ## Closed and open
 
@@ -97,14 +101,17 @@ Each open item has its row in `signoff/pending` with its figure and run.
   coverage, mutants, throughput and latency; scan chains and shifts; utilization, outline, SLVT
   share, reserved tracks and padding; the top's views.
 - Open: clock trunk wire off the trunk layers at both levels (row `routed_checks`), each level's
-  figure left by four attempts. At the top the track plan cut it from 1,312.25 to 484.90 um
+  figure left by five attempts. At the top the track plan cut it from 1,312.25 to 484.90 um
   (`route-8`), and moving the trunk guides that the global router had left below M6 up to M6-M7
   brought it to 428.20 um (`route-10`, release 1.1). What remains at both levels is the detailed
   router's short wire round the buffers: access jogs and joins between neighbouring pins
-  (`make trunk-census`, run record `runs/trunk-preroute-trial.rst`). A scripted pre-route of the
-  trunk nets as fixed wire (`flow/scripts/trunk_preroute.tcl`), tried on copies of release 1.1,
-  left 216.46 um in the slice and 267.85 um at the top and a few spacing violations between
-  pre-routed nets, so it was not put into the flow.
+  (`make trunk-census`, run record `runs/trunk-preroute-trial.rst`), mostly in the trees behind the
+  clock gates. A scripted pre-route of the trunk nets, tried on copies of release 1.1, left
+  216.46 um in the slice and 267.85 um at the top. The fifth attempt places the trunk cells for the
+  rule in the clock tree stage and plans every trunk net as fixed wire (`QPS_TRUNK_BUILD`, run
+  record `runs/trunk-build-trial.rst`); it planned 362 of 384 slice nets and 186 of 218 top nets,
+  and its trials stopped in the slice's detailed route (DRT-1231) and the top's global route stage
+  (RSZ-3006), so it is not in the flow.
 - Open: the slice's clock insertion of about 311 ps against the plan's 250 ps; its spread of
   55.3 ps over registers and SRAMs meets the plan's 60 ps (row `slice_clock_skew`, `route-8`).
 - Weakness: in `route-10` the global router ran the east column line of the slices' clock feed
