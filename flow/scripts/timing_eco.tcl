@@ -289,6 +289,21 @@ proc other_sizes {master step} {
 # start, until the endpoint meets the margin. A change stays only where it
 # raises the endpoint's slack, keeps the other check through the cell at its
 # margin or where it was, and breaks no slew or capacitance limit.
+# Whether a cell is dont_touch or has a pin on a dont_touch net (a trunk
+# net that the clock tree stage planned as fixed wire)
+proc on_dont_touch {inst} {
+  if {[$inst isDoNotTouch]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net isDoNotTouch]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc repair_paths {label kind margin moves step} {
   set other [expr {$kind == "max" ? "min" : "max"}]
   set other_margin [expr {$kind == "max" ? $::hold_margin : $::setup_margin}]
@@ -303,7 +318,7 @@ proc repair_paths {label kind margin moves step} {
         set inst [get_cells $inst_name]
         set pin [get_pins $pin_name]
         # The trunk cells stay as the clock tree stage fixed them
-        if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+        if {[on_dont_touch [sta::sta_to_db_inst $inst]]} {
           continue
         }
         foreach target [$moves [get_property $inst ref_name] $step] {

@@ -18,9 +18,11 @@
 # fixed (FIRM), and the net's wire is kept as a plan on the net, which
 # trunk_preroute.tcl writes as fixed wire ahead of the detailed route.
 #
-# The planned nets and their cells are marked dont_touch, so that the hold
-# repair, the global route's repairs and the timing ECO neither size,
-# buffer nor move them, and the fixed wire is never routed again.
+# Each stack starts where the detailed router will find an access point:
+# on the tracks of M1 and M2 where the pin has such points (trunk_wire.tcl,
+# terminal). The planned nets are marked dont_touch, so that no repair
+# buffers them and the fixed wire is never routed again; their cells stay
+# FIRM, and the timing ECO leaves every cell on a dont_touch net alone.
 #
 # A cell that finds no site keeps its place, and each net of its trunk pins
 # is left to the router and listed.
@@ -40,31 +42,6 @@ source [file join [file dirname [info script]] trunk_wire.tcl]
 set window_rows 4
 set window_sites 30
 set site_limit 120
-
-# The nets that carry the clock_trunk rule keep one free track each side
-foreach net $trunks {
-  set net_rule [$net getNonDefaultRule]
-  if {$net_rule != "NULL" && [$net_rule getName] == "clock_trunk"} {
-    dict set ndr_nets [$net getName] 1
-  }
-}
-puts "trunk_place: [dict size $ndr_nets] of [llength $trunks] trunk nets carry the clock_trunk rule"
-
-# The cells on the trunk nets
-set trunk_names {}
-foreach net $trunks {
-  dict set trunk_names [$net getName] $net
-}
-proc trunk_pins {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && [dict exists $::trunk_names [$net getName]] && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
 
 # Tree order: breadth first from the nets that no trunk cell drives
 set order {}
@@ -116,24 +93,6 @@ while {[llength $pending] > 0} {
 # Long nets first: each cell goes by the widest span of its trunk nets, so
 # that the long runs of the tree find their tracks before the short nets
 # fill the area round the cells, and in tree order among equals
-proc net_span {net} {
-  set x_min 1e12
-  set y_min 1e12
-  set x_max -1e12
-  set y_max -1e12
-  foreach term [concat [$net getITerms] [$net getBTerms]] {
-    set box [$term getBBox]
-    set x_min [expr {min($x_min, [$box xMin])}]
-    set y_min [expr {min($y_min, [$box yMin])}]
-    set x_max [expr {max($x_max, [$box xMax])}]
-    set y_max [expr {max($y_max, [$box yMax])}]
-  }
-  return [expr {int($x_max - $x_min + $y_max - $y_min)}]
-}
-set spans {}
-foreach net $trunks {
-  dict set spans [$net getName] [net_span $net]
-}
 set ranked {}
 set index 0
 foreach inst $order {
@@ -169,104 +128,6 @@ foreach net $trunks {
   dict set to_place [$net getName] $count
   dict set trunk_tops [$net getName] {}
   dict set trunk_plans [$net getName] {stacks {} tops {} spine {}}
-}
-
-# Stack or top of one pin
-# Returns {stack top} with an empty stack for a pin on a clock layer, or
-# an empty list with the cause in ::blocker.
-proc pin_stack {term owner net_name} {
-  set access [terminal $term]
-  if {$access == {}} {
-    set ::blocker "no access point at [$term getName]"
-    return {}
-  }
-  lassign $access level points
-  lassign [lindex $points 0] x y
-  if {$level > $::upper_level} {
-    set ::blocker "pin above the trunk layers"
-    return {}
-  }
-  if {$level >= $::lower_level} {
-    return [list {} [list $level $x $y]]
-  }
-  set ::net_tops [lmap top [dict get $::trunk_plans $net_name tops] {
-    lassign $top top_level top_x top_y
-    expr {$::lower_vertical ? $top_x : $top_y}
-  }]
-  # M2 of a cell's stack stays over the cell, so that a neighbour's own M2
-  # keeps its spacing wherever the legalizer puts it
-  set ::stack_bounds {}
-  if {[string match *dbITerm* $term] && ![[[$term getInst] getMaster] isBlock]} {
-    set box [[$term getInst] getBBox]
-    set ::stack_bounds [list [$box xMin] [$box xMax]]
-  }
-  if {[dict get $::spans $net_name] <= 20 * $::dbu && [dict get $::trunk_plans $net_name spine] == {} && $::want_top == {}} {
-    set ::stack_accept spine_access
-  }
-  set stack [find_stack $level $points $owner]
-  set ::stack_accept {}
-  set ::stack_bounds {}
-  if {$stack == {}} {
-    return {}
-  }
-  lassign [lindex [lindex $stack 0] end] top_level x y
-  return [list $stack [list $::lower_level $x $y]]
-}
-
-# Whether a stack top of a short net can reach a spine: a leg along the
-# lower trunk layer to a clear track of the upper one within 1.2 um, a cut
-# there and a short piece of spine. A site whose stacks cannot left the
-# dense nets behind the clock gates without a tree.
-proc spine_access {cuts owner} {
-  lassign [lindex $cuts end] level x y
-  set net [owner_net $owner]
-  set v [expr {$::lower_vertical ? $x : $y}]
-  set u [expr {$::lower_vertical ? $y : $x}]
-  set reach [expr {12 * $::dbu / 10}]
-  foreach track [tracks_near $::upper_level $u $reach] {
-    set leg [wire_box $::lower_level {*}[node_xy $v $u] {*}[node_xy $v $track]]
-    if {![clear {*}$leg $net]} {
-      continue
-    }
-    set fits 1
-    foreach box [via_boxes $::cut_via($::lower_level) {*}[node_xy $v $track]] {
-      if {![clear {*}$box $net]} {
-        set fits 0
-        break
-      }
-    }
-    set stub [wire_box $::upper_level {*}[node_xy [expr {$v - 100}] $track] {*}[node_xy [expr {$v + 100}] $track]]
-    if {$fits && [clear {*}$stub $net]} {
-      return 1
-    }
-  }
-  set ::blocker "no spine within reach of the stack top"
-  return 0
-}
-
-# Add a pin's stack to its net's plan and to the index
-proc add_pin_stack {net_name found} {
-  lassign $found stack top
-  set plan [dict get $::trunk_plans $net_name]
-  set owner "$net_name#[llength [dict get $plan stacks]]"
-  if {$stack != {}} {
-    foreach box [lindex $stack 1] {
-      add_shape {*}$box $owner
-    }
-    dict lappend plan stacks $stack
-  }
-  lassign $top level x y
-  if {$level == $::upper_level} {
-    set spine [expr {$::lower_vertical ? $y : $x}]
-    if {[dict get $plan spine] != {} && [dict get $plan spine] != $spine} {
-      set ::blocker "two pins on the upper trunk layer off one track"
-      return 0
-    }
-    dict set plan spine $spine
-  }
-  dict lappend plan tops $top
-  dict set ::trunk_plans $net_name $plan
-  return 1
 }
 
 # The fixed pins: clock ports and hardened blocks' clock pins
@@ -347,45 +208,6 @@ proc site_free {inst} {
     }
   }
   return 1
-}
-
-# A cell's own metal above M1 (the clock gates' CLK pin and obstruction on
-# M2), at its place, and a keep-out on M2 over each of its signal pins,
-# owned by the pin's net. The detailed router needs an access point on every
-# pin, a pre-routed one too, and a stack of another net next to a pin left
-# it without one (DRT-1231 on a BUFx12f output beside its input's stack).
-proc index_cell_metal {inst} {
-  set master [$inst getMaster]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] != "NULL" && [[$box getTechLayer] getRoutingLevel] == 1} {
-          lassign [placed_box $inst $box] x_min y_min x_max y_max
-          add_shape 2 [expr {$x_min - 20}] $y_min [expr {$x_max + 20}] $y_max [$net getName]
-        }
-      }
-    }
-  }
-  foreach mterm [$master getMTerms] {
-    set iterm [$inst findITerm [$mterm getName]]
-    set owner [expr {$iterm == "NULL" || [$iterm getNet] == "NULL" ? "" : [[$iterm getNet] getName]}]
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] != "NULL" && [[$box getTechLayer] getType] == "ROUTING" && [[$box getTechLayer] getRoutingLevel] >= 2} {
-          add_shape [[$box getTechLayer] getRoutingLevel] {*}[placed_box $inst $box] $owner
-        }
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    if {[$box getTechLayer] != "NULL" && [[$box getTechLayer] getType] == "ROUTING" && [[$box getTechLayer] getRoutingLevel] >= 2} {
-      add_shape [[$box getTechLayer] getRoutingLevel] {*}[placed_box $inst $box] ""
-    }
-  }
 }
 
 # Candidate places, nearest first
@@ -648,15 +470,14 @@ foreach name [lsort [dict keys $trunk_left]] {
 }
 
 # Keep the repairs off the planned trunk
-set touched_cells {}
+# The planned nets are marked dont_touch, so that no repair buffers them or
+# routes them again. Their cells stay free: a clock gate's enable and test
+# pins are ordinary nets that the repairs may buffer (a dont_touch gate
+# stopped the top's repair_design, RSZ-3006). The cells stand FIRM, so the
+# legalizer leaves them, and the timing ECO leaves every cell on a
+# dont_touch net alone. A repair that changed a trunk cell anyway leaves a
+# plan that misses a pin, which the pre-route finds and lists.
 dict for {name net} $planned {
   $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock] && ![dict exists $touched_cells [$inst getName]]} {
-      $inst setDoNotTouch 1
-      dict set touched_cells [$inst getName] 1
-    }
-  }
 }
-puts "trunk_place: [dict size $planned] trunk nets and [dict size $touched_cells] trunk cells marked dont_touch"
+puts "trunk_place: [dict size $planned] trunk nets marked dont_touch"

@@ -351,35 +351,61 @@ foreach net [$block getNets] {
 puts "trunk_wire: [llength $trunks] trunk nets on [$lower getName]-[$upper getName]"
 
 # Access points of a pin
-# A standard cell's pin is reached on its M1 shapes, at the middle of each
-# shape across and wherever a track of M2 crosses it with room for the
-# cut's pad, the points nearest the middle of the shape first. A block's
-# or macro's pin is reached from the middle of its lowest shape. Returns
-# the pin's level and its points.
+# A standard cell's pin is reached on its M1 shapes: an upright shape at its
+# middle across, wherever a track of M2 crosses it with room for the cut's
+# pad, nearest the middle first; a bar along M2 on each track of M1 along
+# it where a track of M2 meets it. Where some of these points lie on the
+# tracks of M1, only those count, as the detailed router's pin access then
+# gives none off them (a BUFx12f output, whose bars have such
+# points, got none on its upright shape in the classes where that lies
+# between two tracks). A block's or macro's pin is reached from the middle
+# of its lowest shape. Returns the pin's level and its points.
 proc terminal {term} {
   if {[string match *dbITerm* $term] && ![[[$term getInst] getMaster] isBlock]} {
     set inst [$term getInst]
     set found {}
+    lassign $::pad(1,1) pad_x_min pad_y_min pad_x_max margin
     foreach mpin [[$term getMTerm] getMPins] {
       foreach box [$mpin getGeometry] {
         if {[$box getTechLayer] == "NULL" || [[$box getTechLayer] getRoutingLevel] != 1} {
           continue
         }
         lassign [placed_box $inst $box] x_min y_min x_max y_max
-        set margin [lindex $::pad(1,1) 3]
-        set x [expr {($x_min + $x_max) / 2}]
-        set middle [expr {($y_min + $y_max) / 2}]
-        foreach track [tracks_near 2 $middle [expr {($y_max - $y_min) / 2}]] {
-          if {$track - $margin >= $y_min && $track + $margin <= $y_max} {
-            lappend found [list [expr {abs($track - $middle)}] $x $track]
+        if {$y_max - $y_min >= $x_max - $x_min} {
+          # An upright shape, at its middle across
+          set x [expr {($x_min + $x_max) / 2}]
+          set middle [expr {($y_min + $y_max) / 2}]
+          foreach track [tracks_near 2 $middle [expr {($y_max - $y_min) / 2}]] {
+            if {$track - $margin >= $y_min && $track + $margin <= $y_max} {
+              lappend found [list [expr {abs($track - $middle)}] $x $track]
+            }
+          }
+        } else {
+          # A bar along M2's direction, on the tracks of M1 along it and
+          # where a track of M2 meets it
+          set middle [expr {($x_min + $x_max) / 2}]
+          foreach row [tracks_near 2 [expr {($y_min + $y_max) / 2}] [expr {($y_max - $y_min) / 2}]] {
+            foreach x [m1_tracks_within [expr {$x_min + $pad_x_max}] [expr {$x_max - $pad_x_max}]] {
+              lappend found [list [expr {100000 + abs($x - $middle)}] $x $row]
+            }
           }
         }
       }
     }
-    if {$found == {}} {
+    set points [lmap entry [lsort -integer -index 0 $found] {lrange $entry 1 2}]
+    # The router finds every point on the tracks of M1 and M2 that a cut
+    # can reach; points off M1's tracks only where a pin has none on them
+    set on_track [lmap point $points {expr {[on_m1_track [lindex $point 0]] ? $point : [continue]}}]
+    if {$on_track != {}} {
+      set points $on_track
+    }
+    if {$::access_filter ne ""} {
+      set points [access_filtered $term $points]
+    }
+    if {$points == {}} {
       return {}
     }
-    return [list 1 [lmap entry [lsort -integer -index 0 $found] {lrange $entry 1 2}]]
+    return [list 1 $points]
   }
   set best {}
   if {[string match *dbITerm* $term]} {
@@ -415,7 +441,109 @@ proc terminal {term} {
       set y [lindex $near 0]
     }
   }
+  # A macro's pin is reached at the router's own access point where the
+  # middle lies in another gcell
+  if {$::access_filter eq "gcell" && [string match *dbITerm* $term] && $level < $::lower_level} {
+    set aps [pref_points $term]
+    if {$aps == {}} {
+      return {}
+    }
+    if {[gcell_of $x $y] ni [lmap ap $aps {gcell_of {*}[lrange $ap 1 2]}]} {
+      lassign [lindex $aps 0] level x y
+    }
+  }
   return [list $level [list [list $x $y]]]
+}
+
+# The router's access points
+# The detailed router takes a pin into a worker's region through its access
+# points alone: where a pre-routed cut lands on the pin in the region and
+# none of the pin's access points lies there, the router stops (DRT-1231, on
+# a BUFx12f output whose stack stood 0.6 um from its access points, across a
+# worker's edge). Workers are made of whole gcells, so a stack whose first
+# cut shares a gcell with one of the pin's access points is safe. With
+# access_filter set, a pin's points come from its access points (see
+# access_filtered); gcell_x and gcell_y hold the global route's grid.
+set access_filter ""
+set gcell_x {}
+set gcell_y {}
+proc gcell_of {x y} {
+  set i [lsearch -integer -sorted -bisect $::gcell_x $x]
+  set j [lsearch -integer -sorted -bisect $::gcell_y $y]
+  return "$i,$j"
+}
+
+# A point of a master's pin, placed with an instance
+proc placed_point {inst px py} {
+  set box [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  switch [$inst getOrient] {
+    R0 {return [list [expr {[$box xMin] + $px}] [expr {[$box yMin] + $py}]]}
+    MX {return [list [expr {[$box xMin] + $px}] [expr {[$box yMin] + $height - $py}]]}
+    MY {return [list [expr {[$box xMin] + $width - $px}] [expr {[$box yMin] + $py}]]}
+    R180 {return [list [expr {[$box xMin] + $width - $px}] [expr {[$box yMin] + $height - $py}]]}
+  }
+  error "trunk_wire: [$inst getName] has orientation [$inst getOrient]"
+}
+
+# Tracks of M1, across the rows
+set m1_grid [$block findTrackGrid [layer_at 1]]
+set m1_tracks [lsort -integer -unique [$m1_grid getGridX]]
+proc on_m1_track {x} {
+  return [expr {[lsearch -sorted -integer -exact $::m1_tracks $x] >= 0}]
+}
+proc m1_tracks_within {low high} {
+  set index [lsearch -integer -sorted -bisect $::m1_tracks $low]
+  set found {}
+  for {set index [expr {max($index, 0)}]} {$index < [llength $::m1_tracks]} {incr index} {
+    set track [lindex $::m1_tracks $index]
+    if {$track > $high} {
+      break
+    }
+    if {$track >= $low} {
+      lappend found $track
+    }
+  }
+  return $found
+}
+
+# Whether the router sees an access point beside a stack's first cut
+# pin_access gives every pin of a class the points that it finds first:
+# all points on the tracks of M1 and M2 that a cut reaches, and where a pin
+# has none, points off M1's tracks. A first cut on M1's tracks is one of
+# them; any other must share a gcell with the pin's preferred access point,
+# the one point of the pin's class that the block keeps where Tcl reads it.
+proc pref_points {iterm} {
+  set points {}
+  foreach ap [$iterm getPrefAccessPoints] {
+    lappend points [list [[$ap getLayer] getRoutingLevel] {*}[placed_point [$iterm getInst] {*}[$ap getPoint]]]
+  }
+  return $points
+}
+proc cut_accessed {iterm level x y} {
+  if {$level == 1 && ![[[$iterm getInst] getMaster] isBlock] && [on_m1_track $x]} {
+    return 1
+  }
+  return [expr {[gcell_of $x $y] in [lmap pref [pref_points $iterm] {gcell_of {*}[lrange $pref 1 2]}]}]
+}
+
+# A cell pin's points ahead of the detailed route (access_filter gcell): the
+# model's points that cut_accessed takes, then the preferred access points
+# on M1
+proc access_filtered {iterm points} {
+  set kept {}
+  foreach point $points {
+    if {[cut_accessed $iterm 1 {*}$point]} {
+      lappend kept $point
+    }
+  }
+  foreach pref [pref_points $iterm] {
+    if {[lindex $pref 0] == 1 && [lrange $pref 1 2] ni $kept} {
+      lappend kept [lrange $pref 1 2]
+    }
+  }
+  return $kept
 }
 
 # Patch that brings a piece of metal up to its layer's minimum area
@@ -1156,4 +1284,243 @@ proc wire_reaches_pins {net} {
     }
   }
   return 1
+}
+
+# The nets that carry the clock_trunk rule keep one free track each side
+foreach net $trunks {
+  set net_rule [$net getNonDefaultRule]
+  if {$net_rule != "NULL" && [$net_rule getName] == "clock_trunk"} {
+    dict set ndr_nets [$net getName] 1
+  }
+}
+puts "trunk_wire: [dict size $ndr_nets] of [llength $trunks] trunk nets carry the clock_trunk rule"
+
+# The cells on the trunk nets
+set trunk_names {}
+foreach net $trunks {
+  dict set trunk_names [$net getName] $net
+}
+proc trunk_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [dict exists $::trunk_names [$net getName]] && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Span of a net: the width and height of its pins' box
+proc net_span {net} {
+  set x_min 1e12
+  set y_min 1e12
+  set x_max -1e12
+  set y_max -1e12
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    set x_min [expr {min($x_min, [$box xMin])}]
+    set y_min [expr {min($y_min, [$box yMin])}]
+    set x_max [expr {max($x_max, [$box xMax])}]
+    set y_max [expr {max($y_max, [$box yMax])}]
+  }
+  return [expr {int($x_max - $x_min + $y_max - $y_min)}]
+}
+set spans {}
+foreach net $trunks {
+  dict set spans [$net getName] [net_span $net]
+}
+
+# A cell's own metal above M1 (the clock gates' CLK pin and obstruction on
+# M2), at its place, and a keep-out on M2 over each of its signal pins,
+# owned by the pin's net. The detailed router needs an access point on every
+# pin, a pre-routed one too, and a stack of another net next to a pin left
+# it without one (DRT-1231 on a BUFx12f output beside its input's stack).
+proc index_cell_metal {inst} {
+  set master [$inst getMaster]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] != "NULL" && [[$box getTechLayer] getRoutingLevel] == 1} {
+          lassign [placed_box $inst $box] x_min y_min x_max y_max
+          add_shape 2 [expr {$x_min - 20}] $y_min [expr {$x_max + 20}] $y_max [$net getName]
+        }
+      }
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    set iterm [$inst findITerm [$mterm getName]]
+    set owner [expr {$iterm == "NULL" || [$iterm getNet] == "NULL" ? "" : [[$iterm getNet] getName]}]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] != "NULL" && [[$box getTechLayer] getType] == "ROUTING" && [[$box getTechLayer] getRoutingLevel] >= 2} {
+          add_shape [[$box getTechLayer] getRoutingLevel] {*}[placed_box $inst $box] $owner
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] != "NULL" && [[$box getTechLayer] getType] == "ROUTING" && [[$box getTechLayer] getRoutingLevel] >= 2} {
+      add_shape [[$box getTechLayer] getRoutingLevel] {*}[placed_box $inst $box] ""
+    }
+  }
+}
+
+# Stack or top of one pin
+# Returns {stack top} with an empty stack for a pin on a clock layer, or
+# an empty list with the cause in ::blocker.
+proc pin_stack {term owner net_name} {
+  set access [terminal $term]
+  if {$access == {}} {
+    set ::blocker "no access point at [$term getName]"
+    return {}
+  }
+  lassign $access level points
+  lassign [lindex $points 0] x y
+  if {$level > $::upper_level} {
+    set ::blocker "pin above the trunk layers"
+    return {}
+  }
+  if {$level >= $::lower_level} {
+    return [list {} [list $level $x $y]]
+  }
+  set ::net_tops [lmap top [dict get $::trunk_plans $net_name tops] {
+    lassign $top top_level top_x top_y
+    expr {$::lower_vertical ? $top_x : $top_y}
+  }]
+  # M2 of a cell's stack stays over the cell, so that a neighbour's own M2
+  # keeps its spacing wherever the legalizer puts it
+  set ::stack_bounds {}
+  if {[string match *dbITerm* $term] && ![[[$term getInst] getMaster] isBlock]} {
+    set box [[$term getInst] getBBox]
+    set ::stack_bounds [list [$box xMin] [$box xMax]]
+  }
+  if {[dict get $::spans $net_name] <= 20 * $::dbu && [dict get $::trunk_plans $net_name spine] == {} && $::want_top == {}} {
+    set ::stack_accept spine_access
+  }
+  set stack [find_stack $level $points $owner]
+  set ::stack_accept {}
+  set ::stack_bounds {}
+  if {$stack == {}} {
+    return {}
+  }
+  lassign [lindex [lindex $stack 0] end] top_level x y
+  return [list $stack [list $::lower_level $x $y]]
+}
+
+# Whether a stack top of a short net can reach a spine: a leg along the
+# lower trunk layer to a clear track of the upper one within 1.2 um, a cut
+# there and a short piece of spine. A site whose stacks cannot left the
+# dense nets behind the clock gates without a tree.
+proc spine_access {cuts owner} {
+  lassign [lindex $cuts end] level x y
+  set net [owner_net $owner]
+  set v [expr {$::lower_vertical ? $x : $y}]
+  set u [expr {$::lower_vertical ? $y : $x}]
+  set reach [expr {12 * $::dbu / 10}]
+  foreach track [tracks_near $::upper_level $u $reach] {
+    set leg [wire_box $::lower_level {*}[node_xy $v $u] {*}[node_xy $v $track]]
+    if {![clear {*}$leg $net]} {
+      continue
+    }
+    set fits 1
+    foreach box [via_boxes $::cut_via($::lower_level) {*}[node_xy $v $track]] {
+      if {![clear {*}$box $net]} {
+        set fits 0
+        break
+      }
+    }
+    set stub [wire_box $::upper_level {*}[node_xy [expr {$v - 100}] $track] {*}[node_xy [expr {$v + 100}] $track]]
+    if {$fits && [clear {*}$stub $net]} {
+      return 1
+    }
+  }
+  set ::blocker "no spine within reach of the stack top"
+  return 0
+}
+
+# Add a pin's stack to its net's plan and to the index
+proc add_pin_stack {net_name found} {
+  lassign $found stack top
+  set plan [dict get $::trunk_plans $net_name]
+  set owner "$net_name#[llength [dict get $plan stacks]]"
+  if {$stack != {}} {
+    foreach box [lindex $stack 1] {
+      add_shape {*}$box $owner
+    }
+    dict lappend plan stacks $stack
+  }
+  lassign $top level x y
+  if {$level == $::upper_level} {
+    set spine [expr {$::lower_vertical ? $y : $x}]
+    if {[dict get $plan spine] != {} && [dict get $plan spine] != $spine} {
+      set ::blocker "two pins on the upper trunk layer off one track"
+      return 0
+    }
+    dict set plan spine $spine
+  }
+  dict lappend plan tops $top
+  dict set ::trunk_plans $net_name $plan
+  return 1
+}
+
+# Take a net's shapes out of the index, within a box round them
+proc remove_net_shapes {name x_min y_min x_max y_max} {
+  for {set level 2} {$level <= $::upper_level} {incr level} {
+    for {set bx [expr {$x_min / $::bin_size}]} {$bx <= $x_max / $::bin_size} {incr bx} {
+      for {set by [expr {$y_min / $::bin_size}]} {$by <= $y_max / $::bin_size} {incr by} {
+        if {[info exists ::shapes($level,$bx,$by)]} {
+          set ::shapes($level,$bx,$by) [lmap shape $::shapes($level,$bx,$by) {
+            expr {[owner_net [lindex $shape 4]] eq $name ? [continue] : $shape}
+          }]
+        }
+      }
+    }
+  }
+  # Marks taken before no longer hold
+  set ::shape_journal {}
+}
+
+# Plan a net whose cells stand where they are: a stack at each pin, ports
+# and macro pins first, then the tree. Returns an empty string, with the
+# plan in trunk_plans and its metal in the index, or the cause.
+proc plan_net {net} {
+  set name [$net getName]
+  dict set ::trunk_plans $name {stacks {} tops {} spine {}}
+  set terms [$net getBTerms]
+  set cell_terms {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend terms $iterm
+    } else {
+      lappend cell_terms $iterm
+    }
+  }
+  set mark [shape_mark]
+  foreach term [concat $terms $cell_terms] {
+    set owner "$name#[llength [dict get $::trunk_plans $name stacks]]"
+    set found [pin_stack $term $owner $name]
+    if {$found == {} || ![add_pin_stack $name $found]} {
+      shape_undo $mark
+      set pin [expr {[string match *dbITerm* $term] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [$term getName]}]
+      return "no clear stack at $pin, blocked on $::blocker"
+    }
+  }
+  set plan [dict get $::trunk_plans $name]
+  set ::maze_limit [expr {[dict get $::spans $name] > 20 * $::dbu ? 30000 : 4000}]
+  set tree [find_tree [dict get $plan tops] [dict get $plan spine] $name]
+  set ::maze_limit 20000
+  if {$tree == {}} {
+    shape_undo $mark
+    return "no clear tree, blocked on $::blocker"
+  }
+  foreach box [lindex $tree 0] {
+    add_shape {*}$box $name
+  }
+  dict set ::trunk_plans $name tree $tree
+  return ""
 }
