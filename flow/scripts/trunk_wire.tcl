@@ -60,9 +60,12 @@ foreach level {2 3 4 5 6 7} {
   set rule(end,$level) $pitch
   # The line-end keep-out of M4 to M7 reaches a quarter nanometre past the
   # side spacing, so a shape on the next track keeps a line end's distance
-  # along it
+  # along it. Along a track it reached past a gap of one pitch and 2 nm in
+  # sign-off's rule check (two M4 pads of different nets 50 nm apart end to
+  # end, slice trial C2), so line ends there keep two pitches.
   if {$level >= 4} {
     incr rule(spacing,$level)
+    set rule(end,$level) [expr {2 * $pitch}]
   }
   set rule(double,$level) [expr {$level >= $lower_level ? 2 * ($pitch - $width) : $rule(spacing,$level)}]
   set rule(corner,$level) [expr {$level <= 3 ? 20 * $dbu / 1000 : 40 * $dbu / 1000}]
@@ -392,6 +395,46 @@ proc terminal {term} {
         }
       }
     }
+    # The cut's pad on M1 keeps M1's side and corner spacing (18 nm) to the
+    # cell's other shapes (bar points broke both beside a clock gate's other
+    # pins in slice trial D)
+    set others {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getName] eq [[$term getMTerm] getName]} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] != "NULL" && [[$box getTechLayer] getRoutingLevel] == 1} {
+            lappend others [placed_box $inst $box]
+          }
+        }
+      }
+    }
+    foreach box [[$inst getMaster] getObstructions] {
+      if {[$box getTechLayer] != "NULL" && [[$box getTechLayer] getType] == "ROUTING" && [[$box getTechLayer] getRoutingLevel] == 1} {
+        lappend others [placed_box $inst $box]
+      }
+    }
+    set kept {}
+    foreach entry $found {
+      lassign $entry cost x y
+      set pad [list [expr {$x + $pad_x_min}] [expr {$y + $pad_y_min}] [expr {$x + $pad_x_max}] [expr {$y + $margin}]]
+      set fits 1
+      foreach other $others {
+        lassign $other a b c d
+        set gap_x [expr {max($a - [lindex $pad 2], [lindex $pad 0] - $c)}]
+        set gap_y [expr {max($b - [lindex $pad 3], [lindex $pad 1] - $d)}]
+        if {$gap_x < $::m1_spacing && $gap_y < $::m1_spacing} {
+          set fits 0
+          break
+        }
+      }
+      if {$fits} {
+        lappend kept $entry
+      }
+    }
+    set found $kept
     set points [lmap entry [lsort -integer -index 0 $found] {lrange $entry 1 2}]
     # The router finds every point on the tracks of M1 and M2 that a cut
     # can reach; points off M1's tracks only where a pin has none on them
@@ -487,6 +530,9 @@ proc placed_point {inst px py} {
   error "trunk_wire: [$inst getName] has orientation [$inst getOrient]"
 }
 
+# M1's side and corner spacing, in database units
+set m1_spacing [expr {18 * $dbu / 1000}]
+
 # Tracks of M1, across the rows
 set m1_grid [$block findTrackGrid [layer_at 1]]
 set m1_tracks [lsort -integer -unique [$m1_grid getGridX]]
@@ -511,9 +557,12 @@ proc m1_tracks_within {low high} {
 # Whether the router sees an access point beside a stack's first cut
 # pin_access gives every pin of a class the points that it finds first:
 # all points on the tracks of M1 and M2 that a cut reaches, and where a pin
-# has none, points off M1's tracks. A first cut on M1's tracks is one of
-# them; any other must share a gcell with the pin's preferred access point,
-# the one point of the pin's class that the block keeps where Tcl reads it.
+# has none, points off M1's tracks. A first cut on a standard cell's pin
+# must be one of the model's points (whose pad keeps M1's spacing in the
+# cell), or the pin's preferred access point, the one point of the pin's
+# class that the block keeps where Tcl reads it; a model's point on M1's
+# tracks is one of the router's, and any other must share a gcell with the
+# preferred point, as must a first cut on a macro's pin.
 proc pref_points {iterm} {
   set points {}
   foreach ap [$iterm getPrefAccessPoints] {
@@ -522,10 +571,23 @@ proc pref_points {iterm} {
   return $points
 }
 proc cut_accessed {iterm level x y} {
-  if {$level == 1 && ![[[$iterm getInst] getMaster] isBlock] && [on_m1_track $x]} {
+  set prefs [pref_points $iterm]
+  if {[list $level $x $y] in $prefs} {
     return 1
   }
-  return [expr {[gcell_of $x $y] in [lmap pref [pref_points $iterm] {gcell_of {*}[lrange $pref 1 2]}]}]
+  set in_gcell [expr {[gcell_of $x $y] in [lmap pref $prefs {gcell_of {*}[lrange $pref 1 2]}]}]
+  if {$level != 1 || [[[$iterm getInst] getMaster] isBlock]} {
+    return $in_gcell
+  }
+  # One of the model's points, whose pad keeps M1's spacing in the cell
+  set filter $::access_filter
+  set ::access_filter ""
+  set model [terminal $iterm]
+  set ::access_filter $filter
+  if {[list $x $y] ni [lindex $model 1]} {
+    return 0
+  }
+  return [expr {[on_m1_track $x] || $in_gcell}]
 }
 
 # A cell pin's points ahead of the detailed route (access_filter gcell): the
