@@ -316,12 +316,33 @@ went into the scripts before the trial, or the reason for none, and the run that
        and output nets were both pre-routed, while ``pin_access`` on the same database found an
        access point on every pin.
      - serious
-     - Open. The next trial starts each stack at the access point of the global route stage and
-       checks the written pins against them.
-     - Slice trials A to C.
+     - Fixed in the second round. The cause: a worker that holds a pre-routed cut on a pin and none
+       of its access points stops, and the stack had started on a shape where that cell's class
+       has no access point. Stacks now start on the tracks of M1 and M2 where a pin has points
+       there, and the pre-route plans again each net whose first cut is neither on an M1 track nor
+       in the gcell of the pin's preferred access point.
+     - Slice trials A to C (fault); slice C2 and D (detailed route to 0 violations, no DRT-1231).
    * - T12
      - Found in the trials: the trunk cells marked dont_touch bar the global route stage's repairs
        from their data pins, and ``repair_design`` stopped on a clock gate's SE net (RSZ-3006).
      - serious
-     - Open. Only the trunk nets are to be marked, with the ECO's guard on the cells of planned nets.
-     - Top trial C.
+     - Fixed in the second round: only the planned trunk nets are dont_touch, the cells stay FIRM,
+       and the timing ECO leaves every cell on a dont_touch net alone.
+     - Top trial C (fault); top trial D (global route stage passed, overflow 0).
+   * - T13
+     - Found in the trials: sign-off's rule check found the line-end keep-out broken between two
+       pre-routed nets, on M4 where their pads on one track ended 50 nm apart and on M5 at the top,
+       which the spacing model, with a pitch at line ends, let pass.
+     - serious
+     - Fixed in the code, not yet run: line ends on M4 to M7 keep two pitches.
+     - Slice trial C2 (3 M4 markers in sign-off's routing check); top trial D (4 on M5).
+   * - T14
+     - Found in the trials: stacks started on points of a pin's bars along M2 put their cut's M1 pad
+       within 18 nm of the clock gate's own M1 shapes, which sign-off's routing check found (101
+       markers on 72 gate output nets) and the detailed router did not judge in the fixed wire.
+     - serious
+     - Fixed in the code, not yet run in a trial: the model keeps only points whose pad keeps M1's
+       side and corner spacing to the cell's other shapes, and the pre-route's check takes a first
+       cut on a cell's pin only there or at the preferred access point (on trial D's global-routed
+       database it flags all 72 nets).
+     - Slice trial D; top trial D (2 markers at one gate).

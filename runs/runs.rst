@@ -283,3 +283,30 @@ Runs
      - 0 (slice global route, trials A to C)
      - not run
      - not measured
+   * - ``trunk-switch-off``
+     - d7d8cee, ``make signoff`` with ``QPS_TRUNK_BUILD`` unset, in a copy of release 1.1's build
+       folder, rebuilt from the clock tree
+     - both levels to GDS, both sign-off runs and the project's checks; routed databases, DEFs and
+       netlists equal to release 1.1's at both levels, rule report 596.04 and 428.20 um off the
+       trunk layers
+     - as ``release-1.1`` (same databases)
+     - as ``release-1.1``
+     - as ``release-1.1``
+     - 0 at both levels
+     - SIGNOFF PASS at both levels
+     - as ``release-1.1``
+   * - ``trunk-build-trial-2``
+     - 92aaf28's scripts with ``QPS_TRUNK_BUILD`` set, on copies of release 1.1's placed databases
+       (run record Trunk build trial, section Second round)
+     - slice C2 (trial C's clock tree and global route) and slice D: to GDS, rule report and
+       sign-off's routing, DRC, LVS, slack and clock checks; top D: to the detailed route and its
+       rule report, to GDS with its ECO, and sign-off's routing, LVS, slack and clock checks; trunk wire off the trunk layers 98.22 um (C2), 68.25 um (D) and
+       87.33 um (top D, after the detailed route)
+     - slice +7.0 ps (C2), +7.8 ps (D), top +16.8 ps (D), sign-off's slack check
+     - 0 (slice C2 and D, top D)
+     - slice +2.0 ps (C2), +2.1 ps (D), top +2.1 ps (D), sign-off's slack check
+     - 0 (slice D, top D)
+     - slice C2 and D: sign-off's DRC passes, its routing check fails (3 M4 line-end markers in C2,
+       101 M1 spacing markers in D); top D: DRC not run, routing check fails (4 M5 line-end and 2 M1
+       markers); router 0 violations in all three
+     - 31,301 (C2) and 31,187 (D) slice cells

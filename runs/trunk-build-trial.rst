@@ -4,7 +4,10 @@ Trunk build trial
 The fifth attempt at the clock trunk wire that the rule report finds off the trunk layers (row
 ``routed_checks``): the trunk nets of release 1.1 sorted by what made them, a redesign that places
 the trunk cells for the rule and pre-routes every trunk net as fixed wire in the clock tree stage,
-and trials of it on copies. Figures are at the slow corner with OCV unless a line says otherwise.
+and trials of it on copies, in two rounds. The second round (section Second round) found the
+cause of the first round's DRT-1231, routed two slice trials to the end and brought the slice's
+figure from release 1.1's 596.04 um to 68.25 um, without reaching the gates. Figures are at the slow
+corner with OCV unless a line says otherwise.
 
 Measurement
 -----------
@@ -200,8 +203,8 @@ release 1.1 to a fraction of a picosecond (slice A: latency 142.63 to 349.64 ps,
 142.78 to 349.47 ps, 206.69 ps), since the cells move at most 1.62 um. The hold repair needed fewer
 buffers than release 1.1 at both stages of the slice.
 
-What stops it
--------------
+What stopped the first round
+----------------------------
 
 Three faults, each seen in every run where it could arise:
 
@@ -233,5 +236,180 @@ the top, most of it in maze searches that fail.
 The flow stays as released, and release 1.1 stands. The redesign's scripts are in the repository
 behind ``QPS_TRUNK_BUILD`` (unset, the flow builds as released) for the next trial.
 
-Not done: the east column line guides of the slices' clock feed, the rule report, sign-off checks,
-timing, skew and insertion of any trial, and a full build.
+Not done in the first round: the east column line guides of the slices' clock feed, the rule
+report, sign-off checks, timing, skew and insertion of any trial, and a full build.
+
+Second round
+------------
+
+The flow with the switch unset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``trunk-switch-off``: ``make signoff`` at d7d8cee, the commit that carried the first round, in
+a copy of release 1.1's build folder, at the flow's own thread counts. The changed inputs made it
+rebuild both levels from the clock tree. Its ``6_final.odb``, ``6_final.def`` and ``6_final.v``
+equal release 1.1's byte for byte at both levels (the GDS files differ in their time stamps alone),
+both levels ended SIGNOFF PASS, and the rule report gave release 1.1's 596.04 and 428.20 um. With
+the switch unset the flow is release 1.1's. The second round changes ``timing_eco.tcl`` once more
+(it now leaves alone every cell on a dont_touch net); with the switch unset no net and no cell is
+dont_touch at the ECO's input at either level (counted on that build's ``5_2_route.odb``), so the
+ECO takes the same moves, but no build has run at the second round's commit.
+
+Cause of the DRT-1231
+~~~~~~~~~~~~~~~~~~~~~
+
+The detailed router takes a pin into a worker through the pin's access points alone: a worker that
+holds a pre-routed cut on the pin and none of its access points stops with DRT-1231. Workers are
+made of whole gcells (570 nm here). ``pin_access`` computes a pin's points once for each class of
+instances (one master, orientation and offset from the tracks of M1 to M3). The BUFx12f output has
+two bars along M2 and an upright shape at the cell's edge. Among the points that the block stores
+for that pin, those on the upright shape appear only for the classes where it lies on an M1 track;
+the bars carry points on M1's tracks in every class. In trial C the stack started on the upright
+shape, the model's only point, which in that cell's class lies between two M1 tracks, and the
+cell's preferred access point lay on a bar two gcells away, across a worker's edge: the router's
+DRT-1231 there shows that it had no access point beside the stack. Tcl reads only a pin's preferred
+point; the stored points of one master's pin run together over its classes, so they cannot give a
+class's own set.
+
+Fixes
+~~~~~
+
+- The model of a pin's points (``trunk_wire.tcl``, ``terminal``) now also takes the bars along M2,
+  on each M1 track where an M2 track meets them, and where a pin has points on M1's tracks it keeps
+  only those, so that each stack starts where the router finds an access point.
+- Ahead of the detailed route, ``trunk_preroute.tcl`` runs ``pin_access`` and checks each stack's
+  first cut: on an M1 track, or in the gcell of the pin's preferred access point
+  (``cut_accessed``; on trial C's global-routed database it flags the BUFx12f output's net). A net that fails, and each net that the clock tree stage left without a
+  plan, is planned again with those points, its cells where they stand; the stage lists each net it
+  plans again and each it leaves to the router.
+- Only the planned trunk nets are dont_touch; their cells stay FIRM, so the legalizer leaves them,
+  and the timing ECO leaves every cell on a dont_touch net alone.
+- After the trials (not yet run in one): the model keeps only points whose cut's M1 pad keeps M1's
+  spacing to the cell's other shapes, the check takes a first cut only at such a point or at the
+  preferred access point, and line ends on M4 to M7 keep two pitches (see What stops it now).
+
+Trials
+~~~~~~
+
+All on copies, from release 1.1's placed databases, with the scripts of 92aaf28 (trial D and top D
+differ from it in comments alone); the later fixes came from these trials and have not run in one.
+
+- **Slice C2**: trial C's clock tree and global route (first-round code), then the second round's
+  pre-route, detailed route, ECO and final stage at 8 threads.
+- **Slice D**: the second round from the clock tree stage, at 7 threads.
+- **Top D**: the second round from the clock tree stage on trial B's global-route views of the
+  slice, at 6 threads (clock tree, global route) and 7 (detailed route on), with its ECO on trial
+  C2's routed views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice C2
+     - slice D
+     - top D
+   * - trunk nets planned at the clock tree stage
+     - 362 of 384 (trial C)
+     - 360 of 384
+     - 184 of 218
+   * - trunk cells moved, mean, largest
+     - 342, 0.28 um, 1.62 um (trial C)
+     - 322, 0.31 um, 1.57 um
+     - 295, 0.31 um, 1.78 um
+   * - clock tree stage, of it the trunk placement
+     - 16.0 min (trial C)
+     - 15.5 min, 10.3 min
+     - 29.7 min, 27.5 min
+   * - hold buffers, clock tree and global route (release 1.1: slice 3,656 + 184, top 4,174 + 137)
+     - 3,118 + 263 (trial C)
+     - 3,126 + 160
+     - 4,168 + 111
+   * - global route overflow
+     - 0
+     - 0
+     - 0
+   * - pre-route: stacks checked, nets off the access points, planned again, of them with a plan
+     - 766, 153, 175, 146
+     - 1,137, 4, 28, 5
+     - 770, 7, 41, 10
+   * - trunk nets pre-routed as fixed wire, left to the router
+     - 355, 29
+     - 361, 23
+     - 187, 31
+   * - detailed route
+     - 0 violations
+     - 0 violations
+     - 0 violations
+   * - timing ECO (release 1.1: slice 4 moves, 0 new cells), the ECO's own timing
+     - 44 threshold-voltage moves, 0 new cells; setup +6.99 ps (func, slow), hold +2.02 ps (fast)
+     - 5 threshold-voltage moves, 0 new cells; setup +7.77 ps (func, slow), hold +2.12 ps (fast)
+     - 7 threshold-voltage moves, 0 new cells (release 1.1: 11 moves, 1 new cell, 3 nets routed again);
+       setup +16.84 ps (func, slow), hold +2.13 ps (fast)
+   * - rule report: trunk wire off the trunk layers (release 1.1: 596.04 of 3,741.35 um in 383 of 384
+       nets; top 428.20 of 6,654.80 um in 215 of 218)
+     - 98.22 of 4,586.11 um in 29 of 384 nets
+     - 68.25 of 4,476.70 um in 23 of 384 nets
+     - 87.33 of 7,587.82 um in 31 of 218 nets (after the detailed route and again after the final
+       stage)
+   * - sign-off ``--only routing,drc,lvs,slack,clocks``
+     - lvs, slack, clocks and drc pass; routing fails on 3 markers of M4's line-end keep-out between
+       two pre-routed nets; sign-off's clock latency 286.4 ps and skew 60.8 ps (release 1.1: 287.4
+       and 56.4 ps), setup +7.0 ps, hold +2.0 ps
+     - lvs, slack, clocks and drc pass; routing fails on 101 M1 markers (72 metal spacing, 29 corner
+       spacing) between 72 clock gate output nets and their own clock gates; clock latency 285.3 ps,
+       skew 62.4 ps, setup +7.8 ps, hold +2.1 ps
+     - ``--only routing,lvs,slack,clocks`` (DRC not run): lvs, slack and clocks pass; routing fails on
+       4 M5 line-end markers between two pre-routed nets and 2 M1 markers at one clock gate; clock
+       latency 435.2 ps and skew 54.6 ps (release 1.1: 434.3 and 54.2 ps), setup +16.8 ps, hold
+       +2.1 ps, with slice trial C2's routed views
+
+.. image:: trunk-build-trial-2.qps_slice.png
+   :width: 600
+
+Slice trial D routed (``6_final.odb``, the flow's picture script ``flow/scripts/save_image.tcl``,
+reduced to 900 pixels).
+
+The pre-route check flagged 153 of trial C's 362 planned nets, among them the BUFx12f output of the
+first round's fault (its stack now starts on the upper bar), and with the stacks planned again the detailed route ran to the end without
+DRT-1231. In slice C2 and D every pre-routed net kept all its wire on M5-M6; the wire off the
+layers lies in the nets left to the router alone. Planning the stacks on the router's points at
+the clock tree stage (trial D) cut the nets that the check flags from 153 to 4.
+
+What stops it now
+~~~~~~~~~~~~~~~~~
+
+No trial met the gates, and the flow stays as released; release 1.1 stands.
+
+- **Nets left to the router.** They carry all the wire off the trunk layers. In slice D, 23 nets:
+  16 from a clock gate of ``hold_buffer`` to its first buffer, whose input stacks find no M6 spine
+  within reach (13 of them) or meet a neighbouring net's stack, the clock port's net, four roots of
+  the input FIFO's gated trees and two of the pipeline's. In top D, 31 nets, most without a clear
+  tree past the reserved feed-through tracks, the M6 supply slots or the net's own cuts, and some
+  whose stacks meet the supply. The slice's M6 keeps every fifth track free for the top's
+  feed-throughs and two slots in eight for the supply, and with the trunk rule's free track each
+  side the gates of ``hold_buffer`` and their buffers compete for few spine tracks. Changing the
+  track plan or the supply slots was not tried; at the top it would start from the floorplan and
+  add sign-off's IR drop to the gates.
+- **M1 spacing in the clock gates** (design review T14). The bar points that trial D's model took
+  put the first cut's M1 pad of 72 clock gate outputs within 18 nm of the gate's own M1 shapes:
+  sign-off's routing check found 101 markers, and the detailed router none, since the fixed wire
+  is not its to judge. The model now keeps only points whose pad keeps M1's side and corner spacing
+  to the cell's other shapes, and the pre-route's check takes a first cut on a cell's pin only at
+  one of those points or at the pin's preferred access point. On trial D's global-routed database
+  the check flags 76 nets, all 72 of the markers' among them, and plans again 6 of the 100 nets it
+  then holds; the cells stand where the old model put them, so the fix needs a trial from the clock
+  tree stage, which has not run.
+- **Line-end keep-out on M4 and M5** (design review T13). Sign-off's routing check found 3 markers
+  in slice C2 between two pre-routed nets whose pads on one M4 track ended 50 nm apart, and 4 at
+  the top between two pre-routed nets on M5. Line ends on M4 to M7 now keep two pitches in the
+  spacing model; no trial from the clock tree stage has run with it. The top's check also found 2
+  M1 markers at one clock gate, the fault of T14.
+- **Time.** The trunk placement takes 10.3 minutes of the slice's clock tree stage and 27.5 of the
+  top's, and the top's pre-route planned its 41 nets again in 11 minutes.
+
+Not done in the second round: a top trial on a second-round slice's views from its clock tree
+stage (top D was placed and its tree built on trial B's views), the east column line guides of the
+slices' clock feed, the top's sign-off DRC, flat timing, skew and insertion across the engine, the
+four slice clock pins, and a full build. The clock figures in the table are sign-off's for each
+level alone.
+

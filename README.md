@@ -76,7 +76,7 @@ The project needs these tools:
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level, under `build/handoff` |
 | `make routed-checks` | The project's checks of the routed design: rule report, utilization, channels and SLVT share, flat timing, the paths between the two clocks, scan chain count and balance, a shift through every chain and the four-state reset check |
 | `make trunk-census` | Sorts each routed level's clock trunk wire off the trunk layers by net span and into joins between pins, access jogs and the rest, the jogs by what stands over their pins, and the trunk nets by the flow step that made them |
-| `QPS_TRUNK_BUILD=1` on a flow target | The trunk build trial: trunk cells placed for the clock trunk rule in the clock tree stage and the trunk nets written as fixed wire ahead of the detailed route (run record `runs/trunk-build-trial.rst`); not part of the flow, and it does not yet finish |
+| `QPS_TRUNK_BUILD=1` on a flow target | The trunk build trial: trunk cells placed for the clock trunk rule in the clock tree stage and the trunk nets written as fixed wire ahead of the detailed route (run record `runs/trunk-build-trial.rst`); not part of the flow: its trials route to the end but do not meet its gates |
 | `make clock-report` | Clock arrival at every sink of both routed levels, by kind and by leaf net |
 | `python3 scripts/worst_paths.py build/signoff/LEVEL` | The five worst setup and hold paths of each mode and corner from a sign-off run's timing reports |
 | `make check-floorplan` | Holds both placed levels to the floorplan targets |
@@ -86,8 +86,10 @@ The project needs these tools:
 `build/` holds every result and is rebuilt from the committed files. A stage is redone when the
 content of its inputs changes. The clock tree and later stages' inputs changed after release 1.1
 when the trunk build trial went in behind its switch, so the next `make signoff` rebuilds both
-levels from the clock tree; with the switch unset the flow is release 1.1's, which no build since
-has confirmed.
+levels from the clock tree. With the switch unset, that rebuild at d7d8cee (run
+`trunk-switch-off`) gave release 1.1's routed databases and netlists byte for byte at both levels.
+The timing ECO has changed since (it leaves alone every cell on a dont_touch net, and with the
+switch unset there is none), and no build has run at that commit.
 
 ## Closed and open
 
@@ -109,9 +111,11 @@ Each open item has its row in `signoff/pending` with its figure and run.
   clock gates. A scripted pre-route of the trunk nets, tried on copies of release 1.1, left
   216.46 um in the slice and 267.85 um at the top. The fifth attempt places the trunk cells for the
   rule in the clock tree stage and plans every trunk net as fixed wire (`QPS_TRUNK_BUILD`, run
-  record `runs/trunk-build-trial.rst`); it planned 362 of 384 slice nets and 186 of 218 top nets,
-  and its trials stopped in the slice's detailed route (DRT-1231) and the top's global route stage
-  (RSZ-3006), so it is not in the flow.
+  record `runs/trunk-build-trial.rst`). Its second round's trials on copies of release 1.1 routed
+  to 0 router violations and left 68.25 um in the slice (23 of 384 nets left to the router) and
+  87.33 um at the top (31 of 218), with timing met after the ECO at both levels, but sign-off's
+  routing check found M1 spacing and M4 and M5 line-end faults that its pre-routed wire made, now
+  fixed in the code and not yet tried from the clock tree stage, so it is not in the flow.
 - Open: the slice's clock insertion of about 311 ps against the plan's 250 ps; its spread of
   55.3 ps over registers and SRAMs meets the plan's 60 ps (row `slice_clock_skew`, `route-8`).
 - Weakness: in `route-10` the global router ran the east column line of the slices' clock feed
