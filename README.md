@@ -111,7 +111,7 @@ Each open item has its row in `signoff/pending` with its figure and run.
   clock gates. A scripted pre-route of the trunk nets, tried on copies of release 1.1, left
   216.46 um in the slice and 267.85 um at the top. The fifth attempt places the trunk cells for the
   rule in the clock tree stage and plans every trunk net as fixed wire (`QPS_TRUNK_BUILD`, run
-  record `runs/trunk-build-trial.rst`). Its second round's trials on copies of release 1.1 routed
+  record `runs/trunk-build-trial.rst`). Its second round's trials (`trunk-build-trial-2`) on copies of release 1.1 routed
   to 0 router violations and left 68.25 um in the slice (23 of 384 nets left to the router) and
   87.33 um at the top (31 of 218), with timing met after the ECO at both levels, but sign-off's
   routing check found M1 spacing and M4 and M5 line-end faults that its pre-routed wire made, now
