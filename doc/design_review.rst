@@ -334,14 +334,16 @@ went into the scripts before the trial, or the reason for none, and the run that
        pre-routed nets, on M4 where their pads on one track ended 50 nm apart and on M5 at the top,
        which the spacing model, with a pitch at line ends, let pass.
      - serious
-     - Fixed in the code, not yet run: line ends on M4 to M7 keep two pitches.
+     - Fixed in the code: line ends on M4 to M7 keep two pitches. Slice trial C3 passed sign-off's
+       routing check with it; no trial from the clock tree stage has run with it.
      - Slice trial C2 (3 M4 markers in sign-off's routing check); top trial D (4 on M5).
    * - T14
      - Found in the trials: stacks started on points of a pin's bars along M2 put their cut's M1 pad
        within 18 nm of the clock gate's own M1 shapes, which sign-off's routing check found (101
        markers on 72 gate output nets) and the detailed router did not judge in the fixed wire.
      - serious
-     - Fixed in the code, not yet run in a trial: the model keeps only points whose pad keeps M1's
+     - Fixed in the code (slice trial C3 passed sign-off's routing check with it; no trial from the
+       clock tree stage yet): the model keeps only points whose pad keeps M1's
        side and corner spacing to the cell's other shapes, and the pre-route's check takes a first
        cut on a cell's pin only there or at the preferred access point (on trial D's global-routed
        database it flags all 72 nets).

@@ -310,3 +310,14 @@ Runs
        101 M1 spacing markers in D); top D: DRC not run, routing check fails (4 M5 line-end and 2 M1
        markers); router 0 violations in all three
      - 31,301 (C2) and 31,187 (D) slice cells
+   * - ``trunk-build-trial-3``
+     - 9a6f2dd's scripts with ``QPS_TRUNK_BUILD`` set, from trial C's global-routed slice (run
+       record Trunk build trial, section Slice C3)
+     - slice to GDS, rule report (120.34 um off M5-M6 in 43 nets) and sign-off's routing, DRC, LVS,
+       slack and clock checks, all passing
+     - +7.6 ps, sign-off's slack check
+     - 0
+     - +2.1 ps, sign-off's slack check
+     - 0 (trial C's global route)
+     - router 0 violations; sign-off DRC and routing pass
+     - not measured

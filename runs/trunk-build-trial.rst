@@ -375,6 +375,21 @@ DRT-1231. In slice C2 and D every pre-routed net kept all its wire on M5-M6; the
 layers lies in the nets left to the router alone. Planning the stacks on the router's points at
 the clock tree stage (trial D) cut the nets that the check flags from 153 to 4.
 
+Slice C3
+~~~~~~~~
+
+Trial C's clock tree and global route once more (first-round code), with 9a6f2dd's pre-route,
+detailed route, ECO and final stage at 8 threads: the first trial run with the fixes of T13 and T14.
+The pre-route checked 600 stacks, found 276 nets with a stack off the access points (trial C's
+stacks started on shapes' middles, many off M1's tracks), planned 298 again, 255 of them with a plan,
+and left 43 of 384 nets to the router. The detailed route ended with 0 violations; the ECO made 44
+threshold-voltage moves and no new cell (setup +7.56 ps, hold +2.15 ps). The rule report found
+120.34 of 4,526.00 um of trunk wire off M5-M6, in the 43 nets left to the router. Sign-off's
+``--only routing,drc,lvs,slack,clocks`` passed every group: routing, DRC, LVS, slack (setup +7.6 ps,
+hold +2.1 ps) and clocks (latency 286.6 ps, skew 61.0 ps). With its fixes the pre-routed trunk wire
+is clean in sign-off's rule check; what remains is the count of nets left to the router, which a
+trial from the clock tree stage with the same code would bring down (slice D left 23), not yet run.
+
 What stops it now
 ~~~~~~~~~~~~~~~~~
 
@@ -398,11 +413,13 @@ No trial met the gates, and the flow stays as released; release 1.1 stands.
   one of those points or at the pin's preferred access point. On trial D's global-routed database
   the check flags 76 nets, all 72 of the markers' among them, and plans again 6 of the 100 nets it
   then holds; the cells stand where the old model put them, so the fix needs a trial from the clock
-  tree stage, which has not run.
+  tree stage, which has not run; slice C3 (below) ran the fix on trial C's placement and passed
+  sign-off's routing check.
 - **Line-end keep-out on M4 and M5** (design review T13). Sign-off's routing check found 3 markers
   in slice C2 between two pre-routed nets whose pads on one M4 track ended 50 nm apart, and 4 at
   the top between two pre-routed nets on M5. Line ends on M4 to M7 now keep two pitches in the
-  spacing model; no trial from the clock tree stage has run with it. The top's check also found 2
+  spacing model, and slice C3 passed sign-off's routing check with it; no trial from the clock
+  tree stage has run with it. The top's check also found 2
   M1 markers at one clock gate, the fault of T14.
 - **Time.** The trunk placement takes 10.3 minutes of the slice's clock tree stage and 27.5 of the
   top's, and the top's pre-route planned its 41 nets again in 11 minutes.

@@ -114,8 +114,10 @@ Each open item has its row in `signoff/pending` with its figure and run.
   record `runs/trunk-build-trial.rst`). Its second round's trials (`trunk-build-trial-2`) on copies of release 1.1 routed
   to 0 router violations and left 68.25 um in the slice (23 of 384 nets left to the router) and
   87.33 um at the top (31 of 218), with timing met after the ECO at both levels, but sign-off's
-  routing check found M1 spacing and M4 and M5 line-end faults that its pre-routed wire made, now
-  fixed in the code and not yet tried from the clock tree stage, so it is not in the flow.
+  routing check found M1 spacing and M4 and M5 line-end faults that its pre-routed wire made. With
+  those fixed, a slice trial from the first round's global route (`trunk-build-trial-3`) passed
+  sign-off's routing, DRC, LVS, slack and clock checks with 120.34 um left in the 43 nets left to
+  the router. No trial from the clock tree stage has run with the fixes, so it is not in the flow.
 - Open: the slice's clock insertion of about 311 ps against the plan's 250 ps; its spread of
   55.3 ps over registers and SRAMs meets the plan's 60 ps (row `slice_clock_skew`, `route-8`).
 - Weakness: in `route-10` the global router ran the east column line of the slices' clock feed
