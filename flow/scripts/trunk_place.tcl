@@ -210,6 +210,23 @@ proc site_free {inst} {
   return 1
 }
 
+# Whether one of a pin's points, where its cell stands now, lies within
+# reach of a track of the lower trunk layer
+proc pin_reaches_track {iterm track reach} {
+  set access [terminal $iterm]
+  if {$access == {}} {
+    return 0
+  }
+  foreach point [lindex $access 1] {
+    lassign $point x y
+    set across [expr {$::lower_vertical ? $x : $y}]
+    if {abs($across - $track) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Candidate places, nearest first
 set steps {}
 for {set rows -$window_rows} {$rows <= $window_rows} {incr rows} {
@@ -280,6 +297,17 @@ foreach inst $order {
     }
   }
   set passes [expr {$aligned == {} ? {normal} : {aligned normal}}]
+  # On the aligned pass only the sites where one of the pin's points lies
+  # within reach of the track count towards the site limit, so that the
+  # limit is not spent on sites that cannot put the stack on the track: a
+  # stack moves across the lower trunk layer by up to half a pitch at each
+  # layer that runs its way.
+  set aligned_reach 0
+  for {set metal 3} {$metal <= $lower_level} {incr metal} {
+    if {$rule(vertical,$metal) == $lower_vertical} {
+      incr aligned_reach [expr {[[layer_at $metal] getPitch] / 2}]
+    }
+  }
   if {[env_var_exists_and_non_empty QPS_TRUNK_DEBUG]} {
     puts "trunk_place: debug start [$inst getName] [lmap iterm $pins {list [[$iterm getNet] getName] [dict get $to_place [[$iterm getNet] getName]]}]"
     flush stdout
@@ -301,6 +329,9 @@ foreach inst $order {
     $inst setOrient [dict get $row_orients $new_y]
     $inst setLocation $new_x $new_y
     if {![site_free $inst]} {
+      continue
+    }
+    if {$pass == "aligned" && ![pin_reaches_track [lindex $aligned 0] [lindex $aligned 1] $aligned_reach]} {
       continue
     }
     if {[incr cell_sites] > $site_limit} {

@@ -261,6 +261,14 @@ set stack_bounds {}
 set stack_accept {}
 set straight_only 0
 set maze_limit 20000
+# The maze's estimate of the distance left counts a tenth over, so that
+# among paths of equal length the search follows the one nearest its goal:
+# with the bare distance every node in the box between a pin and its goal
+# scores the same. With the estimate to the tree's bounding box, two
+# 48-49 um nets of slice trial D's global-routed database took 13,119 and
+# 23,739 steps at a tenth over against 30,897 and 34,465 at none. The path
+# found is at most a tenth longer than the shortest.
+set maze_weight 1.1
 set net_tops {}
 set wide_spacing 80
 
@@ -1019,7 +1027,33 @@ proc find_tree {tops fixed_spine owner} {
     set edges {}
     set tree_cuts {}
     set routed 1
-    foreach node [lrange $nodes 1 end] {
+    # The pins join in turn, the one nearest the tree first, and each
+    # search heads for the tree's node nearest its pin; any node of the
+    # tree ends it. With the pins in their own order and the distance to
+    # the tree's bounding box as the estimate, the search flooded the box
+    # of a large net, where that estimate is zero (a 16-pin net of slice
+    # trial D stopped at 30,000 steps 2.3 um from its tree).
+    set waiting [lrange $nodes 1 end]
+    while {[llength $waiting] > 0} {
+      set best_index 0
+      set nearest -1
+      set index 0
+      foreach node $waiting {
+        lassign $node level v u
+        foreach tree_node [dict keys $tree] {
+          lassign [node_on_layer $tree_node] tree_layer tree_v tree_u
+          set distance [expr {abs($tree_v - $v) + abs($tree_u - $u)}]
+          if {$nearest < 0 || $distance < $nearest} {
+            set nearest $distance
+            set best_index $index
+            set target_v $tree_v
+            set target_u $tree_u
+          }
+        }
+        incr index
+      }
+      set node [lindex $waiting $best_index]
+      set waiting [lreplace $waiting $best_index $best_index]
       lassign $node level v u
       set source [expr {$level == $lower ? [list 1 $v $u] : [list 2 $u $v]}]
       if {[dict exists $tree $source]} {
@@ -1031,17 +1065,6 @@ proc find_tree {tops fixed_spine owner} {
       array unset closed
       set cost($source) 0
       heap_push heap 0 $source
-      set tree_low_track [expr {1e18}]
-      set tree_high_track [expr {-1e18}]
-      set tree_low_position [expr {1e18}]
-      set tree_high_position [expr {-1e18}]
-      foreach tree_node [dict keys $tree] {
-        lassign [node_on_layer $tree_node] tree_layer tree_v tree_u
-        set tree_low_track [expr {min($tree_low_track, $tree_v)}]
-        set tree_high_track [expr {max($tree_high_track, $tree_v)}]
-        set tree_low_position [expr {min($tree_low_position, $tree_u)}]
-        set tree_high_position [expr {max($tree_high_position, $tree_u)}]
-      }
       set reached {}
       while {[llength $heap] > 0} {
         lassign [heap_pop heap] here_estimate here
@@ -1076,7 +1099,8 @@ proc find_tree {tops fixed_spine owner} {
         }
         foreach move $moves {
           lassign $move next step_cost
-          if {[lindex $next 0] != $side && ![cut_room $tree_cuts {*}[node_xy {*}[lrange [node_on_layer $here] 1 2]]]} {
+          if {[lindex $next 0] != $side && (![cut_room $tree_cuts {*}[node_xy {*}[lrange [node_on_layer $here] 1 2]]]
+              || ![cut_room [path_cuts came $here] {*}[node_xy {*}[lrange [node_on_layer $here] 1 2]]])} {
             continue
           }
           set next_cost [expr {$here_cost + $step_cost}]
@@ -1089,8 +1113,8 @@ proc find_tree {tops fixed_spine owner} {
           set cost($next) $next_cost
           set came($next) $here
           lassign [node_on_layer $next] next_layer next_v next_u
-          set remaining [expr {max(0, $tree_low_track - $next_v, $next_v - $tree_high_track) + max(0, $tree_low_position - $next_u, $next_u - $tree_high_position)}]
-          heap_push heap [expr {$next_cost + $remaining}] $next
+          set remaining [expr {abs($target_v - $next_v) + abs($target_u - $next_u)}]
+          heap_push heap [expr {$next_cost + $::maze_weight * $remaining}] $next
         }
       }
       if {$reached == {}} {
@@ -1135,6 +1159,32 @@ proc cut_room {cuts x y} {
     }
   }
   return 1
+}
+
+# Cuts of the path that the maze took to a node, back as far as one could
+# lie within two pitches of the node (four pitches of path): a path that
+# changed layer twice within that kept no room between its own cuts, and
+# the tree failed its last check for it ("cuts of one net too close": 7 of
+# the 34 nets left at the clock tree stage of top trial D, 3 of 24 in slice
+# trial D)
+proc path_cuts {came_name node} {
+  upvar 1 $came_name came
+  set pitch [[layer_at $::lower_level] getPitch]
+  lassign [node_on_layer $node] layer x0 y0
+  set cuts {}
+  set walked 0
+  while {[info exists came($node)] && $walked < 4 * 2 * $pitch} {
+    set previous $came($node)
+    lassign [node_on_layer $previous] previous_layer v1 u1
+    lassign [node_on_layer $node] node_layer v2 u2
+    if {$previous_layer != $node_layer} {
+      lappend cuts [node_xy $v2 $u2]
+    } else {
+      incr walked [expr {abs($v2 - $v1) + abs($u2 - $u1)}]
+    }
+    set node $previous
+  }
+  return $cuts
 }
 
 # Node in {layer v u} form, from a search node {side track position}
