@@ -308,6 +308,30 @@ foreach inst $order {
       incr aligned_reach [expr {[[layer_at $metal] getPitch] / 2}]
     }
   }
+  # The aligned pass searches its window round the place that puts the pin
+  # on the track, not round the cell's own place: a clock gate's output
+  # stood up to 2.8 um from its buffer's input, past the window's 30 sites
+  # (10 of the 17 gate nets left in slice trial F had no aligned site in it)
+  set aligned_sites 0
+  set aligned_rows 0
+  if {$aligned != {}} {
+    set access [terminal [lindex $aligned 0]]
+    if {$access != {}} {
+      set nearest {}
+      foreach point [lindex $access 1] {
+        set across [expr {$lower_vertical ? [lindex $point 0] : [lindex $point 1]}]
+        set offset [expr {[lindex $aligned 1] - $across}]
+        if {$nearest == {} || abs($offset) < abs($nearest)} {
+          set nearest $offset
+        }
+      }
+      if {$lower_vertical} {
+        set aligned_sites [expr {int(round(double($nearest) / $site_width))}]
+      } else {
+        set aligned_rows [expr {int(round(double($nearest) / $row_height))}]
+      }
+    }
+  }
   if {[env_var_exists_and_non_empty QPS_TRUNK_DEBUG]} {
     puts "trunk_place: debug start [$inst getName] [lmap iterm $pins {list [[$iterm getNet] getName] [dict get $to_place [[$iterm getNet] getName]]}]"
     flush stdout
@@ -321,6 +345,10 @@ foreach inst $order {
   set cell_sites 0
   foreach step $steps {
     lassign $step distance rows sites
+    if {$pass == "aligned"} {
+      incr rows $aligned_rows
+      incr sites $aligned_sites
+    }
     if {$row_index + $rows < 0 || $row_index + $rows >= [llength $row_ys]} {
       continue
     }

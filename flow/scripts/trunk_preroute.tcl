@@ -121,26 +121,39 @@ proc stack_term {net cut} {
   return {}
 }
 
+# A net planned again keeps the stacks that pass the check, so that only
+# the stacks that fail are found anew: planned again whole, with its cells'
+# neighbours legalized, a net lost stacks that had passed (three 16-pin
+# trees of slice trial F, each left to the router by a stack other than the
+# one that failed)
 set replan {}
 set stacks_checked 0
 dict for {name stacks} $plans {
   set net [$block findNet $name]
+  set passed {}
   foreach stack $stacks {
     set cut [lindex $stack 0 0]
     incr stacks_checked
     set term [stack_term $net $cut]
     if {$term == {}} {
       dict set replan $name "a stack starts on no pin at [lrange $cut 1 2]"
-      break
+      continue
     }
     if {![string match *dbITerm* $term]} {
       dict set replan $name "a stack starts on the port [$term getName], whose access the router decides"
-      break
+      continue
     }
+    set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
     if {![cut_accessed $term {*}$cut]} {
-      dict set replan $name "the stack at [[$term getInst] getName]/[[$term getMTerm] getName] starts in another gcell than its access points"
-      break
+      if {![dict exists $replan $name]} {
+        dict set replan $name "the stack at $pin starts in another gcell than its access points"
+      }
+      continue
     }
+    dict set passed $pin $stack
+  }
+  if {[dict exists $replan $name]} {
+    dict set kept_stacks $name $passed
   }
 }
 puts "trunk_preroute: $stacks_checked stacks checked against the access points, [dict size $replan] nets with a stack off them"

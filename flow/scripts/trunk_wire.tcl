@@ -1597,6 +1597,24 @@ proc remove_net_shapes {name x_min y_min x_max y_max} {
   set ::shape_journal {}
 }
 
+# Stacks that a plan keeps, by net and pin, and the stack and top of one
+# from its cuts and patches
+set kept_stacks {}
+proc kept_stack {stack} {
+  lassign $stack cuts unused patches
+  set boxes {}
+  foreach side {0 -1 1} {
+    set ::patch_side $side
+    lassign [stack_shapes $cuts] boxes side_patches
+    set ::patch_side 0
+    if {$side_patches == $patches} {
+      break
+    }
+  }
+  lassign [lindex $cuts end] level x y
+  return [list [list $cuts $boxes $patches] [list $::lower_level $x $y]]
+}
+
 # Plan a net whose cells stand where they are: a stack at each pin, ports
 # and macro pins first, then the tree. Returns an empty string, with the
 # plan in trunk_plans and its metal in the index, or the cause.
@@ -1615,7 +1633,12 @@ proc plan_net {net} {
   set mark [shape_mark]
   foreach term [concat $terms $cell_terms] {
     set owner "$name#[llength [dict get $::trunk_plans $name stacks]]"
-    set found [pin_stack $term $owner $name]
+    set pin [expr {[string match *dbITerm* $term] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [$term getName]}]
+    if {[dict exists $::kept_stacks $name $pin]} {
+      set found [kept_stack [dict get $::kept_stacks $name $pin]]
+    } else {
+      set found [pin_stack $term $owner $name]
+    }
     if {$found == {} || ![add_pin_stack $name $found]} {
       shape_undo $mark
       set pin [expr {[string match *dbITerm* $term] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [$term getName]}]
