@@ -334,17 +334,65 @@ went into the scripts before the trial, or the reason for none, and the run that
        pre-routed nets, on M4 where their pads on one track ended 50 nm apart and on M5 at the top,
        which the spacing model, with a pitch at line ends, let pass.
      - serious
-     - Fixed in the code: line ends on M4 to M7 keep two pitches. Slice trial C3 passed sign-off's
-       routing check with it; no trial from the clock tree stage has run with it.
-     - Slice trial C2 (3 M4 markers in sign-off's routing check); top trial D (4 on M5).
+     - Fixed: line ends on M4 to M7 keep two pitches. Slice trial C3 passed sign-off's routing check
+       with it, and so did slice trial F and top trial F, from the clock tree stage.
+     - Slice trial C2 (3 M4 markers in sign-off's routing check); top trial D (4 on M5); slice F
+       and top F (none).
    * - T14
      - Found in the trials: stacks started on points of a pin's bars along M2 put their cut's M1 pad
        within 18 nm of the clock gate's own M1 shapes, which sign-off's routing check found (101
        markers on 72 gate output nets) and the detailed router did not judge in the fixed wire.
      - serious
-     - Fixed in the code (slice trial C3 passed sign-off's routing check with it; no trial from the
-       clock tree stage yet): the model keeps only points whose pad keeps M1's
+     - Fixed (slice trial C3 passed sign-off's routing check with it, and slice trials E and F from
+       the clock tree stage found none of these markers): the model keeps only points whose pad keeps M1's
        side and corner spacing to the cell's other shapes, and the pre-route's check takes a first
        cut on a cell's pin only there or at the preferred access point (on trial D's global-routed
        database it flags all 72 nets).
-     - Slice trial D; top trial D (2 markers at one gate).
+     - Slice trial D; top trial D (2 markers at one gate); slice trials E and F (none).
+   * - T15
+     - Found in the trials: the maze's estimate was the distance to the box round the tree built so
+       far, zero anywhere inside it, so the search on a large net flooded the box. The four input
+       FIFO roots and the pipeline's 16-pin roots stopped at the step cap in every trial up to E
+       and were left to the router.
+     - serious
+     - Fixed: the pins join nearest first, each search heads for the tree's nearest node, and the
+       estimate counts a tenth over. The FIFO root and the pipeline's s1 root that failed on slice
+       D's global-routed database found trees in 1.1 and 1.2 s.
+     - Slice trial F and top trial F (every large root planned at the clock tree stage; trunk
+       placement 422 s against 940 s in slice E).
+   * - T16
+     - Found in the trials: a maze path that changed layer twice within two pitches failed the
+       tree's own cut check ("cuts of one net too close"), which left the net: 2 nets in slice E, 6
+       in top E.
+     - moderate
+     - Fixed: the search refuses a cut within two pitches of one on its own path.
+     - Slice trial F and top trial F (no net left for that cause).
+   * - T17
+     - Found in the trials: the slice's clock port stands on an M6 track between the reserved
+       feed-through track and a signal port, with ports on every M6 track beside it, so no stack
+       from it finds M6 free and its net is left to the router in every trial (7.42 um off the
+       trunk layers in slice F).
+     - serious
+     - Open. A clear pin needs a new pin placement at both levels, from the floorplan.
+     - Slice trials A to G.
+   * - T18
+     - Found in the trials: each of the 128 ``hold_buffer`` clock gates drives one BUFx24 that drives
+       two buffers, a side-by-side cascade that the redesign's first rule bars. The gate is placed
+       last, among M6 tracks taken by the reserved feed-through tracks, the supply slots and the
+       other gates' trees, and 16 to 17 of these nets are left to the router in every trial (of
+       slice F's 22 nets left, 17).
+     - serious
+     - Open. The aligned pass (the gate placed so that its output lands on the buffer's track) and
+       its search round the aligned place took one net (slice G); the cascade itself is not yet
+       removed.
+     - Slice trials E, F and G.
+   * - T19
+     - Found in the trials: a net that the pre-route flags (a first cut off the access points) is
+       planned again whole, with its cells' neighbours legalized, and loses stacks that had passed:
+       slice F's three FIFO roots and a pipeline root, planned at the clock tree stage, were lost
+       there and carry 30.16 um of its 60.20 um.
+     - serious
+     - Partly fixed: a net planned again keeps its stacks that pass the access check. On slice F's
+       global-routed database, in a session of its own, 363 nets were pre-routed against 362; no
+       trial has run it.
+     - Slice trial F (fault); no trial with the fix.

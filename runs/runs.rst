@@ -321,3 +321,19 @@ Runs
      - 0 (trial C's global route)
      - router 0 violations; sign-off DRC and routing pass
      - not measured
+   * - ``trunk-build-trial-4``
+     - fd60b21's (slice and top E), c001172's (slice and top F) and b37f06b's (slice G) scripts with
+       ``QPS_TRUNK_BUILD`` set, on copies of release 1.1's placed databases (run record Trunk build
+       trial, section Third round)
+     - slices E and F, tops E and F: clock tree stage to GDS, rule report and sign-off's routing,
+       LVS, slack and clock checks (DRC in the slices); slice G to the detailed route, not finished;
+       trunk wire off the trunk layers 83.91 um (slice E), 60.20 um (slice F), 92.93 um (top E),
+       42.56 um (top F)
+     - slice +7.8 ps (E), +4.2 ps (F), top +16.8 ps (E), +21.1 ps (F), sign-off's slack check
+     - 0 (slices E and F, tops E and F)
+     - slice +2.8 ps (E), +2.4 ps (F), top +2.2 ps (E), +2.0 ps (F), sign-off's slack check
+     - 0 (all five trials)
+     - router 0 violations (E and F at both levels); slice F: sign-off's DRC and routing pass; slice
+       E: DRC passes, routing fails on 1 M4 corner-spacing marker between router-made nets; tops E
+       and F: routing passes, DRC not run (E) or not finished (F)
+     - not measured

@@ -4,9 +4,13 @@ Trunk build trial
 The fifth attempt at the clock trunk wire that the rule report finds off the trunk layers (row
 ``routed_checks``): the trunk nets of release 1.1 sorted by what made them, a redesign that places
 the trunk cells for the rule and pre-routes every trunk net as fixed wire in the clock tree stage,
-and trials of it on copies, in two rounds. The second round (section Second round) found the
+and trials of it on copies, in three rounds. The second round (section Second round) found the
 cause of the first round's DRT-1231, routed two slice trials to the end and brought the slice's
-figure from release 1.1's 596.04 um to 68.25 um, without reaching the gates. Figures are at the slow
+figure from release 1.1's 596.04 um to 68.25 um. The third round (section Third round) ran the
+second round's fixes from the clock tree stage at both levels, the top on its own trial slice's
+views, and with a maze that no longer floods large nets brought the figures to 60.20 um in the
+slice and 42.56 um at the top, with sign-off's routing, LVS, slack and clock checks passing at both
+levels, without reaching the gates. Figures are at the slow
 corner with OCV unless a line says otherwise.
 
 Measurement
@@ -430,3 +434,176 @@ slices' clock feed, the top's sign-off DRC, flat timing, skew and insertion acro
 four slice clock pins, and a full build. The clock figures in the table are sign-off's for each
 level alone.
 
+
+Third round
+-----------
+
+Run ``trunk-build-trial-4``. Every trial ran (slice G not to the end) from release 1.1's placed database of its level (a
+copy), from the clock tree stage to GDS, then the rule report on the routed DEF
+(``scripts/check_routed.tcl``) and sign-off's ``--only routing,drc,lvs,slack,clocks`` (the top's
+DRC in a run of its own), each with its own ``--out``. Each top trial built its tree on the
+global-route views of the slice trial beside it and took its ECO on that slice's routed views, the
+order that step 4 of the redesign asks for.
+
+- **Slice E** and **top E**: fd60b21's scripts (the second round with 9a6f2dd's fixes), at 7
+  threads: the trial from the clock tree stage that the second round left undone.
+- **Slice F** and **top F**: c001172's scripts, at 7 threads.
+- **Slice G**: b37f06b's aligned pass (without its pre-route change), clock tree stage and global
+  route at 4 threads, detailed route on at 7.
+
+Changes of the round
+~~~~~~~~~~~~~~~~~~~~
+
+- **The maze no longer floods a large net** (``trunk_wire.tcl``, ``find_tree``). Its estimate was
+  the distance to the box round the tree built so far, which is zero inside the box: on slice trial
+  D's global-routed database a 16-pin root of the input FIFO's gated trees stopped at 30,000 steps
+  2.3 um from its tree, and in every earlier trial the four FIFO roots and the pipeline's were left
+  to the router. The pins now join nearest first, each search heads for the tree's nearest node,
+  and the estimate counts a tenth over, which breaks ties towards the goal. On the same database,
+  planned again in a session of their own, that FIFO root and the pipeline's s1 root found trees in
+  1.1 and 1.2 s (none at 30,000 steps before), and the s2 and s3 roots in 1.0 s (9.8 and 14.5 s).
+- **The maze keeps room between its own cuts.** A path that changed layer twice within two pitches
+  failed the tree's last check ("cuts of one net too close": 2 of the nets left at the clock tree
+  stage of slice E, 6 of top E); the search now refuses a cut within two pitches of one on its own
+  path (``path_cuts``). Slice F and top F left none for that cause.
+- **The aligned pass** (a clock gate placed so that its output's stack lands on the track of its
+  buffer's input, joined by a leg on M5 alone) counts only sites that can reach the track, and
+  (slice G) searches round the place that puts the pin on the track rather than round the cell's
+  own place: in a copy of slice F's clock tree stage with the trunk placement's trace on, 10 of the
+  17 gate nets left had no aligned site in the window at all, their gate up to 2.8 um from the
+  buffer's input.
+- **The pre-route keeps the stacks that pass** when it plans a net again (b37f06b, not yet run in a
+  trial): planned again whole, with its cells' neighbours legalized, a flagged 16-pin tree of slice
+  F lost stacks that had passed. On slice F's global-routed database, in a session of its own, it
+  pre-routed 363 nets against the trial's 362.
+- A cut from the slice's clock port down to M5 was tried in a session of its own and taken out: the
+  port stands on the M6 track between the reserved feed-through track and a signal port, with
+  ports on every M6 track beside it, so no stack from it finds M6 free (design review T17).
+
+Trials
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice E
+     - slice F
+     - slice G
+     - top E
+     - top F
+   * - trunk nets planned at the clock tree stage
+     - 360 of 384
+     - 365
+     - 367
+     - 185 of 218
+     - 204
+   * - trunk cells moved, mean, largest
+     - 320, 0.28 um, 1.62 um
+     - 327, 0.36 um, 2.48 um
+     - 347, 0.56 um, 4.86 um
+     - 300, 0.31 um, 1.84 um
+     - 289, 0.43 um, 2.43 um
+   * - trunk placement; clock tree stage (wall clock, shared machine)
+     - 940 s; 21 min
+     - 422 s; 12 min
+     - 472 s; 17 min (4 threads)
+     - 1,762 s; 31 min
+     - 559 s; 12 min
+   * - hold buffers, clock tree and global route (release 1.1: slice 3,656 + 184, top 4,174 + 137)
+     - 3,133 + 302
+     - 3,133 + 299
+     - not read
+     - 4,167 + 109
+     - 4,161 + 94
+   * - global route overflow
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - pre-route: stacks checked, nets off the access points, planned again, of them with a plan
+     - 1,137, 4, 28, 5
+     - 1,177, 8, 27, 5
+     - 1,182, 8, 25, 4
+     - 773, 7, 40, 9 (in 810 s)
+     - 900, 7, 21, 3 (in 19 s)
+   * - trunk nets pre-routed as fixed wire, left to the router
+     - 361, 23
+     - 362, 22
+     - 363, 21
+     - 187, 31
+     - 200, 18
+   * - detailed route
+     - 0 violations
+     - 0 violations
+     - not finished
+     - 0 violations
+     - 0 violations
+   * - timing ECO (release 1.1: slice 4 moves, 0 new cells; top 11 moves, 1 new cell), the ECO's own
+       worst setup (func, slow) and hold (fast)
+     - 1 threshold-voltage move, 0 new cells; +7.79 ps, +2.79 ps
+     - 5 moves, 0 new cells; +4.17 ps, +2.39 ps
+     - not run
+     - 9 moves, 0 new cells; +16.78 ps, +2.25 ps
+     - 31 moves, 0 new cells; +21.09 ps, +2.05 ps
+   * - rule report: trunk wire off the trunk layers (release 1.1: 596.04 of 3,741.35 um in 383
+       nets; top 428.20 of 6,654.80 um in 215)
+     - 83.91 of 4,501.66 um in 23 nets
+     - 60.20 of 4,455.93 um in 22 nets
+     - not run
+     - 92.93 of 7,598.62 um in 31 nets
+     - 42.56 of 7,577.54 um in 18 nets
+   * - sign-off ``--only routing,drc,lvs,slack,clocks``
+     - lvs, slack, clocks, drc pass; routing fails on 1 M4 corner-spacing marker between two nets
+       that the router routed (``clknet_0_hold_buffer/g_next[8].next_clock`` and a signal net)
+     - all five pass
+     - not run
+     - routing, lvs, slack, clocks pass; DRC not run
+     - routing, lvs, slack, clocks pass; DRC started in a run of its own and not finished
+   * - sign-off's setup and hold slack, clock latency and skew (release 1.1: slice 287.4 and
+       56.4 ps, top 434.3 and 54.2 ps)
+     - +7.8 ps, +2.8 ps; 287.7 ps, 61.3 ps
+     - +4.2 ps, +2.4 ps; 291.1 ps, 59.5 ps
+     - not run
+     - +16.8 ps, +2.2 ps; 435.0 ps, 54.0 ps
+     - +21.1 ps, +2.0 ps; 436.1 ps, 53.5 ps
+
+Slice G's detailed route and top F's sign-off DRC were still running when the machine that held
+the trial builds stopped; the builds were lost with it, so G's last rows, its hold buffers at
+global route and top F's DRC are not known, and no picture of the round's layouts is kept.
+
+Slice E repeats slice D: with 9a6f2dd's fixes from the clock tree stage, the M1 faults at the clock
+gates are gone (sign-off's routing check found none of D's 101), and the trunk placement planned
+the same 360 nets. Its one routing marker lies between two nets that the detailed router made, next
+to a gate net left to it. With the new maze, the FIFO's and the pipeline's large roots are planned
+at the clock tree stage at both levels, the top leaves 14 nets there instead of 33, and the trunk
+placement takes under half the time.
+
+What limits the third round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No trial met the gates, so the flow stays as released and release 1.1 stands. Every figure of wire
+off the trunk layers lies in the nets left to the router.
+
+- **The gates of ``hold_buffer`` and their BUFx24** (design review T18): 17 of slice F's 22 nets
+  and 16 of the 17 nets that G's clock tree stage left. Each of the 128 gates drives one BUFx24 that drives two buffers; the gate is
+  placed last, its output stands at its right edge and the buffer's input at its left, and the M6
+  tracks in that region are taken by the reserved feed-through tracks, the supply slots and the
+  other gates' trees. The search round the aligned place (slice G) left 16 gate nets at the clock tree stage
+  against F's 17. What would
+  remove the cascade is the redesign's own rule, a gate tapped so that its buffer is not needed or
+  the buffer spaced on a trunk-layer leg, which has not been built.
+- **The slice's clock port** (T17): boxed in on M6, left to the router in every trial (7.42 um off
+  the layers in slice F); moving it needs a new pin placement at both levels, from the floorplan.
+- **Stacks that the pre-route finds off the access points** (T19): the three FIFO roots and one
+  pipeline root of slice F that the clock tree stage planned were flagged and lost in planning
+  again; they carry 30.16 um of slice F's 60.20 um.
+- **At the top**, 18 nets in top F: the four slice feed legs from the H-tree (``block_clock_*``),
+  the clock port's net, one tree with no clear way past the M7 supply, and 12 nets of the gated
+  trees that the pre-route planned again and lost at a pin whose stack met a sibling stack one
+  track away (4), the M6 supply (4), another net's metal (3) or no spine within reach (1).
+
+Not done in the third round: a top trial on slice G's views, the east column line guides of the
+slices' clock feed, flat timing, skew and insertion across the engine and the four slice clock
+pins, a full build. The clock figures in the table are sign-off's for each level alone.

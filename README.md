@@ -117,7 +117,13 @@ Each open item has its row in `signoff/pending` with its figure and run.
   routing check found M1 spacing and M4 and M5 line-end faults that its pre-routed wire made. With
   those fixed, a slice trial from the first round's global route (`trunk-build-trial-3`) passed
   sign-off's routing, DRC, LVS, slack and clock checks with 120.34 um left in the 43 nets left to
-  the router. No trial from the clock tree stage has run with the fixes, so it is not in the flow.
+  the router. Its third round (`trunk-build-trial-4`), from the clock tree stage on copies of
+  release 1.1 with a maze that no longer floods large nets, left 60.20 um off M5-M6 in the 22 of
+  384 slice nets left to the router (slice trial F) and 42.56 um off M6-M7 in 18 of 218 top nets
+  (top trial F, on slice F's views), with sign-off's routing, LVS, slack and clock checks passing
+  at both levels and its DRC in the slice. No trial meets the gate of 0.00 um, so it is not in the
+  flow: what is left lies in the nets behind the `hold_buffer` clock gates, the slice's clock
+  port, and nets that the pre-route plans again and loses (design review T17 to T19).
 - Open: the slice's clock insertion of about 311 ps against the plan's 250 ps; its spread of
   55.3 ps over registers and SRAMs meets the plan's 60 ps (row `slice_clock_skew`, `route-8`).
 - Weakness: in `route-10` the global router ran the east column line of the slices' clock feed
