@@ -63,7 +63,7 @@ $(FLOW_STAMPS)/qps_slice.synth: flow-stamps-always
 	$(call refresh_stamp,$(SLICE_SOURCES) constraints/qps_slice.func.sdc flow/asap7.mk flow/qps_slice/config.mk flow/scripts/vt_budget.tcl,$(FLOW_TOOLS) $(FLOW_DONT_USE))
 
 $(FLOW_STAMPS)/qps_slice.floorplan: $(FLOW_STAMPS)/qps_slice.synth flow-stamps-always
-	$(call refresh_stamp,$< $(FLOORPLAN_SCRIPTS) flow/qps_slice/layout.mk flow/scripts/slice_pins.tcl flow/scripts/slice_macros.tcl flow/scripts/slice_pdn.tcl flow/scripts/slice_straps.tcl)
+	$(call refresh_stamp,$< $(FLOORPLAN_SCRIPTS) flow/qps_slice/layout.mk flow/scripts/slice_pins.tcl flow/scripts/slice_macros.tcl flow/scripts/slice_pdn.tcl flow/scripts/slice_straps.tcl,trunk build $(QPS_TRUNK_BUILD))
 
 $(FLOW_STAMPS)/qps_slice.global_place: $(FLOW_STAMPS)/qps_slice.floorplan flow-stamps-always
 	$(call refresh_stamp,$< $(PLACE_SCRIPTS))

@@ -33,14 +33,45 @@ foreach y [track_coordinates M6] {
 }
 
 # Keep the M6 slot nearest the band centre for the clock
-set clock_y [lindex $m6_slots 0]
-foreach y $m6_slots {
-  if {abs($y - $band_centre) < abs($clock_y - $band_centre)} {
-    set clock_y $y
+# In the trunk build trial (QPS_TRUNK_BUILD) the clock takes the nearest
+# track whose two neighbours are signal tracks, and both stay free of pins:
+# the clock's double spacing and the stack down from the port to the lower
+# trunk layer need them (design review T17). Otherwise the clock takes the
+# nearest signal track, with pins beside it.
+set clear_clock [env_var_exists_and_non_empty QPS_TRUNK_BUILD]
+set m6_tracks [track_coordinates M6]
+set clock_y {}
+set clock_neighbours {}
+set index 0
+foreach y $m6_tracks {
+  if {$y > $band_bottom && $y < $band_top && [signal_track M6 $index $y]} {
+    set neighbours {}
+    if {$clear_clock} {
+      if {$index == 0 || $index + 1 >= [llength $m6_tracks]} {
+        incr index
+        continue
+      }
+      set below [lindex $m6_tracks [expr {$index - 1}]]
+      set above [lindex $m6_tracks [expr {$index + 1}]]
+      if {![signal_track M6 [expr {$index - 1}] $below] || ![signal_track M6 [expr {$index + 1}] $above] \
+            || $below <= $band_bottom || $above >= $band_top} {
+        incr index
+        continue
+      }
+      set neighbours [list $below $above]
+    }
+    if {$clock_y == {} || abs($y - $band_centre) < abs($clock_y - $band_centre)} {
+      set clock_y $y
+      set clock_neighbours $neighbours
+    }
   }
+  incr index
+}
+if {$clock_y == {}} {
+  utl::error FLW 904 "No M6 track in the pin band can take the clock."
 }
 foreach y $m6_slots {
-  if {$y != $clock_y} {
+  if {$y != $clock_y && [lsearch -exact $clock_neighbours $y] < 0} {
     lappend slots [list $y M6]
   }
 }
