@@ -37,7 +37,7 @@ FLOORPLAN_SCRIPTS = flow/stages/floorplan.mk flow/scripts/track_plan.tcl flow/sc
 PLACE_SCRIPTS = flow/stages/place.mk flow/scripts/padding.tcl flow/scripts/connect_supplies.tcl flow/scripts/scan_stitch.tcl flow/scripts/global_place_finish.tcl
 CTS_SCRIPTS = flow/stages/cts.mk flow/scripts/clock_tree_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/clock_sram_hookup.tcl \
   flow/scripts/clock_trunk.tcl flow/scripts/free_scan_controls.tcl flow/scripts/clock_sink_level.tcl \
-  flow/scripts/trunk_place.tcl flow/scripts/trunk_wire.tcl
+  flow/scripts/trunk_place.tcl flow/scripts/trunk_wire.tcl flow/scripts/clock_gate_taps.tcl
 # Only the top balances its clock gates, feeds hardened blocks and keeps
 # the trunk rule on their clock feed alone
 TOP_CTS_SCRIPTS = $(CTS_SCRIPTS) flow/scripts/clock_balance.tcl flow/scripts/clock_block_hookup.tcl flow/scripts/clock_trunk_feed.tcl

@@ -24,6 +24,12 @@ if {[env_var_exists_and_non_empty QPS_BALANCE_CLOCK]} {
   source [file join [file dirname [info script]] clock_balance.tcl]
 }
 
+# Small gated trees as leaves, their delay made by the gate's tap, in the
+# trunk build trial alone (QPS_TRUNK_BUILD)
+if {[env_var_exists_and_non_empty QPS_TRUNK_BUILD]} {
+  source [file join [file dirname [info script]] clock_gate_taps.tcl]
+}
+
 # Clock trunk rules
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
