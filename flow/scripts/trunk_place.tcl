@@ -469,8 +469,13 @@ foreach inst $order {
     } else {
       incr kept
     }
+    # A site stays free on each side of a placed trunk cell for the cells
+    # placed after it: two trunk cells side by side put one's input beside
+    # the other's output, and the stack on the input met the access pad of
+    # the neighbour's output in the pre-route (slice trial I, the one net
+    # left to the router)
     set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend taken [$box yMin] [list [expr {[$box xMin] - $site_width}] [expr {[$box xMax] + $site_width}]]
     $inst setPlacementStatus FIRM
   }
   foreach iterm $pins {
