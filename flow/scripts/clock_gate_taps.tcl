@@ -14,10 +14,9 @@
 # directly or behind one delay cell on that net, whichever brings the
 # registers' mean arrival nearest to what it was at both corners. The net
 # from a delay cell drives the gate alone, so it is a leaf too, and no
-# trunk net is added. Five rounds: each measures every gate's miss and
+# trunk net is added. Three rounds: each measures every gate's miss and
 # each delay cell's mean delay, and chooses again for the gates that miss
-# by more than the tolerance, with what its last estimate missed added.
-# Arrivals are the latest (slow) and the
+# by more than the tolerance. Arrivals are the latest (slow) and the
 # earliest (fast) over the loaded corners, with placement parasitics; the
 # clock report and sign-off's clock check judge the result.
 
@@ -118,18 +117,12 @@ set ::gate_tap_miss {}
 set ::gate_tap_destroyed {}
 set ::gate_tap_count 0
 set ::gate_tap_added {}
-set ::gate_tap_estimate {}
-set ::gate_tap_bias {}
 
 # The best leaf net and delay cell for a gate: the least of the larger miss
 # of the two corners plus a fifth of a picosecond a micron of distance
 proc gate_tap_choose {inst candidates} {
   set dbu [[ord::get_db_block] getDefUnits]
   lassign [dict get $::gate_tap_need [$inst getName]] need_max need_min
-  lassign {0.0 0.0} bias_max bias_min
-  if {[dict exists $::gate_tap_bias [$inst getName]]} {
-    lassign [dict get $::gate_tap_bias [$inst getName]] bias_max bias_min
-  }
   set clock [$inst findITerm CLK]
   lassign [$clock getAvgXY] found gate_x gate_y
   set best {}
@@ -153,12 +146,11 @@ proc gate_tap_choose {inst candidates} {
     foreach master [list {} {*}$::gate_tap_masters] {
       lassign [dict get $::gate_tap_delay $master] delay_max delay_min
       # The wire to the gate adds about 0.3 ps a micron at the slow corner
-      set off_max [expr {$arrival_max + 0.3 * $distance + $delay_max + $bias_max - $need_max}]
-      set off_min [expr {$arrival_min + 0.12 * $distance + $delay_min + $bias_min - $need_min}]
-      set miss [expr {max(abs($off_max), abs($off_min))}]
+      set miss [expr {max(abs($arrival_max + 0.3 * $distance + $delay_max - $need_max),
+                          abs($arrival_min + 0.12 * $distance + $delay_min - $need_min))}]
       set cost [expr {$miss + 0.2 * $distance}]
       if {$best == {} || $cost < [lindex $best 0]} {
-        set best [list $cost $miss $tap $master $off_max $off_min]
+        set best [list $cost $miss $tap $master]
       }
     }
   }
@@ -216,21 +208,8 @@ proc gate_tap_calibrate {gates} {
   set sums {}
   foreach gate $gates {
     lassign $gate inst net buffers registers target_max target_min
-    set name [$inst getName]
-    set miss_max [expr {[gate_tap_mean $registers max] - $target_max}]
-    set miss_min [expr {[gate_tap_mean $registers min] - $target_min}]
-    dict set ::gate_tap_miss $name [list $miss_max $miss_min]
-    # What the estimate of the gate's choice missed counts in its next
-    # choice: the delay cell's load and wire, which the estimate leaves out
-    if {[dict exists $::gate_tap_estimate $name]} {
-      lassign [dict get $::gate_tap_estimate $name] off_max off_min
-      lassign {0.0 0.0} bias_max bias_min
-      if {[dict exists $::gate_tap_bias $name]} {
-        lassign [dict get $::gate_tap_bias $name] bias_max bias_min
-      }
-      dict set ::gate_tap_bias $name [list [expr {$bias_max + $miss_max - $off_max}] [expr {$bias_min + $miss_min - $off_min}]]
-      dict unset ::gate_tap_estimate $name
-    }
+    dict set ::gate_tap_miss [$inst getName] [list \
+      [expr {[gate_tap_mean $registers max] - $target_max}] [expr {[gate_tap_mean $registers min] - $target_min}]]
     if {[dict exists $::gate_tap_buffers [$inst getName]]} {
       set buffer [dict get $::gate_tap_buffers [$inst getName]]
       set clock [$inst findITerm CLK]
@@ -398,7 +377,7 @@ proc gate_taps_run {} {
       [expr {$clock_min + $target_min - [gate_tap_mean $registers min]}]]
   }
   set index 0
-  for {set round 1} {$round <= 5} {incr round} {
+  for {set round 1} {$round <= 3} {incr round} {
     set changed 0
     foreach gate $gates {
       lassign $gate inst
@@ -413,9 +392,8 @@ proc gate_taps_run {} {
       if {$choice == {}} {
         continue
       }
-      lassign $choice cost miss tap master off_max off_min
+      lassign $choice cost miss tap master
       gate_tap_apply $inst $tap $master
-      dict set ::gate_tap_estimate $name [list $off_max $off_min]
       incr changed
     }
     estimate_parasitics -placement
