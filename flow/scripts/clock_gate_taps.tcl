@@ -335,7 +335,20 @@ proc gate_taps_run {} {
     if {[$net getNonDefaultRule] != "NULL"} {
       $net setNonDefaultRule NULL
     }
+    # An ICGx1 that drives 7 registers itself gave a clock slew of up to
+    # 67 ps at the typical corner (slice trial I, sign-off's limit 60), so
+    # the gate takes the next drive of its flavour
+    set master [[$inst getMaster] getName]
+    if {[regsub {^ICGx1_} $master ICGx2_ stronger]} {
+      set stronger_master [[ord::get_db] findMaster $stronger]
+      if {$stronger_master == "NULL"} {
+        error "clock_gate_taps: no master $stronger"
+      }
+      $inst swapMaster $stronger_master
+      incr ::gate_tap_upsized
+    }
   }
+  puts "clock_gate_taps: $::gate_tap_upsized gates take ICGx2"
   estimate_parasitics -placement
 
   # Leaf nets of the tree outside every gate's tree, with their drivers'
@@ -443,4 +456,5 @@ proc gate_taps_run {} {
 }
 
 set ::gate_tap_pruned 0
+set ::gate_tap_upsized 0
 gate_taps_run
