@@ -373,8 +373,10 @@ went into the scripts before the trial, or the reason for none, and the run that
        from it finds M6 free and its net is left to the router in every trial (7.42 um off the
        trunk layers in slice F).
      - serious
-     - Open. A clear pin needs a new pin placement at both levels, from the floorplan.
-     - Slice trials A to G.
+     - Fixed in the trial (``QPS_TRUNK_BUILD``): the clock takes the M6 track nearest the band's
+       centre whose two neighbours are signal tracks, both kept free of pins. The clock port's net
+       was planned at the clock tree stage and pre-routed as fixed wire.
+     - Slice trials A to G (fault); slice trial I and top trial I (the top built on that slice).
    * - T18
      - Found in the trials: each of the 128 ``hold_buffer`` clock gates drives one BUFx24 that drives
        two buffers, a side-by-side cascade that the redesign's first rule bars. The gate is placed
@@ -382,10 +384,14 @@ went into the scripts before the trial, or the reason for none, and the run that
        other gates' trees, and 16 to 17 of these nets are left to the router in every trial (of
        slice F's 22 nets left, 17).
      - serious
-     - Open. The aligned pass (the gate placed so that its output lands on the buffer's track) and
-       its search round the aligned place took one net (slice G); the cascade itself is not yet
-       removed.
-     - Slice trials E, F and G.
+     - Fixed in the trial: a gate whose tree reaches at most 8 registers through buffers alone
+       drives them itself, its tree's buffers go, and their delay is made where the gate is tapped,
+       on a leaf net directly or behind one delay cell (``clock_gate_taps.tcl``); 121 of the 128
+       gates, 484 buffers removed, 151 trunk nets left in the slice of 384. The registers' mean
+       arrival moved against the tree builder's by -7.3 to +16.8 ps slow and -9.9 to +0.8 ps fast
+       (slice I); the HB delay cells are relatively faster at the fast corner than the buffers
+       they replace (median -4.9 ps).
+     - Slice trials E, F and G (fault); slice trials H, I and J.
    * - T19
      - Found in the trials: a net that the pre-route flags (a first cut off the access points) is
        planned again whole, with its cells' neighbours legalized, and loses stacks that had passed:
@@ -395,4 +401,20 @@ went into the scripts before the trial, or the reason for none, and the run that
      - Partly fixed: a net planned again keeps its stacks that pass the access check. On slice F's
        global-routed database, in a session of its own, 363 nets were pre-routed against 362; no
        trial has run it.
-     - Slice trial F (fault); no trial with the fix.
+     - Slice trial F (fault); slice trial I (4 of the 5 nets planned again kept a plan, 150 of 151
+       pre-routed).
+   * - T20
+     - Found in the trials: two trunk cells of sibling trees placed side by side put one's input
+       beside the other's output; planned again in the pre-route, the stack on the input met the
+       access pad of the neighbour's output on M2, and the net (an input FIFO root) was left to
+       the router with 19.50 um off M5-M6, the only trunk wire off the layers in slice I.
+     - serious
+     - Fixed in the trial: the trunk placement keeps a free site on each side of every trunk cell
+       that it has placed.
+     - Slice trial I (fault); slice trial J.
+   * - T21
+     - Found in the trials: an ICGx1 that drives its 7 registers itself gave a clock slew of up to
+       67.1 ps at the typical corner on 91 register pins, against sign-off's limit of 60 ps.
+     - serious
+     - Fixed in the trial: a gate that drives its registers itself takes ICGx2 of its flavour.
+     - Slice trial I (sign-off's clock check failed); slice trial J.

@@ -4,13 +4,16 @@ Trunk build trial
 The fifth attempt at the clock trunk wire that the rule report finds off the trunk layers (row
 ``routed_checks``): the trunk nets of release 1.1 sorted by what made them, a redesign that places
 the trunk cells for the rule and pre-routes every trunk net as fixed wire in the clock tree stage,
-and trials of it on copies, in three rounds. The second round (section Second round) found the
+and trials of it on copies, in four rounds. The second round (section Second round) found the
 cause of the first round's DRT-1231, routed two slice trials to the end and brought the slice's
 figure from release 1.1's 596.04 um to 68.25 um. The third round (section Third round) ran the
 second round's fixes from the clock tree stage at both levels, the top on its own trial slice's
 views, and with a maze that no longer floods large nets brought the figures to 60.20 um in the
 slice and 42.56 um at the top, with sign-off's routing, LVS, slack and clock checks passing at both
-levels, without reaching the gates. Figures are at the slow
+levels, without reaching the gates. The fourth round (section Fourth round) gave the slice's clock
+port free neighbouring tracks and turned the small gated trees into leaves, their delay made by
+where each gate is tapped, and brought the slice to 19.50 um in one of its 151 trunk nets and the
+top to 30.56 um in 18 of 207. Figures are at the slow
 corner with OCV unless a line says otherwise.
 
 Measurement
@@ -607,3 +610,155 @@ off the trunk layers lies in the nets left to the router.
 Not done in the third round: a top trial on slice G's views, the east column line guides of the
 slices' clock feed, flat timing, skew and insertion across the engine and the four slice clock
 pins, a full build. The clock figures in the table are sign-off's for each level alone.
+
+Fourth round
+------------
+
+Run ``trunk-build-trial-5``. Two changes remove the causes that the third round found in 18 of
+slice F's 22 nets left to the router, both behind ``QPS_TRUNK_BUILD``:
+
+- **The slice's clock port stands clear** (``flow/scripts/slice_pins.tcl``, design review T17). It
+  takes the M6 track nearest the pin band's centre whose two neighbours are signal tracks, and
+  both stay free of pins (the port moved from 65.232 to 65.168 um; 65.104 and 65.232 um are
+  empty). The signal pins shift by a track, so the trials start from the floorplan: the slice's
+  floorplan and placement, and the top's synthesis, floorplan and placement on the new slice
+  abstract, ran with the released scripts.
+- **Small gated trees become leaves, their delay made by the tap**
+  (``flow/scripts/clock_gate_taps.tcl``, T18). A clock gate whose tree reaches at most 8 registers
+  through buffers alone drives its registers itself, and its tree's buffers go. The delay that
+  they made, which balanced the gated registers against the free ones, is made where the gate is
+  tapped: its clock input moves to a leaf net of the tree (a net that already reaches registers or
+  clock gates, so that no trunk net turns into a leaf), directly or behind one delay cell on that
+  net (BUFx2 or an HB delay cell), whichever brings its registers' mean arrival nearest to what it
+  was at the slow and the fast corner, in three rounds of choice and measurement. The net from the
+  delay cell drives the gate alone, so no trunk net is added. Each of the hold buffer's 128 gates
+  clocks 7 registers; 121 (123 on the released pins) have trees of buffers alone and take the
+  step. No gate at the top qualifies.
+
+The pre-route keeps a flagged net's passing stacks (b37f06b), run in a trial here for the first
+time. Trials, each at 7 threads:
+
+- **Slice I** (408df34's scripts): from the slice's floorplan to GDS, the rule report on the routed
+  DEF and sign-off's ``--only routing,drc,lvs,slack,clocks``.
+- **Top I** (the same scripts): from the top's synthesis on slice I's placed abstract to GDS, its
+  tree and route on slice I's global-route views and its ECO on slice I's routed views, then the
+  rule report and sign-off's ``--only routing,lvs,slack,clocks``.
+- **Slice H**: the same scripts on a copy of release 1.1's placed slice (the released pins), T18's
+  change alone, from the clock tree stage through the global route and the pre-route; its
+  detailed route was stopped to give its threads to slice J.
+- **Slice I2**: 18a8b4e's taps (five rounds, each gate's last miss added to its next estimate), on
+  slice I's placed database; the clock tree stage only. Its registers missed their mean arrival of
+  before by -19.9 to +21.6 ps slow and -12.3 to +3.1 ps fast, against I's -7.3 to +16.8 and -9.9 to
+  +0.8 ps, so the taps went back to three rounds (bf51895).
+- **Slice J** (b09530b's scripts): slice I's placed database from the clock tree stage, with two
+  fixes from slice I (below): a free site on each side of a placed trunk cell (56fbdc5) and ICGx2
+  for a gate that drives its registers itself (b09530b).
+
+Trials
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice H
+     - slice I
+     - slice J
+     - top I
+   * - gates that drive their registers, tree buffers removed; delay cells in front of the gates
+     - 123, 492; HB1xp67 43, HB2xp67 73, HB4xp67 5, 2 gates without
+     - 121, 484; HB1xp67 38, HB2xp67 81, HB4xp67 2
+     - 121 (ICGx2), 484; HB2xp67 44, HB3xp67 67, HB4xp67 8, 2 gates without
+     - none qualifies
+   * - registers' mean arrival against the tree builder's, per gate, slow; fast
+     - -10.2 to +43.6 ps; -11.2 to +13.0 ps
+     - -7.3 to +16.8 ps; -9.9 to +0.8 ps
+     - -5.9 to +41.3 ps; -7.0 to +18.3 ps
+     - none
+   * - trunk nets (release 1.1: slice 384, top 218), planned at the clock tree stage
+     - 138, 137
+     - 151, 151
+     - 151, 151
+     - 207, 191
+   * - hold buffers, clock tree and global route (release 1.1: slice 3,656 + 184, top 4,174 + 137)
+     - 2,998 + 406
+     - 3,559 + 120
+     - 3,691 + 199
+     - 3,808 + 110
+   * - global route overflow
+     - 0
+     - 0
+     - 0
+     - 0
+   * - trunk nets pre-routed as fixed wire, left to the router
+     - 134, 4
+     - 150, 1
+     - 150, 1
+     - 188, 19
+   * - detailed route
+     - stopped
+     - 0 violations
+     - not finished
+     - 0 violations
+   * - timing ECO (release 1.1: slice 4 moves, 0 new cells; top 11 moves, 1 new cell), the ECO's own
+       worst setup (func, slow) and hold (fast)
+     - not run
+     - 26 threshold-voltage moves, 4 delay cells; +5.48 ps, +2.04 ps
+     - not finished
+     - 12 moves, 1 new cell; +55.28 ps, +2.05 ps
+   * - rule report: trunk wire off the trunk layers (release 1.1: slice 596.04 of 3,741.35 um in 383
+       nets; top 428.20 of 6,654.80 um in 215)
+     - not run
+     - 19.50 of 4,014.13 um in 1 net of 151
+     - not finished
+     - 30.56 of 7,336.55 um in 18 nets of 207
+   * - sign-off ``--only routing,drc,lvs,slack,clocks`` (the top without DRC)
+     - not run
+     - routing, DRC, LVS, slack pass; clocks fail: clock slew 67.1 ps at the typical corner on 91
+       register pins behind the gates (limit 60)
+     - not finished
+     - routing, LVS, slack, clocks pass; DRC started in a run of its own
+   * - sign-off's setup and hold slack, clock latency and skew (release 1.1: slice 287.4 and
+       56.4 ps, top 434.3 and 54.2 ps)
+     - not run
+     - +5.5 ps, +2.0 ps; 284.2 ps, 63.9 ps
+     - not finished
+     - +55.3 ps, +2.1 ps; 444.8 ps, 57.2 ps
+
+.. image:: trunk-build-trial-5.qps_slice.png
+   :width: 600
+
+Slice trial I routed (``6_final.odb``, the flow's picture script ``flow/scripts/save_image.tcl``,
+reduced to 900 pixels).
+
+Slice I leaves 19.50 um off M5-M6 in one net of 151, against 60.20 um in 22 of 384 in slice F and
+596.04 um in 383 in release 1.1: the clock port's net and the hold buffer's gate nets, which the
+router took in every earlier trial, are pre-routed, and with 484 tree buffers gone the slice has 151
+trunk nets against 384. Sign-off's routing, DRC and LVS checks pass on it. The gate taps cost its clock check:
+an ICGx1 that drives 7 registers (design review T21) breaks the slew limit at the typical corner.
+At the top the step finds no gate with 8 registers or fewer, and top I leaves about as many nets to
+the router as top F.
+
+What limits the fourth round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No trial met the gates, so the flow stays as released and release 1.1 stands.
+
+- **Slice: one input FIFO root** (design review T20). Its level-4 buffer stands beside the same
+  buffer of its sibling FIFO; planned again in the pre-route, the stack on its input meets the
+  access pad of the sibling's output on M2. In slice J a free site between the two cells did not
+  clear it (the same net, the same blocker), so the pad reaches past a site; the clock tree
+  stage's plan of that stack passed, so the stage and the pre-route judge the neighbour's output
+  differently. That difference is the next thing to find.
+- **Slice: clock slew behind the taps** (T21): ICGx2 in slice J, whose taps then missed by up to
+  +41.3 ps slow and +18.3 ps fast against the tree builder's arrivals for a few gates; slice J's
+  detailed route had not finished when this record was written, so sign-off has not judged it.
+- **Slice: the ECO** added 4 delay cells (release 1.1: none) for hold misses of up to 5.19 ps at
+  input-port registers after the route, so the gate on the ECO's cells is not met.
+- **The taps' balance at the two corners**: the HB delay cells keep about 2.3 times their fast
+  delay at the slow corner, the buffers they stand for less, so the gated registers come a few
+  picoseconds early at the fast corner (median -4.9 ps in slice I).
+- **At the top**, 19 of 207 nets left to the router (18 of them with wire off M6-M7): the four
+  slice feed legs from the H-tree, the clock port's net and one FIFO root with no clear tree past
+  the M6 and M7 supply and obstructions, and 13 nets whose stack at a pin meets the M6 supply (3),
+  another net's metal (7), the cell's edge (2) or a sibling stack one track away (1), as in top F.

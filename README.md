@@ -76,7 +76,7 @@ The project needs these tools:
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level, under `build/handoff` |
 | `make routed-checks` | The project's checks of the routed design: rule report, utilization, channels and SLVT share, flat timing, the paths between the two clocks, scan chain count and balance, a shift through every chain and the four-state reset check |
 | `make trunk-census` | Sorts each routed level's clock trunk wire off the trunk layers by net span and into joins between pins, access jogs and the rest, the jogs by what stands over their pins, and the trunk nets by the flow step that made them |
-| `QPS_TRUNK_BUILD=1` on a flow target | The trunk build trial: trunk cells placed for the clock trunk rule in the clock tree stage and the trunk nets written as fixed wire ahead of the detailed route (run record `runs/trunk-build-trial.rst`); not part of the flow: its trials route to the end but do not meet its gates |
+| `QPS_TRUNK_BUILD=1` on a flow target | The trunk build trial: the slice's clock port on an M6 track with free neighbours (from the floorplan), small gated trees turned into leaves with their delay made by the gate's tap, trunk cells placed for the clock trunk rule in the clock tree stage and the trunk nets written as fixed wire ahead of the detailed route (run record `runs/trunk-build-trial.rst`); not part of the flow: its trials route to the end but do not meet its gates |
 | `make clock-report` | Clock arrival at every sink of both routed levels, by kind and by leaf net |
 | `python3 scripts/worst_paths.py build/signoff/LEVEL` | The five worst setup and hold paths of each mode and corner from a sign-off run's timing reports |
 | `make check-floorplan` | Holds both placed levels to the floorplan targets |
@@ -123,7 +123,13 @@ Each open item has its row in `signoff/pending` with its figure and run.
   (top trial F, on slice F's views), with sign-off's routing, LVS, slack and clock checks passing
   at both levels and its DRC in the slice. No trial meets the gate of 0.00 um, so it is not in the
   flow: what is left lies in the nets behind the `hold_buffer` clock gates, the slice's clock
-  port, and nets that the pre-route plans again and loses (design review T17 to T19).
+  port, and nets that the pre-route plans again and loses (design review T17 to T19). The fourth
+  round (`trunk-build-trial-5`), from the floorplan with the slice's clock port on a track with
+  free neighbours and with each small gated tree turned into a leaf whose delay is made by where
+  its gate is tapped, left 19.50 um off M5-M6 in one of the slice's 151 trunk nets (slice trial
+  I: sign-off's routing, DRC, LVS and slack checks pass, its clock check fails on clock slew
+  behind the gates) and 30.56 um off M6-M7 in 18 of the top's 207 (top trial I). No level meets
+  the gates, so the trial is not in the flow.
 - Open: the slice's clock insertion of about 311 ps against the plan's 250 ps; its spread of
   55.3 ps over registers and SRAMs meets the plan's 60 ps (row `slice_clock_skew`, `route-8`).
 - Weakness: in `route-10` the global router ran the east column line of the slices' clock feed
