@@ -409,12 +409,14 @@ went into the scripts before the trial, or the reason for none, and the run that
        access pad of the neighbour's output on M2, and the net (an input FIFO root) was left to
        the router with 19.50 um off M5-M6, the only trunk wire off the layers in slice I.
      - serious
-     - Fixed in the trial: the trunk placement keeps a free site on each side of every trunk cell
-       that it has placed.
-     - Slice trial I (fault); slice trial J.
+     - Open. A free site on each side of every placed trunk cell (slice J) did not clear it: the
+       same net met the same pad. The clock tree stage's plan of that stack passed, so the stage
+       and the pre-route judge the neighbour's output pad differently.
+     - Slice trial I (fault); slice trial J (fault, pre-route).
    * - T21
      - Found in the trials: an ICGx1 that drives its 7 registers itself gave a clock slew of up to
        67.1 ps at the typical corner on 91 register pins, against sign-off's limit of 60 ps.
      - serious
-     - Fixed in the trial: a gate that drives its registers itself takes ICGx2 of its flavour.
-     - Slice trial I (sign-off's clock check failed); slice trial J.
+     - Changed in the trial, not yet judged: a gate that drives its registers itself takes ICGx2 of
+       its flavour. Slice trial J, which has it, had not reached sign-off when this was written.
+     - Slice trial I (sign-off's clock check failed).

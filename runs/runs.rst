@@ -350,5 +350,5 @@ Runs
      - 0 (slices H, I and J, top I)
      - router 0 violations (slice I, top I); slice I: sign-off's DRC and routing pass, its clock check
        fails on clock slew behind the gates (67.1 ps at the typical corner, limit 60); top I:
-       routing, LVS, slack and clock checks pass, DRC started in a run of its own
+       routing, LVS, slack and clock checks pass, DRC stopped unfinished
      - 30,836 slice cells (I)

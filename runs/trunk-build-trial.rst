@@ -717,7 +717,7 @@ Trials
      - routing, DRC, LVS, slack pass; clocks fail: clock slew 67.1 ps at the typical corner on 91
        register pins behind the gates (limit 60)
      - not finished
-     - routing, LVS, slack, clocks pass; DRC started in a run of its own
+     - routing, LVS, slack, clocks pass; DRC started in a run of its own and stopped unfinished
    * - sign-off's setup and hold slack, clock latency and skew (release 1.1: slice 287.4 and
        56.4 ps, top 434.3 and 54.2 ps)
      - not run
@@ -753,12 +753,18 @@ No trial met the gates, so the flow stays as released and release 1.1 stands.
 - **Slice: clock slew behind the taps** (T21): ICGx2 in slice J, whose taps then missed by up to
   +41.3 ps slow and +18.3 ps fast against the tree builder's arrivals for a few gates; slice J's
   detailed route had not finished when this record was written, so sign-off has not judged it.
-- **Slice: the ECO** added 4 delay cells (release 1.1: none) for hold misses of up to 5.19 ps at
-  input-port registers after the route, so the gate on the ECO's cells is not met.
-- **The taps' balance at the two corners**: the HB delay cells keep about 2.3 times their fast
-  delay at the slow corner, the buffers they stand for less, so the gated registers come a few
-  picoseconds early at the fast corner (median -4.9 ps in slice I).
+- **Slice: the ECO** added 4 delay cells (release 1.1: none), in front of four port registers,
+  for hold misses of up to 5.19 ps after the route, so the gate on the ECO's cells is not met.
+- **The taps' balance at the two corners**: an HB delay cell's slow delay is about 2.3 times its
+  fast one (48.6 and 21.0 ps for HB2xp67 in slice I), and the gated registers came on time at the
+  slow corner (median +3.4 ps) but early at the fast one (median -4.9 ps), so the cells do not
+  scale between the corners as the buffers that they stand for did.
 - **At the top**, 19 of 207 nets left to the router (18 of them with wire off M6-M7): the four
   slice feed legs from the H-tree, the clock port's net and one FIFO root with no clear tree past
   the M6 and M7 supply and obstructions, and 13 nets whose stack at a pin meets the M6 supply (3),
   another net's metal (7), the cell's edge (2) or a sibling stack one track away (1), as in top F.
+
+Not done in the fourth round: the end of slice J (detailed route, ECO, rule report and sign-off),
+the top's sign-off DRC (started and stopped unfinished), a top trial on a slice with the T20 and T21
+fixes, flat timing, skew and insertion across the engine and the four slice clock pins, a full
+build. The clock figures in the table are sign-off's for each level alone.
