@@ -411,12 +411,14 @@ went into the scripts before the trial, or the reason for none, and the run that
      - serious
      - Open. A free site on each side of every placed trunk cell (slice J) did not clear it: the
        same net met the same pad. The clock tree stage's plan of that stack passed, so the stage
-       and the pre-route judge the neighbour's output pad differently.
-     - Slice trial I (fault); slice trial J (fault, pre-route).
+       and the pre-route judge the neighbour's output pad differently. In slice J the router
+       routed the net on M5-M6 alone (0.00 um off the layers), which the design cannot count on.
+     - Slice trial I (fault); slice trial J (fault in the pre-route, no wire off the layers).
    * - T21
      - Found in the trials: an ICGx1 that drives its 7 registers itself gave a clock slew of up to
        67.1 ps at the typical corner on 91 register pins, against sign-off's limit of 60 ps.
      - serious
-     - Changed in the trial, not yet judged: a gate that drives its registers itself takes ICGx2 of
-       its flavour. Slice trial J, which has it, had not reached sign-off when this was written.
-     - Slice trial I (sign-off's clock check failed).
+     - Fixed in the trial: a gate that drives its registers itself takes ICGx2 of its flavour
+       (clock slew 36.2 ps at most). Its taps then missed the tree builder's arrivals by up to
+       +41.3 ps slow for a few gates, and the slice's skew rose to 72.7 ps.
+     - Slice trial I (sign-off's clock check failed); slice trial J (passed).

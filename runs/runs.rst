@@ -338,17 +338,20 @@ Runs
        and F: routing passes, DRC not run (E) or not finished (F)
      - not measured
    * - ``trunk-build-trial-5``
-     - 408df34's scripts with ``QPS_TRUNK_BUILD`` set (slices H and I, top I), b09530b's (slice J);
+     - 408df34's scripts with ``QPS_TRUNK_BUILD`` set (slices H and I, top I), b09530b's (slice J,
+       from slice I's placed database);
        run record Trunk build trial, section Fourth round
      - slice I from its floorplan and top I from its synthesis to GDS, rule report and sign-off's
        routing, DRC (slice), LVS, slack and clock checks; slice H through the global route; slice J
-       to the detailed route, not finished; trunk wire off the trunk layers 19.50 um in 1 of 151 slice nets (I), 30.56 um in
-       18 of 207 top nets (I)
-     - slice +5.5 ps (I), top +55.3 ps (I), sign-off's slack check
-     - 0 (slice I, top I)
-     - slice +2.0 ps (I), top +2.1 ps (I), sign-off's slack check
+       from the clock tree stage to GDS with the same checks; trunk wire off the trunk layers 19.50
+       um in 1 of 151 slice nets (I), 0.00 um of 4,047.11 um in 151 (J), 30.56 um in 18 of 207 top
+       nets (I)
+     - slice +5.5 ps (I), +8.7 ps (J), top +55.3 ps (I), sign-off's slack check
+     - 0 (slices I and J, top I)
+     - slice +2.0 ps (I), +2.1 ps (J), top +2.1 ps (I), sign-off's slack check
      - 0 (slices H, I and J, top I)
-     - router 0 violations (slice I, top I); slice I: sign-off's DRC and routing pass, its clock check
-       fails on clock slew behind the gates (67.1 ps at the typical corner, limit 60); top I:
+     - router 0 violations (slices I and J, top I); slice I: sign-off's DRC and routing pass, its
+       clock check fails on clock slew behind the gates (67.1 ps at the typical corner, limit 60);
+       slice J: routing, DRC, LVS, slack and clock checks pass; top I:
        routing, LVS, slack and clock checks pass, DRC stopped unfinished
-     - 30,836 slice cells (I)
+     - 30,836 (I) and 30,997 (J) slice cells

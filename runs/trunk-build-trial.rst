@@ -12,8 +12,9 @@ views, and with a maze that no longer floods large nets brought the figures to 6
 slice and 42.56 um at the top, with sign-off's routing, LVS, slack and clock checks passing at both
 levels, without reaching the gates. The fourth round (section Fourth round) gave the slice's clock
 port free neighbouring tracks and turned the small gated trees into leaves, their delay made by
-where each gate is tapped, and brought the slice to 19.50 um in one of its 151 trunk nets and the
-top to 30.56 um in 18 of 207. Figures are at the slow
+where each gate is tapped. Slice trial J brought the slice to 0.00 um of 4,047.11 um in its 151 trunk
+nets, with every other rule of the report and sign-off's routing, DRC, LVS, slack and clock checks
+passing; top trial I, on slice I's views, left 30.56 um in 18 of 207. Figures are at the slow
 corner with OCV unless a line says otherwise.
 
 Measurement
@@ -586,7 +587,8 @@ placement takes under half the time.
 What limits the third round
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No trial met the gates, so the flow stays as released and release 1.1 stands. Every figure of wire
+No trial met the gates at both levels, and no top has run on slice J's views, so the flow stays as
+released and release 1.1 stands. Every figure of wire
 off the trunk layers lies in the nets left to the router.
 
 - **The gates of ``hold_buffer`` and their BUFx24** (design review T18): 17 of slice F's 22 nets
@@ -698,63 +700,72 @@ Trials
    * - detailed route
      - stopped
      - 0 violations
-     - not finished
+     - 0 violations
      - 0 violations
    * - timing ECO (release 1.1: slice 4 moves, 0 new cells; top 11 moves, 1 new cell), the ECO's own
        worst setup (func, slow) and hold (fast)
      - not run
      - 26 threshold-voltage moves, 4 delay cells; +5.48 ps, +2.04 ps
-     - not finished
+     - 25 moves, 0 new cells; +8.71 ps, +2.14 ps
      - 12 moves, 1 new cell; +55.28 ps, +2.05 ps
    * - rule report: trunk wire off the trunk layers (release 1.1: slice 596.04 of 3,741.35 um in 383
        nets; top 428.20 of 6,654.80 um in 215)
      - not run
      - 19.50 of 4,014.13 um in 1 net of 151
-     - not finished
+     - 0.00 of 4,047.11 um in 151 nets; the report's 8 checks pass
      - 30.56 of 7,336.55 um in 18 nets of 207
    * - sign-off ``--only routing,drc,lvs,slack,clocks`` (the top without DRC)
      - not run
      - routing, DRC, LVS, slack pass; clocks fail: clock slew 67.1 ps at the typical corner on 91
        register pins behind the gates (limit 60)
-     - not finished
+     - all five pass (clock slew 36.2 ps)
      - routing, LVS, slack, clocks pass; DRC started in a run of its own and stopped unfinished
    * - sign-off's setup and hold slack, clock latency and skew (release 1.1: slice 287.4 and
        56.4 ps, top 434.3 and 54.2 ps)
      - not run
      - +5.5 ps, +2.0 ps; 284.2 ps, 63.9 ps
-     - not finished
+     - +8.7 ps, +2.1 ps; 285.4 ps, 72.7 ps
      - +55.3 ps, +2.1 ps; 444.8 ps, 57.2 ps
 
 .. image:: trunk-build-trial-5.qps_slice.png
    :width: 600
 
-Slice trial I routed (``6_final.odb``, the flow's picture script ``flow/scripts/save_image.tcl``,
+Slice trial J routed (``6_final.odb``, the flow's picture script ``flow/scripts/save_image.tcl``,
 reduced to 900 pixels).
 
-Slice I leaves 19.50 um off M5-M6 in one net of 151, against 60.20 um in 22 of 384 in slice F and
+Slice J leaves no trunk wire off M5-M6; slice I left 19.50 um in one net of 151, against 60.20 um in 22 of 384 in slice F and
 596.04 um in 383 in release 1.1: the clock port's net and the hold buffer's gate nets, which the
 router took in every earlier trial, are pre-routed, and with 484 tree buffers gone the slice has 151
-trunk nets against 384. Sign-off's routing, DRC and LVS checks pass on it. The gate taps cost its clock check:
-an ICGx1 that drives 7 registers (design review T21) breaks the slew limit at the typical corner.
+trunk nets against 384. Sign-off's routing, DRC and LVS checks pass on both. The gate taps cost slice I
+its clock check, since an ICGx1 that drives 7 registers (design review T21) breaks the slew limit at
+the typical corner; with ICGx2 slice J passes it (36.2 ps). Slice J's pre-route still left the one
+FIFO root to the router (T20), which routed it on M5-M6 alone, so its 0.00 um rests on the router
+for that net. Slice J meets each gate that a slice can meet alone: 0.00 um and the report's other
+rules at zero, 0 router violations, sign-off's routing, DRC and LVS, setup and hold met after the
+ECO in both modes at both corners (sign-off's slack check), hold buffers 3,691 + 199 against
+release 1.1's 3,656 + 184 (+1% and +8%), and an ECO without new cells. Skew and insertion across
+the engine and the four slice clock pins need a top on its views, which has not run; the slice's
+own skew is 72.7 ps against release 1.1's 56.4 ps.
 At the top the step finds no gate with 8 registers or fewer, and top I leaves about as many nets to
 the router as top F.
 
 What limits the fourth round
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No trial met the gates, so the flow stays as released and release 1.1 stands.
+No trial met the gates at both levels, and no top has run on slice J's views, so the flow stays as
+released and release 1.1 stands.
 
-- **Slice: one input FIFO root** (design review T20). Its level-4 buffer stands beside the same
-  buffer of its sibling FIFO; planned again in the pre-route, the stack on its input meets the
-  access pad of the sibling's output on M2. In slice J a free site between the two cells did not
-  clear it (the same net, the same blocker), so the pad reaches past a site; the clock tree
-  stage's plan of that stack passed, so the stage and the pre-route judge the neighbour's output
-  differently. That difference is the next thing to find.
-- **Slice: clock slew behind the taps** (T21): ICGx2 in slice J, whose taps then missed by up to
-  +41.3 ps slow and +18.3 ps fast against the tree builder's arrivals for a few gates; slice J's
-  detailed route had not finished when this record was written, so sign-off has not judged it.
-- **Slice: the ECO** added 4 delay cells (release 1.1: none), in front of four port registers,
-  for hold misses of up to 5.19 ps after the route, so the gate on the ECO's cells is not met.
+- **Slice: one input FIFO root left to the router** (design review T20). Its level-4 buffer stands
+  beside the same buffer of its sibling FIFO; planned again in the pre-route, the stack on its
+  input meets the access pad of the sibling's output on M2. In slice J a free site between the two
+  cells did not clear it (the same net, the same blocker), so the pad reaches past a site; the
+  clock tree stage's plan of that stack passed, so the stage and the pre-route judge the
+  neighbour's output differently. The router kept that net on M5-M6 in slice J, not in slice I.
+- **Slice: the taps' spread** (T21's fix): with ICGx2 the taps of a few gates missed the tree
+  builder's arrivals by up to +41.3 ps slow and +18.3 ps fast, and the slice's skew rose to 72.7 ps
+  (slice I: 63.9 ps; release 1.1: 56.4 ps).
+- **Slice I's ECO** added 4 delay cells (release 1.1: none), in front of four port registers, for
+  hold misses of up to 5.19 ps after the route; slice J's added none.
 - **The taps' balance at the two corners**: an HB delay cell's slow delay is about 2.3 times its
   fast one (48.6 and 21.0 ps for HB2xp67 in slice I), and the gated registers came on time at the
   slow corner (median +3.4 ps) but early at the fast one (median -4.9 ps), so the cells do not
@@ -764,7 +775,6 @@ No trial met the gates, so the flow stays as released and release 1.1 stands.
   the M6 and M7 supply and obstructions, and 13 nets whose stack at a pin meets the M6 supply (3),
   another net's metal (7), the cell's edge (2) or a sibling stack one track away (1), as in top F.
 
-Not done in the fourth round: the end of slice J (detailed route, ECO, rule report and sign-off),
-the top's sign-off DRC (started and stopped unfinished), a top trial on a slice with the T20 and T21
-fixes, flat timing, skew and insertion across the engine and the four slice clock pins, a full
+Not done in the fourth round: a top trial on slice J's views (the released top flow, and a top with
+the trunk build), the top's sign-off DRC (started and stopped unfinished), flat timing, skew and insertion across the engine and the four slice clock pins, a full
 build. The clock figures in the table are sign-off's for each level alone.

@@ -126,10 +126,12 @@ Each open item has its row in `signoff/pending` with its figure and run.
   port, and nets that the pre-route plans again and loses (design review T17 to T19). The fourth
   round (`trunk-build-trial-5`), from the floorplan with the slice's clock port on a track with
   free neighbours and with each small gated tree turned into a leaf whose delay is made by where
-  its gate is tapped, left 19.50 um off M5-M6 in one of the slice's 151 trunk nets (slice trial
-  I: sign-off's routing, DRC, LVS and slack checks pass, its clock check fails on clock slew
-  behind the gates) and 30.56 um off M6-M7 in 18 of the top's 207 (top trial I). No level meets
-  the gates, so the trial is not in the flow.
+  its gate is tapped, left 30.56 um off M6-M7 in 18 of the top's 207 trunk nets (top trial I),
+  and in the slice, with a stronger gate for the taps, 0.00 um of 4,047.11 um in its 151 trunk
+  nets, with sign-off's routing, DRC, LVS, slack and clock checks passing (slice trial J, on a copy
+  from the placed slice; one of its nets was left by the pre-route and routed on M5-M6 by the
+  router). No top has yet run on that slice's views, so skew and insertion across the engine are
+  not measured, and the trial is not in the flow.
 - Open: the slice's clock insertion of about 311 ps against the plan's 250 ps; its spread of
   55.3 ps over registers and SRAMs meets the plan's 60 ps (row `slice_clock_skew`, `route-8`).
 - Weakness: in `route-10` the global router ran the east column line of the slices' clock feed
