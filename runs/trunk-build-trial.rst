@@ -746,6 +746,7 @@ ECO in both modes at both corners (sign-off's slack check), hold buffers 3,691 +
 release 1.1's 3,656 + 184 (+1% and +8%), and an ECO without new cells. Skew and insertion across
 the engine and the four slice clock pins need a top on its views, which has not run; the slice's
 own skew is 72.7 ps against release 1.1's 56.4 ps.
+
 At the top the step finds no gate with 8 registers or fewer, and top I leaves about as many nets to
 the router as top F.
 
