@@ -297,7 +297,9 @@ In ``test_mode`` the reset ports drive the synchronous resets directly.
      - Clears all core state and runs initialization again. Descriptors, verdicts, held
        descriptors and counter events in flight are lost. ``in_ready`` and ``qm_verdict_valid``
        are low until initialization ends, and dequeue events are dropped. A register request still
-       high at the end is then carried out.
+       high at the end is then carried out. The staging register of ``CONFIG_A`` is cleared too, so
+       a ``CONFIG_B`` write carried out this way commits aging rate 0 and critical score 0. Write
+       both halves again after a core reset.
    * - ``rst_reg_n``
      - Returns the register side of the handshake to idle and lowers ``reg_acknowledge``. An access
        that the core has already taken finishes there and its result is discarded. The core and

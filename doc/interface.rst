@@ -30,7 +30,7 @@ Top ports
      - in
      - west
      - ``clk_core``
-     - descriptor offered
+     - descriptor offered; it may fall again before the descriptor is taken
    * - ``in_ready``
      - out
      - west
@@ -45,7 +45,8 @@ Top ports
      - out
      - east
      - ``clk_core``
-     - verdict offered
+     - verdict offered; it stays high, and ``qm_verdict`` steady, until the verdict is taken, unless
+       ``rst_core_n`` lowers it
    * - ``qm_verdict_ready``
      - in
      - east
@@ -138,7 +139,8 @@ start in the first ``clk_reg`` cycle after either reset ends simply waits for it
 Top registers
 -------------
 
-Addresses are word addresses. Reset values are those after initialization.
+Addresses are word addresses. Reset values are those after initialization. Bits that no field
+names read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +203,7 @@ Slice registers
 ---------------
 
 These are reached through the top at 0x4000 + 0x1000 x k, and at the slice's access port at
-``access_address``.
+``access_address``. Bits that no field names read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +217,7 @@ These are reached through the top at 0x4000 + 0x1000 x k, and at the slice's acc
      - ``TABLE``
      - read
      - address {way[1:0], set[7:0], half}, half 0 is entry[31:0], half 1 is entry[63:32]
-     - invalid entries
+     - 0
    * - 0x800
      - ``STATUS``
      - read, write 1 to clear bit 0
@@ -265,9 +267,9 @@ Where requests meet
      - Outcome
    * - Register write and lookup of the same configuration word
      - The write takes one SRAM cycle in which ingress does not advance. Descriptors looked up before
-       it see the old word and those after it the new one. A descriptor accepted while the write is
-       pending may see either, and every descriptor accepted after ``reg_acknowledge`` rises sees
-       the new word.
+       it see the old word and those after it the new one. A descriptor whose verdict left before
+       ``reg_request`` rose saw the old word, every descriptor accepted after ``reg_acknowledge``
+       rises sees the new word, and any other may see either.
    * - The two halves of a configuration word
      - Committed together by the ``CONFIG_B`` write, so no lookup sees a mix.
    * - Counter read or write and an increment of the same word

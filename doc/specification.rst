@@ -63,7 +63,9 @@ falls just before a clock edge cannot leave part of a state machine reset and pa
 Each unit of the core takes its reset from its own copy of the synchronizer's last flip-flop, so
 assertion reaches the core's flip-flops at the fourth ``clk_core`` edge after ``rst_core_n`` falls,
 and release at the fifth or sixth edge after it rises. The core then initializes for 2,048 cycles: every configuration word is cleared (protection off), every counter word is zeroed
-and every flow-table entry is invalidated. ``in_ready`` stays low until initialization ends.
+and every flow-table entry is written 0 (invalid). ``in_ready`` stays low until initialization ends.
+It first rises at the 2,049th ``clk_core`` edge after the release, which is the 2,054th or 2,055th
+edge after ``rst_core_n`` rises, or the 2,050th in ``test_mode``.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -78,8 +80,9 @@ Reset of one domain alone
        descriptors and counter events in flight are lost. ``in_ready`` and ``qm_verdict_valid`` fall
        at the fourth core edge after ``rst_core_n`` falls and stay low until initialization ends, and dequeue events are
        dropped. A register request that is still high when initialization ends is then carried out
-       and acknowledged. Reads have no side effects and writes are idempotent, so a replay is
-       harmless.
+       and acknowledged. The staging register of ``CONFIG_A`` is cleared too, so a ``CONFIG_B``
+       write carried out this way commits aging rate 0 and critical score 0. Write both halves
+       again after a core reset.
    * - ``rst_reg_n`` alone
      - The register side of the handshake returns to idle and ``reg_acknowledge`` goes low. An
        access that the core has already taken finishes there and its result is discarded. The
@@ -215,7 +218,7 @@ sequence, half the sequence space or more behind the descriptor's, means that th
 left long ago, so a sanctioned descriptor in that case is redirected at once instead of waiting for a
 dequeue event that will not come.
 
-A miss takes an invalid way first, then the way with the least decayed score (the lowest way on a
+A miss takes the lowest invalid way first, then the way with the least decayed score (the lowest way on a
 tie), and never a fenced way. All four decayed scores use the incoming descriptor's aging rate,
 because an entry does not record its service flow, so ways of service flows with other rates are
 compared approximately. A miss is a collision when its victim was valid with a decayed score above
@@ -297,8 +300,9 @@ its holds that are still between lookup and the buffer write. The next pointers 
    round robin, starting after the one served last, so a microflow that keeps sending cannot
    starve another drained context. Descriptors that arrive meanwhile join the tail.
 4. A context whose hold timer reaches ``HOLD_LIMIT`` time units drains as in step 2, sets the sticky
-   ``TIMER`` bit and increments ``TIMER_DRAINS``. The timer counts time-unit increments from the
-   allocation, so the drain comes between ``HOLD_LIMIT`` - 1 and ``HOLD_LIMIT`` units after the
+   ``TIMER`` bit and increments ``TIMER_DRAINS``. A timer already at or above a lowered
+   ``HOLD_LIMIT`` drains its context at the next time unit. The timer counts time-unit increments
+   from the allocation, so the drain comes between ``HOLD_LIMIT`` - 1 and ``HOLD_LIMIT`` units after the
    sanction. This recovers from a lost dequeue event.
 5. A sanction with no free context is not redirected and increments ``UNFENCED_SANCTIONS``.
 6. A context frees only when it is drained, its list is empty and none of its holds is still in
@@ -340,8 +344,8 @@ of its service flow or for its timer. This costs delay, never order.
 Initialization
 ~~~~~~~~~~~~~~
 
-After reset the slice writes all 256 sets of all four banks invalid, frees every context and fills
-the free list with all 128 buffer entries. No operation issues until this ends, which takes fewer
+After reset the slice writes 0 (invalid) to all 256 sets of all four banks, frees every context and
+fills the free list with all 128 buffer entries. No operation issues until this ends, which takes fewer
 cycles than the top's initialization.
 
 Top level
