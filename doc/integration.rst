@@ -607,9 +607,12 @@ rules are in ``flow/rules.mk``, and the views below come from ``release-1.1``.
      - flat timing, and the view writer of each level
    * - SDC, ``func``
      - ``qps_slice.func.sdc``, ``qps_top.func.sdc``
-     - written by the flow from ``constraints/LEVEL.func.sdc``, each port delay referred to the
-       clock pin of a register at the mean arrival
-     - no check, because sign-off and flat timing read ``constraints/LEVEL.func.sdc``
+     - ``make handoff`` (``flow/scripts/handoff_sdc.tcl``), which reads
+       ``constraints/LEVEL.func.sdc`` on the final netlist and its SPEF and writes it out, each
+       port delay referred to the clock pin of the register nearest the mean arrival at all three
+       corners
+     - the hand-off SDC check in ``make handoff``, while sign-off and flat timing read
+       ``constraints/LEVEL.func.sdc``
    * - SDC, ``shift``
      - ``qps_slice.shift.sdc``, ``qps_top.shift.sdc``
      - copied from ``constraints/LEVEL.shift.sdc``
@@ -617,6 +620,18 @@ rules are in ``flow/rules.mk``, and the views below come from ``release-1.1``.
 
 Sign-off writes its own final netlist and extracts its own parasitics from the database, so it
 reads neither of those hand-off files.
+
+The functional SDC holds the project's constraints as they apply to the final netlist. Both scan
+controls are held at 0 by case analysis, and each register port crossing keeps its own bound,
+with no exception between the whole clocks. The flow's own SDC is not handed off, because it keeps
+the whole-clock crossing bounds that synthesis reads before the scan swap and leaves ``scan_en``
+and ``test_mode`` free for repair. After writing each level's SDC, ``make handoff`` writes the
+same constraints on the final netlist again in an OpenROAD session of its own
+(``scripts/check_handoff_sdc.tcl``), and ``scripts/check_handoff_sdc.py`` compares the two files.
+The check fails if either scan control has no case analysis of 0, if an exception names a whole
+clock or starts from a scan control, if the exceptions of the two files differ, or if a line
+cannot be parsed. You can run it on the small bad inputs in ``tests/cases/handoff_sdc`` with
+``make check-handoff-sdc-cases``, which needs no database.
 
 The slice also has two earlier abstracts, used while the slice was still being built.
 

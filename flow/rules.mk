@@ -226,21 +226,72 @@ $(TOP_RESULTS)/qps_top.lef: $(FLOW_STAMPS)/qps_top.views $(TOP_RESULTS)/6_final.
 
 # Hand-off views of both levels
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, under
-# build/handoff/LEVEL. The functional SDC is the one the flow wrote with
-# the measured clock arrivals, and the shift SDC is the project's.
+# build/handoff/LEVEL. The functional SDC is written from the project's
+# constraints on the final netlist with the measured clock arrivals at all
+# three corners (flow/scripts/handoff_sdc.tcl), and then checked against the
+# same constraints written in a session of its own. The shift SDC is the
+# project's.
+HANDOFF_WORK ?= build/flow/handoff_sdc
 .PHONY: handoff
 handoff: $(SLICE_RESULTS)/qps_slice.lef $(TOP_RESULTS)/qps_top.lef
-	@for level in qps_slice qps_top; do \
+	@mkdir -p $(HANDOFF_WORK); failed=0; \
+	for level in qps_slice qps_top; do \
 	  results=build/$$level/results; target=build/handoff/$$level; \
 	  mkdir -p $$target; \
 	  cp $$results/6_final.gds $$target/$$level.gds; \
 	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typical.lib $$results/$${level}_fast.lib $$target/; \
 	  cp $$results/6_final.v $$target/$$level.v; \
 	  cp $$results/6_final.spef $$target/$$level.spef; \
-	  cp $$results/6_final.sdc $$target/$$level.func.sdc; \
+	  rm -f $$target/$$level.func.sdc; \
+	  $(call flow_make,$$level) LOG_DIR=$(CURDIR)/$(HANDOFF_WORK) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl \
+	    RUN_LOG_NAME_STEM=$${level}_write 'CORNERS=slow typical fast' HANDOFF_SDC=$(CURDIR)/$$target/$$level.func.sdc > /dev/null \
+	    || { echo "FAIL writing $$target/$$level.func.sdc, see $(HANDOFF_WORK)/$${level}_write.log"; exit 1; }; \
 	  cp constraints/$$level.shift.sdc $$target/$$level.shift.sdc; \
 	  echo "Hand-off views of $$level in $$target:"; ls $$target; \
-	done
+	  echo "== hand-off SDC check: $$level"; \
+	  reference=$(HANDOFF_WORK)/$$level.reference.sdc; rm -f $$reference; \
+	  $(call flow_make,$$level) LOG_DIR=$(CURDIR)/$(HANDOFF_WORK) run RUN_SCRIPT=$(CURDIR)/scripts/check_handoff_sdc.tcl \
+	    RUN_LOG_NAME_STEM=$${level}_reference REFERENCE_DATABASE=$(CURDIR)/$$results/6_final.odb REFERENCE_SDC=$(CURDIR)/$$reference > /dev/null \
+	    || echo "FAIL writing the reference SDC, see $(HANDOFF_WORK)/$${level}_reference.log"; \
+	  scripts/check_handoff_sdc.py $$target/$$level.func.sdc $$reference || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+# Bad inputs of the hand-off SDC check
+# Each case is a small hand-written SDC that names the finding the check
+# must report against the good one, reference.sdc, which must pass. No
+# database is needed.
+HANDOFF_SDC_CASES = $(filter-out %/reference.sdc,$(sort $(wildcard tests/cases/handoff_sdc/*.sdc)))
+
+.PHONY: check-handoff-sdc-cases
+check-handoff-sdc-cases:
+	@passed=0; failed=0; mkdir -p $(HANDOFF_WORK)/cases; \
+	reference=tests/cases/handoff_sdc/reference.sdc; \
+	echo "== hand-off SDC case reference, expecting a pass"; \
+	if scripts/check_handoff_sdc.py $$reference $$reference > $(HANDOFF_WORK)/cases/reference.log 2>&1; then \
+	  grep "^PASS" $(HANDOFF_WORK)/cases/reference.log; \
+	  echo "   check passed the good input"; passed=$$((passed + 1)); \
+	else \
+	  echo "   check failed the good input, see $(HANDOFF_WORK)/cases/reference.log"; failed=$$((failed + 1)); \
+	fi; \
+	for case in $(HANDOFF_SDC_CASES); do \
+	  name=$$(basename $$case .sdc); \
+	  expected=$$(sed -n 's/^# Expect: //p' $$case); \
+	  log=$(HANDOFF_WORK)/cases/$$name.log; \
+	  echo "== hand-off SDC case $$name, expecting: $$expected"; \
+	  if [ -z "$$expected" ]; then \
+	    echo "   case names no finding"; failed=$$((failed + 1)); \
+	  elif scripts/check_handoff_sdc.py $$case $$reference > $$log 2>&1; then \
+	    echo "   check passed a bad input"; failed=$$((failed + 1)); \
+	  elif grep "FAIL" $$log | grep -F -- "$$expected" > /dev/null; then \
+	    grep "FAIL" $$log | grep -F -- "$$expected" | head -2; \
+	    echo "   check failed as expected"; passed=$$((passed + 1)); \
+	  else \
+	    echo "   check failed without the expected finding, see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-abstract
 .PHONY: slice-cts slice-grt slice-route slice-final slice-views

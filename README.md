@@ -73,14 +73,14 @@ The project needs these tools:
 | `make bench`, `make mutants` | The benches or the mutants at both levels |
 | `make slice-place`, `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-final`, `make slice-views` | The slice flow up to that stage, under `build/qps_slice` |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | The same for the top, which needs the routed slice from its clock tree on, or with `TOP_TREE_VIEWS=grt` the global-routed slice |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level, under `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level, under `build/handoff`; the `func` SDC is written from the project's constraints on the final netlist and checked against the same constraints written in a session of its own |
 | `make routed-checks` | The project's checks of the routed design: rule report, utilization, channels and SLVT share, flat timing, the paths between the two clocks, scan chain count and balance, a shift through every chain and the four-state reset check |
 | `make trunk-census` | Sorts each routed level's clock trunk wire off the trunk layers by net span and into joins between pins, access jogs and the rest, the jogs by what stands over their pins, and the trunk nets by the flow step that made them |
 | `QPS_TRUNK_BUILD=1` on a flow target | The trunk build trial: the slice's clock port on an M6 track with free neighbours (from the floorplan), small gated trees turned into leaves with their delay made by the gate's tap, trunk cells placed for the clock trunk rule in the clock tree stage and the trunk nets written as fixed wire ahead of the detailed route (run record `runs/trunk-build-trial.rst`); not part of the flow: its trials route to the end but do not meet its gates |
 | `make clock-report` | Clock arrival at every sink of both routed levels, by kind and by leaf net |
 | `python3 scripts/worst_paths.py build/signoff/LEVEL` | The five worst setup and hold paths of each mode and corner from a sign-off run's timing reports |
 | `make check-floorplan` | Holds both placed levels to the floorplan targets |
-| `make check-floorplan-cases`, `make check-gate-cases`, `make check-scan-cases`, `make check-routed-cases`, `make check-flat-cases`, `make scan-shift-cases`, `make xcheck-cases`, `make check-crossings-cases` | Shows each of the project's own checks failing on its bad inputs in `tests/cases/` |
+| `make check-floorplan-cases`, `make check-gate-cases`, `make check-scan-cases`, `make check-routed-cases`, `make check-flat-cases`, `make scan-shift-cases`, `make xcheck-cases`, `make check-crossings-cases`, `make check-handoff-sdc-cases` | Shows each of the project's own checks failing on its bad inputs in `tests/cases/` |
 | `make model` | The two Murphi model checks of the fence, outside CI |
 
 `build/` holds every result and is rebuilt from the committed files. A stage is redone when the
