@@ -433,8 +433,10 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit bca9a6e. Any later change to ``rtl/`` needs a reason from a report, a
-review finding or a failing test, named in its commit. The flow sizes each core from the areas
-measured after scan insertion at that commit, so the outlines below replace the estimates above.
+review finding or a failing test, named in its commit. The outlines below were sized from the
+areas measured after scan insertion at that commit, and replace the estimates above. The flow
+holds the slice die at its outline, so a later change to the slice must fit in it, and sizes the
+top core from its utilization around the four slices.
 
 .. list-table::
    :header-rows: 1

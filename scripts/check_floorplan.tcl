@@ -127,7 +127,13 @@ foreach inst [[[$synthesized getChip] getBlock] getInsts] {
 }
 set starting [expr {100.0 * ($synthesized_area + $macro_area) / $core_area}]
 set placed [expr {100.0 * ($placed_area + $macro_area) / $core_area}]
-check {$::env(CORE_UTILIZATION) == $target_utilization} "flow sets CORE_UTILIZATION $::env(CORE_UTILIZATION) (target $target_utilization)"
+if {$level == "qps_slice"} {
+  set frozen_die {100.518 130.349}
+  set die_size [list [format %.3f [ord::dbu_to_microns [$die dx]]] [format %.3f [ord::dbu_to_microns [$die dy]]]]
+  check {[info exists ::env(DIE_AREA)] && $die_size == $frozen_die} "die $die_size um is the outline frozen at RTL freeze ($frozen_die um)"
+} else {
+  check {$::env(CORE_UTILIZATION) == $target_utilization} "flow sets CORE_UTILIZATION $::env(CORE_UTILIZATION) (target $target_utilization)"
+}
 check {abs($starting - $target_utilization) <= 1.0} "starting utilization [format %.1f $starting]% within 1 point of $target_utilization%"
 check {$placed <= 75.0} "placed utilization [format %.1f $placed]% leaves room for the tree and routing (at most 75%)"
 

@@ -1,11 +1,13 @@
 # Slice layout settings
 
 # Floorplan
-# Utilization counts standard cells and SRAMs over the core, and the slice
-# is 1 wide by 1.3 high.
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 1.3
-export CORE_MARGIN = 0.54
+# The die is the outline frozen at RTL freeze, 53% utilization of standard
+# cells and SRAMs over the core at 1 wide by 1.3 high. Later RTL changes
+# raise the utilization instead of moving the outline, which the top's
+# floorplan and the sign-off limits depend on. The core is inset 0.54 um and
+# ends on the last whole site and row.
+export DIE_AREA = 0 0 100.518 130.349
+export CORE_AREA = 0.54 0.54 99.954 129.6
 export FOOTPRINT_TCL = $(QPS_FLOW_DIR)/scripts/slice_pins.tcl
 export MACRO_PLACEMENT_TCL = $(QPS_FLOW_DIR)/scripts/slice_macros.tcl
 export MACRO_ROWS_HALO_X = 1
