@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. Each row gives
 the failing case, its severity, the fix that the specification now carries or the reason for none,
 and the test or run that covers it. Runs are named by level and plusargs, for example slice
-``test=fence`` is the slice bench run ``+test=fence``.
+``test=fence`` is the slice bench run ``+test=fence``, and top ``test=latency,then=unscored`` runs
+``+test=latency +then=unscored`` on one engine.
 
 First review
 ------------
@@ -69,7 +70,7 @@ First review
        descriptors.
      - serious
      - Every descriptor looks up the table and joins a fence it hits.
-     - Top ``test=unscored``. Slice ``test=fence``.
+     - Top ``test=latency,then=unscored``. Slice ``test=fence``.
    * - R8
      - S3 held the SRAM output, the overlay, a subtract and a multiply, about 1,155 ps against
        1,051 ps.
@@ -133,7 +134,8 @@ Second review
      - The forced drain is removed. Descriptor issue stops while only the reserve is free, and
        releases and dequeue matching go on. The cost is that a full buffer stops the slice and,
        through the in-order dispatch bus, the engine, until a dequeue event or the hold timer
-       drains a context.
+       drains a context. A context whose recorded packet has already been shown gone no longer
+       waits (rows E1 to E3).
      - Slice ``test=reserve`` and top ``test=reserve``: no release before the drain, no pointer lost.
    * - S2
      - A microflow whose entry was evicted misses with packets still in the low-latency queue, is
@@ -190,11 +192,13 @@ Further findings
    * - F1
      - A microflow sanctioned again after its fence has freed records the same sequence, whose
        packet has usually left. The new fence waits for the next dequeue event of the service flow,
-       or for the hold timer when the service flow sends nothing else.
-     - minor
-     - None. The entry has no spare bit to mark a drained sequence. The cost is delay, never order,
-       and it is stated in the specification.
-     - Slice ``test=timer``.
+       or for the hold timer when the service flow sends nothing else. With the microflow still
+       sending, its list fills the buffer to the reserve and, with row S1, stops the engine for the
+       hold timer.
+     - serious
+     - First rated minor and left. Now fixed by row E1: a fence marks the entry's sequence stale,
+       so the next sanction is redirected at once.
+     - Slice ``test=timer``, top ``test=passed_event``.
    * - F2
      - The plan gives the slice no salt port, so one salt cannot be set for the engine.
      - minor
@@ -224,6 +228,82 @@ Further findings
      - No change in the design. The three conditions on the traffic are stated in the
        specification.
      - Fence message model check, which fails with each condition removed.
+
+Fence change review
+-------------------
+
+A context could be reserved after the dequeue event of its recorded packet had been sent, either
+because the event came before the sanction or because a second sanction after a freed fence
+recorded the same sequence again. It then waited for its hold timer, and its list stopped the
+engine as in rows S1 and F1. A drained context with an empty list also never freed while another
+service flow's descriptors looked up its set in every issue slot. The changed plan (Redirect
+fence, steps 2 and 6 and the paragraphs after step 7, and the flow-table rows) was reviewed
+against the requirements by working concrete cases through it, and the message model was run
+on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - E1
+     - A fence that inverts bit 15 of the entry's old sequence closes its stale window 2^15 numbers
+       after that sequence. A microflow that stays sanctioned reaches it, opens a fence that records
+       its own held packet, and waits for its timer. A descriptor held by a fence left the mark
+       behind in the same way, which the message model found.
+     - serious
+     - A sanction that opens a fence or is redirected as stale, and every held low-latency
+       descriptor, write the descriptor's own sequence with bit 15 inverted, so the mark moves with
+       the microflow. A microflow idle for 2^15 numbers of its service flow still wraps, as any
+       recorded sequence does, which the specification states.
+     - Fence message model check. Slice ``test=fence`` (held mark) and top ``test=passed_event``.
+   * - E2
+     - The kept event was dropped by any descriptor of its service flow, including a classic one
+       whose sequence field is not defined, and the interface did not say whether an event dropped
+       in the cycle of a reservation still counts.
+     - minor
+     - Only a low-latency descriptor drops it, and the drop takes effect from the next cycle. The
+       interface row says so.
+     - Fence message model check.
+   * - E3
+     - The sentence "the entry's sequence is written only when the packet goes to the low-latency
+       queue" became false with the mark.
+     - minor
+     - Reworded: the entry takes the descriptor's sequence as it is only then.
+     - None needed.
+   * - E4
+     - The kept event adds 28 flip-flops, so the scan chain lengths of the Test section no longer
+       hold.
+     - minor
+     - The chain lengths are measured again on the new build and restated.
+     - Scan chain check in CI.
+   * - E5
+     - The model section did not say which model carries the mark, the kept event and the new free
+       rule.
+     - minor
+     - The model section names them.
+     - Both model checks.
+   * - E6
+     - A context reserved after another service flow's event has followed its own service flow's
+       event still waits for a later event or its timer, because the slice keeps one event. Keeping
+       the latest event of each of the slice's 512 service flows would take 512 words of 16 bits,
+       which the frozen outline cannot hold.
+     - minor
+     - Left. A queue delay above the threshold normally means the service flow still has
+       low-latency packets queued, whose events drain the context. Stated in the specification.
+     - None.
+   * - E7
+     - A drained context with an empty list never freed while another service flow's descriptors,
+       looking up the same set in every issue slot, counted as its holds in flight from S3 whether
+       they hit its way or not.
+     - serious
+     - Only a hit on the context's way counts from S3, so the context frees in the cycle after its
+       last release.
+     - Slice pipeline model check. Slice ``test=busy_set``.
 
 Clock trunk review
 ------------------

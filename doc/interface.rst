@@ -282,10 +282,12 @@ Where requests meet
      - A table read is an operation of the slice pipeline. It returns the entry as left by every
        operation issued to the slice before it, and by none issued after it.
    * - Dequeue event and fence allocation in the same cycle
-     - A context reserved in S4 is matched against every event compared after the reservation. An
-       event that reaches the slice around the reservation may or may not drain the new context.
-       Either outcome keeps order, because the event shows that the recorded packet has left, and a
-       context that misses it waits for a later event or its timer.
+     - A context reserved in S4 starts drained when the slice's latest event, counting the one
+       compared in that cycle, belongs to its service flow and is at or after its recorded
+       sequence, and it is matched against every event compared after the reservation. The latest
+       event still counts when a low-latency descriptor of its service flow drops it in the same
+       cycle. An earlier event of its service flow that another service flow's event has followed
+       is not seen, and the context then waits for a later event or its timer.
    * - Dequeue event and release of the last held descriptor
      - A context that is already drained ignores further events. It frees when its list is empty
        and no hold is in flight.

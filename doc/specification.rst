@@ -176,7 +176,8 @@ Flow table
 
 Each of the 256 sets has four ways, one per 256x64 SRAM bank. Every descriptor looks up its set.
 A way hits when it is valid and its tag equals the descriptor's. A way is fenced while a busy fence
-context holds its set and way.
+context holds its set and way. A descriptor sees the fenced ways of its lookup in S2, so a fence
+that frees after that lookup still keeps its way out of the descriptor's victim choice.
 
 A scored descriptor is handled as follows.
 
@@ -188,16 +189,16 @@ A scored descriptor is handled as follows.
      - Entry
    * - hit on a fenced way
      - held in that context's list
-     - unchanged
+     - score and time unchanged, sequence = descriptor's with bit 15 inverted
    * - hit, no sanction
      - low latency, passed
      - new score, time = stamp, sequence = descriptor's
    * - hit, sanction, (descriptor sequence - entry sequence) mod 2^16 >= 2^15
      - classic, sanctioned, at once
-     - new score, time = stamp, sequence unchanged
+     - new score, time = stamp, sequence = descriptor's with bit 15 inverted
    * - hit, sanction, a context free
      - held as the first descriptor of a new context
-     - new score, time = stamp, sequence unchanged
+     - new score, time = stamp, sequence = descriptor's with bit 15 inverted
    * - hit, sanction, no context free
      - low latency, sanctioned
      - new score, time = stamp, sequence = descriptor's
@@ -213,15 +214,22 @@ sanction on it could not know whether the microflow still has packets in the low
 descriptor therefore goes to the low-latency queue and its sequence is recorded, so that a later
 fence has a packet to wait for.
 
-The entry's sequence is written only when the packet goes to the low-latency queue. A stale
-sequence, half the sequence space or more behind the descriptor's, means that the recorded packet
-left long ago, so a sanctioned descriptor in that case is redirected at once instead of waiting for a
-dequeue event that will not come.
+The entry takes the descriptor's sequence as it is only when the packet goes to the low-latency
+queue. A stale sequence, half the sequence space or more behind the descriptor's, means that the
+recorded packet left long ago, so a sanctioned descriptor in that case is redirected at once instead
+of waiting for a dequeue event that will not come.
 
-A miss takes the lowest invalid way first, then the way with the least decayed score (the lowest way on a
-tie), and never a fenced way. All four decayed scores use the incoming descriptor's aging rate,
-because an entry does not record its service flow, so ways of service flows with other rates are
-compared approximately. A miss is a collision when its victim was valid with a decayed score above
+A sanction that opens a fence or is redirected as stale, and every low-latency descriptor held by a
+fence, writes the descriptor's sequence with bit 15 inverted, half the sequence space behind it.
+When the fence frees, its dequeue event or its timer has shown that the recorded packet left, so
+every later sanction of the microflow finds the sequence stale and is redirected at once, and each
+such redirect moves the mark along with the microflow's sequence. The next low-latency packet of
+the microflow writes its own sequence again. A ``TABLE`` read shows the inverted bit.
+
+A miss takes the lowest invalid way first, then the way with the least decayed score (the lowest
+way on a tie), and never a fenced way. All four decayed scores use the incoming descriptor's aging
+rate, because an entry does not record its service flow, so ways of service flows with other rates
+are compared approximately. A miss is a collision when its victim was valid with a decayed score above
 zero, or when every way was fenced.
 
 An unscored descriptor that hits a fenced way is held like any other, so that no packet of a fenced
@@ -295,6 +303,12 @@ its holds that are still between lookup and the buffer write. The next pointers 
    descriptor of the microflow are written to the list instead of being sent.
 2. Each dequeue event is compared with every busy context in one cycle. A context drains when the
    event's service flow equals its own and the event's sequence is at or after the recorded one.
+   The slice also keeps its latest dequeue event, and a context reserved in S4 starts drained when
+   the latest event, counting the one compared in that cycle, would drain it. The kept event is
+   dropped when a low-latency descriptor of its service flow reaches S4 with bits [15:14] of its
+   sequence two or three quadrants ahead of the event's, so that a kept event never lies half the
+   sequence space behind a recorded sequence. A drop takes effect from the next cycle, so an event
+   still counts for a context reserved in the cycle of its drop.
 3. A drained context releases its list in order, as classic verdicts with cause released, one per
    two cycles in all (the buffer is read at the end of odd cycles). Drained contexts are served
    round robin, starting after the one served last, so a microflow that keeps sending cannot
@@ -306,8 +320,11 @@ its holds that are still between lookup and the buffer write. The next pointers 
    sanction. This recovers from a lost dequeue event.
 5. A sanction with no free context is not redirected and increments ``UNFENCED_SANCTIONS``.
 6. A context frees only when it is drained, its list is empty and none of its holds is still in
-   flight. A descriptor whose lookup lands on the cycle of the last release is therefore still
-   appended and released.
+   flight. A hold is in flight from a hit on the context's way in S3 until its buffer write in S5,
+   and a lookup of the context's set in S2 also keeps the context, because the fenced-way mask is
+   registered at the end of that cycle. A drained context therefore frees at the end of the cycle
+   after its last release unless a hold is in flight then, and the next lookup finds it free. A
+   descriptor whose lookup lands on the cycle of the last release is still appended and released.
 7. Descriptor issue stops while the free entries of the hold buffer, less the holds in flight, are
    three or fewer. A descriptor counts as a hold in flight from its lookup in S2 when its set has a
    fenced way, or the way whose context is being reserved, and from S4 on exactly. The three reserve entries absorb the operations that can lie between issue and
@@ -318,7 +335,12 @@ Step 7 replaces a forced drain of the plan, which released a flow as soon as the
 reserve even though its low-latency packets had not yet left. Requirements allow a release only
 after the dequeue events show the drain, so the slice waits instead. The wait is bounded by the
 hold timer. While it lasts, descriptors for this slice wait at the dispatch bus and descriptors
-for the other slices wait behind them.
+for the other slices wait behind them. A context whose recorded packet's event arrived before the
+context was reserved drains at once when that event is still the slice's latest, as step 2
+describes. When another service flow's event has reached the slice since, the context waits for a
+later event of its own service flow or for its timer. A queue delay above the threshold normally
+means that the service flow still has low-latency packets queued, and their events drain the
+context.
 
 Order holds under three conditions on the traffic, which the queue manager and its configuration
 must meet.
@@ -337,9 +359,11 @@ has freed and that is no longer sanctioned goes back to the low-latency queue, a
 can leave before its released packets that still wait in the classic queue. Preventing this would
 need classic dequeue events, which the queue manager does not send.
 
-A microflow that is sanctioned again after its fence has freed records the same sequence as
-before, whose packet may already have left. Its new context then waits for the next dequeue event
-of its service flow or for its timer. This costs delay, never order.
+A microflow that is sanctioned again after its fence has freed, with no low-latency packet in
+between, finds the sequence that its fence marked and is redirected at once as stale. Its earlier
+packets in the classic queue are ahead of it, so order is kept. A microflow that stays idle while
+its service flow numbers 2^15 or more descriptors sees its mark wrap, as any recorded sequence
+does, and a fence opened then waits for a later event of its service flow or for its timer.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -688,7 +712,7 @@ Model checks
 ------------
 
 Two Murphi models check the fence before and alongside the RTL. ``make model`` runs them with
-Rumur, outside CI, and also runs 18 broken copies of them, each of which must fail with its own
+Rumur, outside CI, and also runs 27 broken copies of them, each of which must fail with its own
 error.
 
 .. list-table::
@@ -699,26 +723,71 @@ error.
      - What it checks
    * - fence and queue manager (``fence_messages.m``)
      - one service flow, three microflows, six descriptors, two contexts, four buffer entries with a
-       reserve of three, sequences modulo 8, two dequeue events in flight
+       reserve of three, sequences modulo 8 (half the space is 4, a quadrant 2), two dequeue
+       events in flight and the kept event
      - ownership of every buffer entry and held descriptor, released data, the order in which
-       packets leave the queue manager, and that every descriptor is eventually sent and every
-       context freed
+       packets leave the queue manager, that every descriptor is eventually sent and every
+       context freed, that no context waits for an event that the slice keeps, and that no fence
+       opens for a microflow whose last fence has drained while its mark still holds
    * - slice pipeline (``slice_pipeline.m``)
      - one set of two ways, three microflows, two contexts, five buffer entries with a reserve of
        three, output FIFO of four
      - the pipeline cycle by cycle with the S4-to-S3 overlay, the forwarded context reservation,
-       holds in flight, the reserve, releases on odd cycles and dequeue events in any cycle: one
-       verdict per descriptor, order per microflow, no leaked or doubly used entry, no hold that
-       finds the buffer empty, and no starvation of a drained context
+       holds in flight, the reserve, releases on odd cycles, dequeue events in any cycle and
+       contexts that start drained: one verdict per descriptor, order per microflow, no leaked or
+       doubly used entry, no hold that finds the buffer empty, no starvation of a drained context,
+       and no drained context with an empty list that stays busy for more than one cycle while
+       no descriptor of its microflow is in flight
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Run time, two threads
+   * - fence and queue manager
+     - 3,513,431
+     - 13,143,526
+     - 102 s
+   * - slice pipeline
+     - 427,165
+     - 2,133,972
+     - 56 s
+
+The broken copies take about four more minutes, so the whole of ``make model`` takes about seven.
 
 The message model abstracts scoring into a free choice of sanction and keeps scored descriptors
-only. The pipeline model leaves out sweep steps and table reads, has a one-entry input FIFO, and
-reduces scores, sequences, events and timers to free choices of sanction, victim and drain. Each
-run takes under a minute.
+only. Another service flow appears only as a dequeue event that replaces the kept one. The
+pipeline model leaves out sweep steps and table reads, has a one-entry input FIFO, and reduces
+scores, sequences, events and timers to free choices of sanction, victim, drain and a drained
+start. It carries no sequences, so the mark that a held descriptor writes is checked in the message
+model only.
+
+The check against a needless fence applies while the microflow's last low-latency descriptor lies
+less than half the sequence space behind, because a longer idle period wraps the mark, as Redirect
+fence states. Two broken copies show why both marks and the drop are needed. With only the
+sanction marking the entry, a descriptor held after the sanction leaves the mark at the sanction's
+sequence, so a later sanction at least half the sequence space after the first one, but less than
+that after the held descriptor, finds the mark current and opens a fence with nothing to wait for.
+A copy that never drops the kept event fails on order, because an event kept from long before reads
+as at or after a newer recorded sequence and the new context releases while its recorded packet is
+still queued.
+
+In the pipeline model, a copy that counts every context of the looked-up set as a hold in flight in
+S3, instead of a hit on the context's way, keeps a drained context with an empty list busy while
+another microflow looks up the set in consecutive issue slots. The model also shows that a drained context
+is empty at the start of an odd cycle only while a hold of its microflow is in S4, because the last
+release and every S2 lookup fall on odd cycles. The S2 term of the free rule therefore never
+decides a free, and a copy without it fails no check. A descriptor that looked up the set in S2
+and then missed the context's way may still carry the context's fenced bit in S4 after the context
+has freed. The model allows this only for a missed way, where the bit keeps the way out of the
+victim choice. When every other way is fenced, such a miss finds all ways fenced and passes
+untracked, as a collision.
 
 The pipeline model found two faults of the first decisions, both fixed above: a fixed
 lowest-index-first release starved a drained context while another microflow sent at the full
 rate, and descriptor issue could take every output place that a release needed when the release was
 decided apart from the issue. The message model
 showed the three conditions on the traffic given under Redirect fence, and the accepted limit on a
-microflow's return to the low-latency queue. Each counterexample is a testbench case.
+microflow's return to the low-latency queue. Each of these counterexamples is a testbench case.

@@ -205,6 +205,11 @@ package qps_model_pkg;
     bit          timer_certain;
     longint      timer_certain_cycle;
 
+    // Drained by the latest event at the reservation, or by an event soon after it, which a later
+    // event compared before the reservation would undo
+    bit          early_drain;
+    bit          released;
+
     // Allocation window, from dispatch to the model's decision
     longint      allocation_cycle;
     longint      allocation_ticks_early;
@@ -234,6 +239,8 @@ package qps_model_pkg;
       duplicate.timer_possible = timer_possible;
       duplicate.timer_certain = timer_certain;
       duplicate.timer_certain_cycle = timer_certain_cycle;
+      duplicate.early_drain = early_drain;
+      duplicate.released = released;
       duplicate.allocation_cycle = allocation_cycle;
       duplicate.allocation_ticks_early = allocation_ticks_early;
       duplicate.allocation_ticks_late = allocation_ticks_late;
@@ -275,6 +282,13 @@ package qps_model_pkg;
     int          release_slack;
     int          allocations;
 
+    // Cycles after dispatch in which an event may still be compared before the reservation, for a
+    // bench that processes each descriptor at dispatch (0 when it processes them after S4)
+    int          allocation_window;
+
+    // Cycles by which a descriptor's S4 can trail its dispatch
+    int          issue_lag;
+
     // Table
     entry_t      flow_table [SETS][WAYS];
     longint      entry_time [SETS][WAYS];
@@ -312,6 +326,13 @@ package qps_model_pkg;
     dequeue_record_t dequeue_log [$];
 
     typedef struct {
+      longint    cycle;
+      bit [10:0] service_flow;
+      bit [15:0] ll_sequence;
+    } passage_t;
+    passage_t    passage_log [$];
+
+    typedef struct {
       longint    index;
       entry_t    previous;
       entry_t    entry;
@@ -335,6 +356,8 @@ package qps_model_pkg;
       keep_history = 0;
       release_order_check = 0;
       release_slack = 8;
+      allocation_window = 0;
+      issue_lag = 64;
       contexts = new[context_count];
       foreach (contexts[index]) begin
         contexts[index] = new();
@@ -366,6 +389,7 @@ package qps_model_pkg;
       observed_events.delete();
       events_matched = 0;
       dequeue_log.delete();
+      passage_log.delete();
       history.delete();
       pending_reads.delete();
     endfunction
@@ -379,6 +403,8 @@ package qps_model_pkg;
       duplicate.release_order_check = release_order_check;
       duplicate.release_slack = release_slack;
       duplicate.allocations = allocations;
+      duplicate.allocation_window = allocation_window;
+      duplicate.issue_lag = issue_lag;
       duplicate.flow_table = flow_table;
       duplicate.entry_time = entry_time;
       foreach (contexts[index]) begin
@@ -401,6 +427,7 @@ package qps_model_pkg;
       duplicate.observed_events = observed_events;
       duplicate.events_matched = events_matched;
       duplicate.dequeue_log = dequeue_log;
+      duplicate.passage_log = passage_log;
       duplicate.history = history;
       duplicate.pending_reads = pending_reads;
       return duplicate;
@@ -464,11 +491,25 @@ package qps_model_pkg;
       end
       foreach (contexts[index]) begin
         qps_fence_context context_state;
+        bit drains;
         context_state = contexts[index];
-        if (!context_state.busy || context_state.service_flow != service_flow) begin
+        if (!context_state.busy) begin
           continue;
         end
-        if (!at_or_after(ll_sequence, context_state.recorded)) begin
+        drains = context_state.service_flow == service_flow && at_or_after(ll_sequence, context_state.recorded);
+
+        // An event soon after a reservation that the bench took early may still come before it, and
+        // then it replaces the latest event that the new context was drained by
+        if (allocation_window > 0 && !context_state.released
+            && cycle_now - context_state.allocation_cycle <= allocation_window) begin
+          if (!drains && context_state.early_drain) begin
+            context_state.drained = 0;
+            context_state.early_drain = 0;
+          end else if (drains && !context_state.drained) begin
+            context_state.early_drain = 1;
+          end
+        end
+        if (!drains) begin
           continue;
         end
         if (context_state.drained) begin
@@ -615,20 +656,100 @@ package qps_model_pkg;
       contexts[index] = context_state;
 
       // Take dequeue events and ticks that may have met the new context
-      for (int position = dequeue_log.size() - 1; position >= 0; position--) begin
-        if (dequeue_log[position].cycle < dispatched.cycle) begin
-          break;
-        end
-        if (dequeue_log[position].service_flow == service_flow
-            && at_or_after(dequeue_log[position].ll_sequence, recorded)) begin
+      begin
+        bit certain;
+        bit possible;
+        latest_drain(service_flow, recorded, dispatched.cycle, certain, possible);
+        if (possible) begin
           context_state.drain_possible = 1;
           context_state.dequeue_possible = 1;
+        end
+        if (certain) begin
+          context_state.drained = 1;
+          context_state.early_drain = 1;
         end
       end
       if (ticks - context_state.allocation_ticks_early >= effective_limit()) begin
         context_state.drain_possible = 1;
         context_state.timer_possible = 1;
         timer_sticky_high = 1;
+      end
+    endfunction
+
+    // Whether a descriptor that passed S4 after the given cycle dropped this kept event
+    function bit dropped_since(dequeue_record_t record, longint since);
+      for (int position = passage_log.size() - 1; position >= 0; position--) begin
+        bit [1:0] gap;
+        if (passage_log[position].cycle <= since) begin
+          break;
+        end
+        gap = passage_log[position].ll_sequence[15:14] - record.ll_sequence[15:14];
+        if (passage_log[position].service_flow == record.service_flow && gap[1]) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function bit shows_drain(dequeue_record_t record, bit [10:0] service_flow, bit [15:0] recorded);
+      return record.service_flow == service_flow && at_or_after(record.ll_sequence, recorded);
+    endfunction
+
+    // Whether the slice's latest event at the reservation drains the new context. An event driven
+    // before the dispatch is compared before the reservation, and a later one before or after it.
+    // A low-latency descriptor dispatched after an event surely drops it on its way through S4, one
+    // dispatched up to issue_lag cycles before it may, and the drop counts only from the next cycle.
+    function void latest_drain(bit [10:0] service_flow, bit [15:0] recorded, longint dispatch_cycle,
+                               output bit certain, output bit possible);
+      bit window_seen;
+      bit window_all;
+      certain = 0;
+      possible = 0;
+      window_seen = 0;
+      window_all = 1;
+      for (int position = dequeue_log.size() - 1; position >= 0; position--) begin
+        dequeue_record_t record;
+        record = dequeue_log[position];
+        if (record.cycle >= dispatch_cycle) begin
+          window_seen = 1;
+          if (shows_drain(record, service_flow, recorded)) begin
+            possible = 1;
+          end else begin
+            window_all = 0;
+          end
+          if (dropped_since(record, record.cycle - issue_lag)) begin
+            window_all = 0;
+          end
+          continue;
+        end
+
+        // Latest event before the dispatch
+        if (shows_drain(record, service_flow, recorded)) begin
+          if (!dropped_since(record, record.cycle)) begin
+            possible = 1;
+          end
+          if (!window_seen && !dropped_since(record, record.cycle - issue_lag)) begin
+            certain = 1;
+          end
+        end
+        break;
+      end
+      if (window_seen && window_all) begin
+        certain = 1;
+      end
+    endfunction
+
+    function void note_passage(descriptor_t descriptor, dispatch_time_t dispatched);
+      passage_t passage;
+      if (!descriptor.low_latency) begin
+        return;
+      end
+      passage.cycle = dispatched.cycle;
+      passage.service_flow = descriptor.service_flow;
+      passage.ll_sequence = descriptor.ll_sequence;
+      passage_log.push_back(passage);
+      if (passage_log.size() > 4096) begin
+        void'(passage_log.pop_front());
       end
     endfunction
 
@@ -754,6 +875,14 @@ package qps_model_pkg;
             hold(index, descriptor);
             outcome.held = 1;
             outcome.context_index = index;
+
+            // Mark the sequence of a held low-latency packet stale, keeping score and time
+            if (descriptor.low_latency) begin
+              entry = flow_table[set_index][hit_way];
+              entry.ll_sequence = {!descriptor.ll_sequence[15], descriptor.ll_sequence[14:0]};
+              write_entry(set_index, hit_way, entry, entry_time[set_index][hit_way]);
+            end
+            note_passage(descriptor, dispatched);
             descriptors_done++;
             check_table_reads();
             return outcome;
@@ -788,11 +917,13 @@ package qps_model_pkg;
           raise_event(outcome, descriptor.service_flow, 1'b1, 1'b0);
           if (!at_or_after(descriptor.ll_sequence, entry.ll_sequence)) begin
             stale_redirects++;
+            entry.ll_sequence = {!descriptor.ll_sequence[15], descriptor.ll_sequence[14:0]};
             outcome.verdict = make_verdict(descriptor, 1'b1, CAUSE_SANCTIONED);
           end else begin
             index = free_context_for(observed);
             if (index >= 0) begin
               allocate(index, descriptor.service_flow, set_index, hit_way, entry.ll_sequence, dispatched);
+              entry.ll_sequence = {!descriptor.ll_sequence[15], descriptor.ll_sequence[14:0]};
               hold(index, descriptor);
               outcome.held = 1;
               outcome.allocated = 1;
@@ -856,6 +987,7 @@ package qps_model_pkg;
         fail($sformatf("pointer 0x%05h was sent, but the model holds it in a new fence context (set %0d way %0d)",
                        descriptor.buffer_pointer, set_index, outcome.way));
       end
+      note_passage(descriptor, dispatched);
       descriptors_done++;
       check_table_reads();
       return outcome;
@@ -881,6 +1013,7 @@ package qps_model_pkg;
                          verdict_text(verdict)));
         end
         context_state.drained = 1;
+        context_state.released = 1;
         void'(context_state.held.pop_front());
         if (context_state.held.size() == 0) begin
           context_state.empty_since = cycle_now;

@@ -78,6 +78,11 @@ module qps_slice_tb;
   localparam int PLACES_BOUND = 40;
   localparam int READ_DELAY_LIMIT = 6;
 
+  // A drained context with an empty list frees in the cycle after its last release, which the
+  // bench sees a few cycles later, so the model takes it as free 16 cycles after that
+  localparam int FREE_CYCLES = 16;
+  localparam int SETTLE_CYCLES = 84;
+
   typedef struct {
     descriptor_t    descriptor;
     config_t        configuration;
@@ -108,6 +113,12 @@ module qps_slice_tb;
     bit [10:0] service_flow;
     bit [31:0] digest;
   } microflow_t;
+
+  typedef struct {
+    bit        queue;
+    bit [1:0]  cause;
+    string     what;
+  } outcome_check_t;
 
   // Run state
   string           test_name;
@@ -140,6 +151,7 @@ module qps_slice_tb;
   record_t         pending [$];
   record_t         by_pointer [bit [19:0]];
   verdict_t        seen_verdicts [bit [19:0]];
+  outcome_check_t  expected_outcome [bit [19:0]];
   bit [19:0]       flow_order [int][$];
 
   // Verdict port, acting as the top's four-entry FIFO
@@ -233,6 +245,16 @@ module qps_slice_tb;
   // Resolve one dispatched descriptor in every reading
   function automatic void resolve(record_t record, observe_e observed, verdict_t seen);
     qps_slice_model additions [$];
+    bit [19:0] pointer;
+    pointer = record.descriptor.buffer_pointer;
+    if (observed == OBSERVE_HELD && expected_outcome.exists(pointer)) begin
+      outcome_check_t expected;
+      expected = expected_outcome[pointer];
+      if (expected.cause != CAUSE_RELEASED) begin
+        fail_check($sformatf("%s: held behind a fence, expected queue %0d cause %0d", expected.what, expected.queue,
+                             expected.cause));
+      end
+    end
     foreach (models[index]) begin
       outcome_t outcome;
       if (observed == OBSERVE_HELD
@@ -268,6 +290,17 @@ module qps_slice_tb;
     record_t record;
     bit [19:0] pointer;
     pointer = seen.buffer_pointer;
+
+    // Check a verdict that a test gave by hand before the model judges it
+    if (expected_outcome.exists(pointer)) begin
+      outcome_check_t expected;
+      expected = expected_outcome[pointer];
+      if (seen.queue != expected.queue || seen.cause != expected.cause) begin
+        fail_check($sformatf("%s: expected queue %0d cause %0d, seen %s", expected.what, expected.queue, expected.cause,
+                             verdict_text(seen)));
+      end
+      expected_outcome.delete(pointer);
+    end
     if (!by_pointer.exists(pointer)) begin
       fail_now($sformatf("verdict for pointer 0x%05h, which was never dispatched: %s", pointer, verdict_text(seen)));
     end
@@ -540,7 +573,7 @@ module qps_slice_tb;
 
   // Move time without ticks, allowed only while no context is busy
   task automatic jump_time(longint value);
-    wait_quiet(models[0].limbo_cycles + 20);
+    wait_quiet(SETTLE_CYCLES);
     foreach (models[index]) begin
       models[index].settle();
     end
@@ -584,6 +617,7 @@ module qps_slice_tb;
     pending.delete();
     by_pointer.delete();
     seen_verdicts.delete();
+    expected_outcome.delete();
     flow_order.delete();
     ll_queue.delete();
     dispatch_credits = SLICE_CREDITS;
@@ -608,6 +642,7 @@ module qps_slice_tb;
       model = new(FENCE_CONTEXTS);
       model.keep_history = keep_history;
       model.release_order_check = 1;
+      model.limbo_cycles = FREE_CYCLES;
       model.time_now = time_absolute;
       model.ticks = ticks;
       model.set_cycle(cycle);
@@ -755,7 +790,7 @@ module qps_slice_tb;
   task automatic check_register(bit [11:0] address);
     bit [31:0] data;
     if (address == SLICE_STATUS) begin
-      wait_quiet(models[0].limbo_cycles + 20);
+      wait_quiet(SETTLE_CYCLES);
       foreach (models[index]) begin
         models[index].settle();
       end
@@ -836,10 +871,10 @@ module qps_slice_tb;
     if (models[0].held_total() > 0 || pending.size() > 0) begin
       write_register(SLICE_HOLD_LIMIT, 32'd0);
       tick_time();
-      wait_quiet(models[0].limbo_cycles + 20);
+      wait_quiet(SETTLE_CYCLES);
     end
     queue_manager_on = 0;
-    wait_quiet(models[0].limbo_cycles + 20);
+    wait_quiet(SETTLE_CYCLES);
     foreach (models[index]) begin
       models[index].settle();
     end
@@ -1217,7 +1252,7 @@ module qps_slice_tb;
       time_step = 0;
       write_register(SLICE_HOLD_LIMIT, 32'd0);
       tick_time();
-      wait_quiet(models[0].limbo_cycles + 20);
+      wait_quiet(SETTLE_CYCLES);
       write_register(SLICE_HOLD_LIMIT, 32'd10000);
       time_step = 1;
     end
@@ -1352,6 +1387,9 @@ module qps_slice_tb;
       int delay;
       int context_index;
       delay = episode;
+
+      // Pass one packet first, because the last fence left the sequence stale
+      send(make_descriptor(flow, digest, 100, 50, 1'b1));
       descriptor = make_descriptor(flow, digest, 2000, 4000, 1'b1);
       send(descriptor);
       for (int packet = 0; packet < 2 + episode % 3; packet++) begin
@@ -1370,7 +1408,7 @@ module qps_slice_tb;
         burst[packet] = make_descriptor(flow, digest, 100, 50, packet != 3);
         send(burst[packet]);
       end
-      wait_quiet(models[0].limbo_cycles + 20);
+      wait_quiet(SETTLE_CYCLES);
       foreach (burst[packet]) begin
         wait_verdict(burst[packet]);
       end
@@ -1410,15 +1448,20 @@ module qps_slice_tb;
     wait_quiet();
     expect_no_verdict(descriptor, "sanction with a free context");
     check_entry(way, set_index);
-    if (models[0].flow_table[set_index][way].ll_sequence != expected.ll_sequence) begin
-      fail_now("model error: sanctioned packet changed the sequence");
+    if (models[0].flow_table[set_index][way].ll_sequence != {~descriptor.ll_sequence[15], descriptor.ll_sequence[14:0]}
+        || models[0].contexts[models[0].fence_of(set_index, way)].recorded != expected.ll_sequence) begin
+      fail_now("model error: a new fence must record the entry's sequence and mark the sanctioned one");
     end
     send_dequeue(flow, expected.ll_sequence);
     wait_quiet();
     expect_verdict(descriptor, 1'b1, CAUSE_RELEASED, "released");
 
-    // Redirect a stale sequence at once
+    // Redirect a stale sequence at once, measured from a sequence that a passed packet wrote
     $display("fence: stale sequence redirect");
+    descriptor = make_descriptor(flow, digest, 100, 50, 1'b1);
+    send(descriptor);
+    expect_verdict(descriptor, 1'b0, CAUSE_PASSED, "packet below the threshold after the fence");
+    wait_quiet();
     expected = models[0].flow_table[set_index][way];
     sequence_counter[flow] = expected.ll_sequence + 16'd32767 - 16'd1;
     descriptor = make_descriptor(flow, digest, 2000, 4000, 1'b1);
@@ -1428,6 +1471,11 @@ module qps_slice_tb;
     send_dequeue(flow, expected.ll_sequence);
     wait_quiet();
     expect_verdict(descriptor, 1'b1, CAUSE_RELEASED, "released");
+    descriptor = make_descriptor(flow, digest, 100, 50, 1'b1);
+    send(descriptor);
+    expect_verdict(descriptor, 1'b0, CAUSE_PASSED, "packet below the threshold after the second fence");
+    wait_quiet();
+    expected = models[0].flow_table[set_index][way];
     sequence_counter[flow] = expected.ll_sequence + 16'd32768 - 16'd1;
     descriptor = make_descriptor(flow, digest, 2000, 4000, 1'b1);
     send(descriptor);
@@ -1436,10 +1484,20 @@ module qps_slice_tb;
     expect_register(SLICE_STALE_REDIRECTS, 32'd1, "one stale redirect");
     check_entry(way, set_index);
     expect_register(SLICE_STATUS, 32'h0080_0000, "stale redirect takes no context");
-    sequence_counter[flow] = expected.ll_sequence + 16'd5;
+
+    // Follow the mark: the next sanction finds the redirect's own mark
+    descriptor = make_descriptor(flow, digest, 2000, 4000, 1'b1);
+    send(descriptor);
+    expect_verdict(descriptor, 1'b1, CAUSE_SANCTIONED, "sanction right after a stale redirect");
+    wait_quiet();
+    expect_register(SLICE_STALE_REDIRECTS, 32'd2, "two stale redirects");
+    check_entry(way, set_index);
 
     // Keep the order of a fenced flow with protection off (R7)
     $display("fence: R7");
+    descriptor = make_descriptor(flow, digest, 100, 50, 1'b1);
+    send(descriptor);
+    expect_verdict(descriptor, 1'b0, CAUSE_PASSED, "R7: packet below the threshold");
     descriptor = make_descriptor(flow, digest, 2000, 4000, 1'b1);
     held.push_back(descriptor);
     send(descriptor);
@@ -1455,13 +1513,89 @@ module qps_slice_tb;
     foreach (held[index]) begin
       expect_no_verdict(held[index], "R7: held behind the fence");
     end
+    check_entry(way, set_index);
     configure(flow, 1'b1, 100, 1, 5000);
-    send_dequeue(flow, models[0].flow_table[set_index][way].ll_sequence);
+    send_dequeue(flow, models[0].contexts[models[0].fence_of(set_index, way)].recorded);
     wait_quiet();
     foreach (held[index]) begin
       expect_verdict(held[index], 1'b1, CAUSE_RELEASED, "R7: released in order");
     end
+    held_mark();
     finish_run();
+  endtask
+
+  // A held low-latency packet marks the entry: fence at x, hold at y, then a sanction at z with
+  // z - y < 2^15 <= z - x must be redirected at once. The last low-latency packet before the fence
+  // lies 20,000 before x, so that z is not stale against it.
+  task automatic held_mark();
+    bit [10:0] flow;
+    bit [31:0] digest;
+    bit [7:0] set_index;
+    int way;
+    descriptor_t passed;
+    descriptor_t sanctioned;
+    descriptor_t held;
+    descriptor_t resanctioned;
+    bit [31:0] stale_before;
+    bit [31:0] data;
+    entry_t entry;
+    $display("fence: mark of a held packet");
+    flow = slice_flow(9);
+    configure(flow, 1'b1, 100, 0, 5000);
+    digest = 32'h4D41_524B;
+    set_index = hash_set(flow, digest, bench_salt);
+
+    // Pass one packet, then fence 20,000 sequence numbers later
+    passed = make_descriptor(flow, digest, 100, 50, 1'b1);
+    send(passed);
+    expect_verdict(passed, 1'b0, CAUSE_PASSED, "held mark: first packet");
+    wait_quiet();
+    way = hash_way(flow, digest);
+    sequence_counter[flow] = passed.ll_sequence + 16'd20000 - 16'd1;
+    sanctioned = make_descriptor(flow, digest, 2000, 4000, 1'b1);
+    send(sanctioned);
+    wait_quiet();
+    expect_no_verdict(sanctioned, "held mark: sanction at x opens a fence");
+    expect_register(SLICE_STATUS, 32'h007F_0100, "held mark: one context, one held");
+
+    // Hold a low-latency packet at y = x + 16,000
+    sequence_counter[flow] = sanctioned.ll_sequence + 16'd16000 - 16'd1;
+    held = make_descriptor(flow, digest, 100, 50, 1'b1);
+    send(held);
+    wait_quiet();
+    expect_no_verdict(held, "held mark: packet at y held");
+    read_register(12'({way[1:0], set_index, 1'b0}), data);
+    entry = entry_t'({32'd0, data});
+
+    // End the fence with the event of the packet before it
+    send_dequeue(flow, passed.ll_sequence);
+    wait_quiet(SETTLE_CYCLES);
+    expect_verdict(sanctioned, 1'b1, CAUSE_RELEASED, "held mark: sanction released");
+    expect_verdict(held, 1'b1, CAUSE_RELEASED, "held mark: held packet released");
+    expect_register(SLICE_STATUS, 32'h0080_0000, "held mark: fence free");
+
+    // Sanction at z = x + 47,000, which is 31,000 after y
+    read_register(SLICE_STALE_REDIRECTS, stale_before);
+    sequence_counter[flow] = sanctioned.ll_sequence + 16'd47000 - 16'd1;
+    resanctioned = make_descriptor(flow, digest, 2000, 4000, 1'b1);
+    send(resanctioned);
+    wait_cycles(200);
+    if (!seen_verdicts.exists(resanctioned.buffer_pointer)) begin
+      fail_check($sformatf("held mark: sanction at %0d, %0d after the held packet, waits behind a new fence instead of a stale redirect",
+                           resanctioned.ll_sequence, 16'(resanctioned.ll_sequence - held.ll_sequence)));
+    end
+
+    // Judge the mark that the hold wrote, read before the fence ended
+    if (entry.ll_sequence != {~held.ll_sequence[15], held.ll_sequence[14:0]}) begin
+      fail_check($sformatf("held mark: entry sequence %0d after the hold at %0d, expected %0d", entry.ll_sequence,
+                           held.ll_sequence, {~held.ll_sequence[15], held.ll_sequence[14:0]}));
+    end
+    wait_quiet();
+    expect_verdict(resanctioned, 1'b1, CAUSE_SANCTIONED, "held mark: stale redirect at once");
+    expect_register(SLICE_STALE_REDIRECTS, stale_before + 32'd1, "held mark: one more stale redirect");
+    check_register(SLICE_STALE_REDIRECTS);
+    expect_register(SLICE_STATUS, 32'h0080_0000, "held mark: stale redirect takes no context");
+    check_entry(way, set_index);
   endtask
 
   // R1 cycle by cycle: X1 misses at t, X2 is sanctioned at t + 2, X3 follows at t + 6, and one dequeue
@@ -1515,7 +1649,7 @@ module qps_slice_tb;
         // Drain by a later event when the first came before the reservation
         wait_cycles(80);
         send_dequeue(flow, first.ll_sequence);
-        wait_quiet(models[0].limbo_cycles + 20);
+        wait_quiet(SETTLE_CYCLES);
         expect_verdict(first, 1'b0, CAUSE_PASSED, "R1 in cycles: X1 misses");
         expect_verdict(second, 1'b1, CAUSE_RELEASED, "R1 in cycles: X2 released");
         expect_verdict(third, 1'b1, CAUSE_RELEASED, "R1 in cycles: X3 held and released after X2");
@@ -1772,7 +1906,7 @@ module qps_slice_tb;
         for (int number = 0; number < FENCE_CONTEXTS - 1; number++) begin
           send_dequeue(slice_flow(30 + number), sequence_counter[slice_flow(30 + number)]);
         end
-        wait_quiet(models[0].limbo_cycles + 20);
+        wait_quiet(SETTLE_CYCLES);
       end
       foreach (new_fences[index]) begin
         expect_verdict(new_fences[index], 1'b1, CAUSE_RELEASED, "new fence at the reserve, released");
@@ -1809,7 +1943,7 @@ module qps_slice_tb;
       for (int round = 0; round < 2; round++) begin
         send_dequeue(flow, sequence_counter[flow]);
         send_dequeue(slice_flow(30), sequence_counter[slice_flow(30)]);
-        wait_quiet(models[0].limbo_cycles + 20);
+        wait_quiet(SETTLE_CYCLES);
       end
       foreach (followers[index]) begin
         expect_verdict(followers[index], 1'b1, CAUSE_RELEASED, "new fence and followers at the reserve, released");
@@ -2186,8 +2320,100 @@ module qps_slice_tb;
     if (sent_during < 50) begin
       fail_check($sformatf("the sender dispatched only %0d descriptors in 200 cycles", sent_during));
     end
-    wait_quiet(models[0].limbo_cycles + 20);
+    wait_quiet(SETTLE_CYCLES);
     expect_register(SLICE_STATUS, 32'h0080_0000, "both fences free after the episode");
+  endtask
+
+  // A drained fence frees while another flow looks up its set in every issue slot
+  task automatic test_busy_set();
+    bit [10:0] fenced_flow;
+    bit [10:0] busy_flow;
+    bit [31:0] fenced_digest;
+    bit [31:0] busy_digest;
+    bit [7:0] set_index;
+    descriptor_t passed;
+    descriptor_t sanctioned;
+    descriptor_t returning;
+    bit [31:0] data;
+    longint window_start;
+    longint window_dispatched;
+    longint release_cycle;
+    fenced_flow = slice_flow(30);
+    busy_flow = slice_flow(31);
+    configure(fenced_flow, 1'b1, 10, 0, 10000);
+    configure(busy_flow, 1'b0, 10, 0, 10000);
+    set_index = 8'd77;
+    fenced_digest = digest_for(fenced_flow, bench_salt, set_index, 15'h1A2B, 9'd5);
+    busy_digest = digest_for(busy_flow, bench_salt, set_index, 15'h2C3D, 9'd6);
+
+    // Pass s, then sanction s + 1
+    $display("busy_set: fence in set %0d", set_index);
+    passed = make_descriptor(fenced_flow, fenced_digest, 100, 1000, 1'b1);
+    send(passed);
+    expect_verdict(passed, 1'b0, CAUSE_PASSED, "busy_set: first packet");
+    sanctioned = make_descriptor(fenced_flow, fenced_digest, 16000, 1000, 1'b1);
+    send(sanctioned);
+    wait_quiet();
+    expect_no_verdict(sanctioned, "busy_set: sanction held");
+    expect_register(SLICE_STATUS, 32'h007F_0100, "busy_set: one context, one held");
+
+    // Look up the set in every issue slot from another flow
+    stop_filling = 0;
+    filling = 1;
+    fork
+      begin
+        while (!stop_filling) begin
+          while (dispatch_queue.size() < 4) begin
+            send(make_descriptor(busy_flow, busy_digest, 64, 0, 1'b1));
+          end
+          @(negedge clk_core);
+        end
+        filling = 0;
+      end
+    join_none
+    wait_cycles(100);
+    window_start = cycle;
+    window_dispatched = dispatched;
+
+    // Drain, then watch the context free while the set stays busy
+    $display("busy_set: drain while flow %0d looks up the set in every slot", busy_flow);
+    post_dequeue(fenced_flow, passed.ll_sequence);
+    wait_verdict(sanctioned);
+    release_cycle = cycle;
+    if (seen_verdicts[sanctioned.buffer_pointer].cause != CAUSE_RELEASED) begin
+      fail_check($sformatf("busy_set: sanction left as %s", verdict_text(seen_verdicts[sanctioned.buffer_pointer])));
+    end
+
+    // Send s + 2 at the threshold into the busy set. A register access takes an issue slot, so
+    // STATUS is read only after this verdict.
+    while (cycle < release_cycle + 300) begin
+      @(negedge clk_core);
+    end
+    returning = make_descriptor(fenced_flow, fenced_digest, 100, 10, 1'b1);
+    expected_outcome[returning.buffer_pointer] = '{1'b0, CAUSE_PASSED,
+                                                   "busy_set: packet at the threshold 300 cycles after the last release"};
+    dispatch_queue.push_front(returning);
+    wait_verdict(returning);
+    wait_cycles(20);
+    read_register(SLICE_STATUS, data);
+    if (data != 32'h0080_0000) begin
+      fail_check($sformatf("busy_set: STATUS 0x%08h while the other flow runs, %0d busy with %0d entries free, expected no busy context",
+                           data, data[12:8], data[23:16]));
+    end
+
+    // Confirm that the other flow held every issue slot
+    $display("busy_set: %0d descriptors dispatched in %0d cycles of the busy window", dispatched - window_dispatched,
+             cycle - window_start);
+    if ((dispatched - window_dispatched) * 2 < cycle - window_start - 8) begin
+      fail_check("busy_set: the other flow did not look up the set in every issue slot");
+    end
+    stop_filling = 1;
+    while (filling) begin
+      @(negedge clk_core);
+    end
+    wait_quiet(SETTLE_CYCLES);
+    expect_register(SLICE_STATUS, 32'h0080_0000, "busy_set: idle");
+    finish_run();
   endtask
 
   // Round robin between drained fences while one microflow keeps sending
@@ -2282,7 +2508,7 @@ module qps_slice_tb;
 
         // Return to full credit
         credit_interval = 0;
-        wait_quiet(models[0].limbo_cycles + 20);
+        wait_quiet(SETTLE_CYCLES);
         expect_register(SLICE_STATUS, 32'h0080_0000, "places: fence free after the episode");
         episode++;
       end
@@ -2358,7 +2584,7 @@ module qps_slice_tb;
         check_entry(way, set_index);
       end
       send_dequeue(flow, first.ll_sequence);
-      wait_quiet(models[0].limbo_cycles + 20);
+      wait_quiet(SETTLE_CYCLES);
       expect_verdict(second, 1'b1, CAUSE_RELEASED, "forward: released");
       expect_verdict(third, 1'b1, CAUSE_RELEASED, "forward: released after it");
       expect_register(SLICE_STATUS, 32'h0080_0000, "forward: context free");
@@ -2476,6 +2702,11 @@ module qps_slice_tb;
       "starvation": test_starvation();
       "places": test_places();
       "forward": test_forward();
+      "busy_set": test_busy_set();
+      "held_mark": begin
+        held_mark();
+        finish_run();
+      end
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
     if (failures > 0) begin

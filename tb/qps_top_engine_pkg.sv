@@ -215,6 +215,10 @@ package qps_top_engine_pkg;
 
   function automatic void model_init();
     model = new();
+    for (int s = 0; s < SLICES; s++) begin
+      model.slices[s].allocation_window = SAFE_MARGIN;
+      model.slices[s].issue_lag = SAFE_MARGIN;
+    end
     for (int f = 0; f < SERVICE_FLOWS; f++) begin
       flow_sequence[f] = 16'(f * 37);
       flow_withheld[f] = 1'b0;

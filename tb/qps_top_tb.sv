@@ -72,6 +72,7 @@ module qps_top_tb;
 
   // Bench state
   string test_name = "workload";
+  string then_name = "";
   realtime core_period = 1.111;
   longint edge_count = 0;
   longint watchdog_limit = 400000;
@@ -134,6 +135,14 @@ module qps_top_tb;
   // Slices of the verdicts taken while the merge order is recorded
   bit merge_capture = 1'b0;
   int merge_order[$];
+
+  // Verdicts and dequeue events kept for the passed-event run
+  bit keep_verdicts = 1'b0;
+  bit [63:0] verdict_of[int];
+  longint verdict_edge[int];
+  bit [10:0] last_event_flow = '0;
+  bit [15:0] last_event_sequence = '0;
+  longint last_event_edge = -1;
 
   // Release hook for the reserve run
   bit [10:0] watch_flow = '0;
@@ -231,6 +240,9 @@ module qps_top_tb;
     qm_dequeue_valid <= 1'b1;
     qm_dequeue_flow <= flow;
     qm_dequeue_sequence <= sequence_number;
+    last_event_flow = flow;
+    last_event_sequence = sequence_number;
+    last_event_edge = edge_count;
     model.slices[flow[1:0]].dequeue(flow, sequence_number);
     dequeue_sent++;
   endtask
@@ -421,6 +433,10 @@ module qps_top_tb;
       verdict = qm_verdict;
       if (qm_verdict_ready) begin
         check_verdict(verdict, edge_count, low_latency_entry);
+        if (keep_verdicts) begin
+          verdict_of[int'(verdict[63:44])] = verdict;
+          verdict_edge[int'(verdict[63:44])] = edge_count;
+        end
         if (merge_capture) begin
           merge_order.push_back(int'(verdict[20:19]));
         end
@@ -934,6 +950,10 @@ module qps_top_tb;
         expect_slice_status(s, 0, BUFFER_ENTRIES, timer_expected, "slice status after traffic");
         if (!timer_expected) begin
           expect_model_register(slice_address(s, 12'h803), "UNFENCED_SANCTIONS");
+        end
+
+        // A fence of an unpredicted microflow marks its entry, so its later redirects are not modelled
+        if (!timer_expected && !slice_wild[s]) begin
           expect_model_register(slice_address(s, 12'h805), "STALE_REDIRECTS");
         end
 
@@ -1239,8 +1259,21 @@ module qps_top_tb;
       wait_quiet(3000);
       expect_slice_status(1, 0, BUFFER_ENTRIES, 1'b0, "fence freed after its release");
 
-      // Sanction again; the next event of the flow drains the new fence
+      // Sanction again with no low-latency packet since, which the fence's mark redirects at once
       $display("cycle %0d: second sanction of the same microflow", edge_count);
+      d = make_descriptor(first, 1, 16000, 2000);
+      send(d);
+      wait_quiet(2000);
+      if (pending.exists(int'(d.fields.buffer_pointer))) begin
+        fail("a sanction after a freed fence was not redirected at once");
+      end
+      expect_slice_status(1, 0, BUFFER_ENTRIES, 1'b0, "redirect after a freed fence takes no context");
+      expect_model_register(slice_address(1, 12'h805), "STALE_REDIRECTS after a freed fence");
+      expect_entry(1, 10, way_of(first), "entry marked by the redirect");
+
+      // Pass one packet, then sanction; the next event of the flow drains the new fence
+      send_one(first, 1, 100, 50);
+      wait_quiet(2000);
       send_one(first, 1, 16000, 2000);
       send_one(second, 1, 100, 50);
       wait_quiet(2000);
@@ -1599,6 +1632,13 @@ module qps_top_tb;
         fail("TIMER_DRAINS did not count the expired fence");
       end
       $display("cycle %0d: %0d timer drains", edge_count, data[15:0]);
+
+      // Later sanctions of the withheld microflow find the mark of its drained fence
+      reg_read_word(slice_address(0, 12'h805), data);
+      if (data[15:0] == 0) begin
+        fail("STALE_REDIRECTS did not count the sanctions after the timer drain");
+      end
+      $display("cycle %0d: %0d stale redirects", edge_count, data[15:0]);
       reg_read_word(slice_address(0, 12'h806), data);
       if (data[15:0] == 0) begin
         fail("RESERVE_STALLS did not count the wait");
@@ -2690,6 +2730,200 @@ module qps_top_tb;
       final_checks(1'b0, 1'b0);
     endtask
 
+    // Run: a fence whose recorded packet's dequeue event came before the sanction (case a), and a
+    // sanction after a freed fence (case b), each followed by a long back-to-back burst
+    task automatic test_passed_event();
+      bit [10:0] flow;
+      string case_name;
+      flow = 11'(4 * 20 + 1);
+      write_config(flow, 1'b1, 10, 0, 10000);
+      reg_write_word(slice_address(1, 12'h802), 32'd100);
+      reg_write_word(16'h3001, 32'd900);
+      keep_verdicts = 1'b1;
+      auto_dequeue = 1'b1;
+      dequeue_delay_low = 1;
+      dequeue_delay_high = 1;
+
+      // Run one case alone with +case=a or +case=b
+      if (!$value$plusargs("case=%s", case_name)) begin
+        case_name = "ab";
+      end
+      if (case_name != "b") begin
+        passed_event_case(flow, 1'b0);
+      end
+      if (case_name != "a") begin
+        passed_event_case(flow, 1'b1);
+      end
+      final_checks(1'b0, 1'b0);
+    endtask
+
+    task automatic passed_event_case(bit [10:0] flow, bit refenced);
+      localparam int READY_LOW_LIMIT = 64;
+      localparam int OTHER_LATENCY_LIMIT = 100;
+      localparam int QUEUED_LIMIT = 2000;
+      int microflow;
+      int other;
+      int bystanders[3];
+      int first;
+      int last;
+      int low_run;
+      int longest_low;
+      int longest_other;
+      int waited;
+      longint event_edge;
+      longint queued_edge[int];
+      bit bystander[int];
+      bit done;
+      stimulus_t d;
+      stimulus_t passed;
+      stimulus_t sanctioned;
+      stimulus_t resanctioned;
+      bit [31:0] data;
+      int base_set;
+      base_set = refenced ? 100 : 90;
+      $display("cycle %0d: passed event, case %s", edge_count, refenced ? "b" : "a");
+      microflow = new_microflow(flow, base_set);
+      other = new_microflow(flow, base_set + 1);
+      for (int i = 0; i < 3; i++) begin
+        bystanders[i] = new_microflow(11'(4 * 20 + ((i == 0) ? 0 : i + 1)), base_set + 2);
+      end
+
+      // Pass s and wait for its dequeue event
+      passed = make_descriptor(microflow, 1, 100, 1000);
+      first = int'(passed.fields.buffer_pointer);
+      send(passed);
+      if (refenced) begin
+        sanctioned = make_descriptor(microflow, 1, 16000, 1000);
+        send(sanctioned);
+      end
+      waited = 0;
+      while (!(last_event_flow == flow && last_event_sequence == passed.fields.ll_sequence) && !finished) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 2000) begin
+          fail("the dequeue event of the passed packet was never sent");
+          finish_bench();
+        end
+      end
+      event_edge = last_event_edge;
+      $display("cycle %0d: dequeue event (%0d, %0d) sent", edge_count, flow, passed.fields.ll_sequence);
+
+      if (refenced) begin
+        // Drain the fence of s + 1 with the event and check that it frees
+        wait_quiet(2000);
+        expect_slice_status(1, 0, BUFFER_ENTRIES, 1'b0, "fence freed after the release of s + 1");
+
+        // Sanction s + 2 after the freed fence
+        resanctioned = make_descriptor(microflow, 1, 10, 100);
+        send(resanctioned);
+      end else begin
+        // Sanction s + 1 forty cycles after the event
+        wait_cycles(40);
+        sanctioned = make_descriptor(microflow, 1, 16000, 1000);
+        send(sanctioned);
+      end
+
+      // Send the burst, one packet of another microflow, then the other slices' descriptors
+      for (int i = 0; i < 160; i++) begin
+        send_one(microflow, 1, 100, 10);
+      end
+      send_one(other, 1, 100, 10);
+      for (int i = 0; i < 40; i++) begin
+        d = make_descriptor(bystanders[i % 3], 1, 200, 10);
+        queued_edge[int'(d.fields.buffer_pointer)] = edge_count;
+        bystander[int'(d.fields.buffer_pointer)] = 1'b1;
+        tracked_pointer[int'(d.fields.buffer_pointer)] = -1;
+        send(d);
+      end
+      last = int'(next_pointer) - 1;
+
+      // Watch ingress and the other slices' verdicts until every descriptor has left
+      low_run = 0;
+      longest_low = 0;
+      longest_other = 0;
+      done = 1'b0;
+      waited = 0;
+      while (!done && !finished) begin
+        @(posedge clk_core);
+        waited++;
+        low_run = (in_valid && in_ready !== 1'b1) ? low_run + 1 : 0;
+        if (low_run > longest_low) begin
+          longest_low = low_run;
+        end
+        if (low_run > READY_LOW_LIMIT) begin
+          reg_read_word(slice_address(1, 12'h800), data);
+          fail($sformatf("in_ready low for more than %0d cycles with a descriptor offered (slice 1 STATUS 0x%08h)",
+                         READY_LOW_LIMIT, data));
+          finish_bench();
+        end
+        foreach (queued_edge[p]) begin
+          if (pending.exists(p) && edge_count - queued_edge[p] > QUEUED_LIMIT) begin
+            fail($sformatf("pointer %0d of another slice has no verdict %0d cycles after it was queued",
+                           p, QUEUED_LIMIT));
+            finish_bench();
+          end
+        end
+        done = 1'b1;
+        for (int p = first; p <= last; p++) begin
+          if (pending.exists(p) || send_queue.size() > 0 || offering) begin
+            done = 1'b0;
+            break;
+          end
+        end
+        if (waited > 20000) begin
+          fail("the burst did not leave within 20000 cycles");
+          finish_bench();
+        end
+      end
+
+      // Judge every verdict by hand as well
+      for (int p = first; p <= last; p++) begin
+        bit [2:0] outcome;
+        outcome = verdict_of[p][2:0];
+        if (outcome[1:0] == CAUSE_RELEASED && verdict_edge[p] <= event_edge) begin
+          fail($sformatf("pointer %0d was released before the dequeue event of s", p));
+        end
+        if (bystander.exists(p)) begin
+          if (verdict_edge[p] - tracked_pointer[p] > OTHER_LATENCY_LIMIT) begin
+            fail($sformatf("pointer %0d of another slice took %0d cycles from acceptance to verdict", p,
+                           verdict_edge[p] - tracked_pointer[p]));
+          end
+          if (verdict_edge[p] - tracked_pointer[p] > longest_other) begin
+            longest_other = int'(verdict_edge[p] - tracked_pointer[p]);
+          end
+        end else if (p == first) begin
+          if (outcome != {1'b0, CAUSE_PASSED}) begin
+            fail($sformatf("s left as %s, expected passed", word_text(verdict_of[p])));
+          end
+        end else if (p == int'(sanctioned.fields.buffer_pointer)) begin
+          if (outcome != {1'b1, CAUSE_RELEASED}) begin
+            fail($sformatf("s + 1 left as %s, expected released", word_text(verdict_of[p])));
+          end
+        end else if (refenced && p == int'(resanctioned.fields.buffer_pointer)) begin
+          if (outcome != {1'b1, CAUSE_SANCTIONED}) begin
+            fail($sformatf("s + 2 left as %s, expected a stale redirect to the classic queue",
+                           word_text(verdict_of[p])));
+          end
+        end else if (p == last - 40) begin
+          if (outcome != {1'b0, CAUSE_PASSED}) begin
+            fail($sformatf("the other microflow's packet left as %s, expected passed", word_text(verdict_of[p])));
+          end
+        end else begin
+          if (outcome != (refenced ? {1'b0, CAUSE_PASSED} : {1'b1, CAUSE_RELEASED})) begin
+            fail($sformatf("burst packet %0d left as %s, expected %s", p, word_text(verdict_of[p]),
+                           refenced ? "passed" : "released"));
+          end
+        end
+      end
+      $display("cycle %0d: case %s left after %0d cycles, in_ready low for at most %0d cycles in a row, other slices' verdicts at most %0d cycles after acceptance",
+               edge_count, refenced ? "b" : "a", waited, longest_low, longest_other);
+
+      // Check that the fence has freed
+      wait_quiet(2000);
+      expect_slice_status(1, 0, BUFFER_ENTRIES, 1'b0, "no context busy after the burst");
+      expect_model_register(slice_address(1, 12'h805), "STALE_REDIRECTS after the burst");
+    endtask
+
   endclass
 
   bench_procedures procedures;
@@ -2723,8 +2957,19 @@ module qps_top_tb;
       "aging": procedures.test_aging();
       "storm": procedures.test_storm();
       "unscored": procedures.test_unscored();
+      "passed_event": procedures.test_passed_event();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // Run a second test on the same engine, which keeps the runs within the bench's limit
+    if ($value$plusargs("then=%s", then_name) && !finished) begin
+      $display("cycle %0d: run %s finished, run %s follows", edge_count, test_name, then_name);
+      test_name = then_name;
+      case (then_name)
+        "unscored": procedures.test_unscored();
+        default: fail($sformatf("unknown test %s", then_name));
+      endcase
+    end
     $display("cycle %0d: run %s finished", edge_count, test_name);
     finish_bench();
   end

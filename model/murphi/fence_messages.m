@@ -9,6 +9,7 @@ const
   PIPELINE: 3;
   SEQUENCES: 8;
   HALF: 4;
+  QUARTER: 2;
   EVENTS: 2;
 
 type
@@ -22,6 +23,7 @@ type
   pending_count: 0..PIPELINE;
   event_index: 0..EVENTS - 1;
   event_count: 0..EVENTS;
+  quadrant: 0..3;
 
   place: enum { Unborn, Looking, Verdict, Holding, Held, LowLatency, Classic, Departed };
   cause: enum { Passed, Sanctioned, Released };
@@ -35,6 +37,7 @@ type
   end;
 
   context_state: enum { Free, Fenced, Drained };
+  drain_cause: enum { ByEvent, ByTimer, AtReservation };
 
   context: record
     state: context_state;
@@ -43,7 +46,13 @@ type
     head: entry_id;
     tail: entry_id;
     pending: pending_count;
-    by_timer: boolean;
+    drained_by: drain_cause;
+    needless: boolean;
+  end;
+
+  kept_event: record
+    this_flow: boolean;
+    sequence: sequence;
   end;
 
   flow_entry: record
@@ -67,6 +76,9 @@ var
   classic_count: descriptor_count;
   events: array [event_index] of descriptor_id;
   event_total: event_count;
+  latest: kept_event;
+  known_gone: array [microflow_id] of boolean;
+  last_seen: array [microflow_id] of descriptor_count;
 
 -- Sequence arithmetic
 
@@ -78,6 +90,16 @@ end;
 function at_or_after(a: sequence; b: sequence): boolean;
 begin
   return (a + SEQUENCES - b) % SEQUENCES < HALF;
+end;
+
+function quadrant_of(s: sequence): quadrant;
+begin
+  return s / QUARTER;
+end;
+
+function latest_shows_drain(recorded: sequence): boolean;
+begin
+  return latest.this_flow & at_or_after(latest.sequence, recorded);
 end;
 
 -- Pipeline view
@@ -235,9 +257,17 @@ begin
     fence[c].microflow := m;
     fence[c].recorded := table[m].sequence;
     fence[c].pending := 1;
-    fence[c].by_timer := false;
+    undefine fence[c].drained_by;
+    fence[c].needless := known_gone[m] & d < last_seen[m] + HALF;
     desc[d].place := Holding;
     desc[d].context := c;
+
+    -- Start drained when the kept event already shows the recorded packet gone
+    if latest_shows_drain(fence[c].recorded) then
+      fence[c].state := Drained;
+      fence[c].drained_by := AtReservation;
+      known_gone[m] := true;
+    end;
   else
     error "allocation of a busy context";
   end;
@@ -296,6 +326,8 @@ begin
   case Fenced:
     if at_or_after(s, fence[c].recorded) then
       fence[c].state := Drained;
+      fence[c].drained_by := ByEvent;
+      known_gone[fence[c].microflow] := true;
     end;
   case Drained, Free:
   end;
@@ -306,7 +338,8 @@ begin
   switch fence[c].state
   case Fenced:
     fence[c].state := Drained;
-    fence[c].by_timer := true;
+    fence[c].drained_by := ByTimer;
+    known_gone[fence[c].microflow] := true;
   else
     error "timer of a context that is not fenced";
   end;
@@ -369,13 +402,25 @@ begin
     undefine fence[c].microflow;
     undefine fence[c].recorded;
     undefine fence[c].pending;
-    undefine fence[c].by_timer;
+    undefine fence[c].drained_by;
+    undefine fence[c].needless;
   else
     error "free of a context that is not drained";
   end;
 end;
 
 -- Verdicts
+
+procedure write_sequence(m: microflow_id; s: sequence);
+begin
+  table[m].sequence := s;
+  known_gone[m] := false;
+end;
+
+procedure mark_stale(m: microflow_id; s: sequence);
+begin
+  table[m].sequence := (s + HALF) % SEQUENCES;
+end;
 
 procedure send(d: descriptor_id; to_classic: boolean; why: cause);
 begin
@@ -386,38 +431,51 @@ end;
 
 -- Initial state
 
-startstate
-begin
-  arrived := 0;
-  for d: descriptor_id do
-    desc[d].place := Unborn;
-    undefine desc[d].microflow;
-    undefine desc[d].classic;
-    undefine desc[d].cause;
-    undefine desc[d].context;
+-- The slice may start with an event kept from before the first modelled
+-- descriptor, so that a kept event can lie far behind a later sequence.
+ruleset history: boolean do
+  startstate
+  begin
+    arrived := 0;
+    for d: descriptor_id do
+      desc[d].place := Unborn;
+      undefine desc[d].microflow;
+      undefine desc[d].classic;
+      undefine desc[d].cause;
+      undefine desc[d].context;
+    end;
+    for m: microflow_id do
+      table[m].valid := false;
+      undefine table[m].sequence;
+      known_gone[m] := false;
+      undefine last_seen[m];
+    end;
+    for c: context_id do
+      fence[c].state := Free;
+      undefine fence[c].microflow;
+      undefine fence[c].recorded;
+      undefine fence[c].head;
+      undefine fence[c].tail;
+      undefine fence[c].pending;
+      undefine fence[c].drained_by;
+      undefine fence[c].needless;
+    end;
+    for e: entry_id do
+      buffer[e].free := true;
+      undefine buffer[e].data;
+      undefine buffer[e].next;
+    end;
+    undefine classic_queue;
+    classic_count := 0;
+    undefine events;
+    event_total := 0;
+    latest.this_flow := history;
+    if history then
+      latest.sequence := SEQUENCES - 1;
+    else
+      undefine latest.sequence;
+    end;
   end;
-  for m: microflow_id do
-    table[m].valid := false;
-    undefine table[m].sequence;
-  end;
-  for c: context_id do
-    fence[c].state := Free;
-    undefine fence[c].microflow;
-    undefine fence[c].recorded;
-    undefine fence[c].head;
-    undefine fence[c].tail;
-    undefine fence[c].pending;
-    undefine fence[c].by_timer;
-  end;
-  for e: entry_id do
-    buffer[e].free := true;
-    undefine buffer[e].data;
-    undefine buffer[e].next;
-  end;
-  undefine classic_queue;
-  classic_count := 0;
-  undefine events;
-  event_total := 0;
 end;
 
 -- Issue a descriptor
@@ -456,20 +514,36 @@ ruleset sanction: boolean do
 
     if fence_of(m) < CONTEXTS then
       join(fence_of(m), d);
+      mark_stale(m, s);
     elsif !table[m].valid then
       table[m].valid := true;
-      table[m].sequence := s;
+      write_sequence(m, s);
       send(d, false, Passed);
     elsif !sanction then
-      table[m].sequence := s;
+      write_sequence(m, s);
       send(d, false, Passed);
     elsif !at_or_after(s, table[m].sequence) then
       send(d, true, Sanctioned);
+      mark_stale(m, s);
     elsif free_context() < CONTEXTS then
       allocate(free_context(), m, d);
+      mark_stale(m, s);
     else
-      table[m].sequence := s;
+      write_sequence(m, s);
       send(d, false, Sanctioned);
+    end;
+
+    -- Drop a kept event that lies half the sequence space behind
+    if latest.this_flow & (quadrant_of(s) + 4 - quadrant_of(latest.sequence)) % 4 >= 2 then
+      latest.this_flow := false;
+      undefine latest.sequence;
+    end;
+
+    -- Track the microflow while a fence of it may be needless
+    if fence_of(m) < CONTEXTS | known_gone[m] then
+      last_seen[m] := d;
+    else
+      undefine last_seen[m];
     end;
   end;
 end;
@@ -543,6 +617,8 @@ begin
   for c: context_id do
     match_event(c, s);
   end;
+  latest.this_flow := true;
+  latest.sequence := s;
   for i: event_index do
     if i + 1 < event_total then
       events[i] := events[i + 1];
@@ -550,6 +626,15 @@ begin
   end;
   event_total := event_total - 1;
   undefine events[event_total];
+end;
+
+-- An event of another service flow drains none of these contexts and only
+-- replaces the kept event, so it is the same to them as no event kept.
+rule "dequeue event of another service flow"
+  latest.this_flow
+==>
+  latest.this_flow := false;
+  undefine latest.sequence;
 end;
 
 -- Hold timer
@@ -645,6 +730,20 @@ invariant "holds in flight match the pipeline"
     fence[c].state != Free -> fence[c].pending = holding_for(c)
   end;
 
+-- Waits
+
+invariant "no context waits for an event that the slice has kept"
+  forall c: context_id do
+    fence[c].state = Fenced -> !latest_shows_drain(fence[c].recorded)
+  end;
+
+-- A microflow that sends nothing while its service flow numbers half the
+-- sequence space sees its mark wrap, so the check ends there.
+invariant "a sanction after a drained fence with no low-latency packet between is redirected at once"
+  forall c: context_id do
+    fence[c].state != Free -> !fence[c].needless
+  end;
+
 -- Progress
 
 liveness "every held descriptor leaves and every context frees"
@@ -667,11 +766,23 @@ cover "hold joins a drained context"
   exists d: descriptor_id do desc[d].place = Holding & fence[desc[d].context].state = Drained end;
 
 cover "context drained by its timer"
-  exists c: context_id do fence[c].state = Drained & fence[c].by_timer end;
+  exists c: context_id do fence[c].state = Drained & fence[c].drained_by = ByTimer end;
 
 cover "released while a later hold is in flight"
   exists d: descriptor_id do desc[d].place = Classic & desc[d].cause = Released end
   & exists d: descriptor_id do desc[d].place = Holding end;
+
+cover "context starts drained from the kept event"
+  exists c: context_id do fence[c].state = Drained & fence[c].drained_by = AtReservation end;
+
+cover "redirected at once on the sequence a fence inverted"
+  exists m: microflow_id do
+    known_gone[m] & table[m].valid
+    & exists d: descriptor_id do
+        desc[d].place = Verdict & desc[d].cause = Sanctioned & desc[d].classic
+        & desc[d].microflow = m
+      end
+  end;
 
 cover "microflow returns to the low-latency queue ahead of its classic packets"
   exists d: descriptor_id do

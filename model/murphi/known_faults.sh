@@ -70,10 +70,37 @@ fault fence_messages entry-not-freed "every buffer entry is free or in exactly o
 fault fence_messages release-stops-with-issue "every held descriptor leaves and every context frees" \
   's/^    fence\[c\]\.state = Drained & !isundefined(fence\[c\]\.head)$/    fence[c].state = Drained \& !isundefined(fence[c].head) \& free_entries() > RESERVE + holds_in_flight()/'
 
+fault fence_messages no-kept-event "no context waits for an event that the slice has kept" \
+  's/^    if latest_shows_drain(fence\[c\]\.recorded) then$/    if false then/'
+
+fault fence_messages no-inversion "a sanction after a drained fence with no low-latency packet between is redirected at once" \
+  '/^      mark_stale(m, s);$/d'
+
+fault fence_messages entry-inversion "a sanction after a drained fence with no low-latency packet between is redirected at once" \
+  '/^procedure mark_stale/,/^end;/ s/^  table\[m\]\.sequence := (s + HALF) % SEQUENCES;$/  table[m].sequence := (table[m].sequence + HALF) % SEQUENCES;/'
+
+fault fence_messages held-does-not-mark "a sanction after a drained fence with no low-latency packet between is redirected at once" \
+  '/^      join(fence_of(m), d);$/,/^    elsif/ {/^      mark_stale(m, s);$/d}'
+
+fault fence_messages kept-event-never-dropped "a packet left the queue manager before an earlier one of its microflow" \
+  's/^    if latest\.this_flow & (quadrant_of(s) + 4 - quadrant_of(latest\.sequence)) % 4 >= 2 then$/    if false then/'
+
 # Slice pipeline by cycle
 
 fault slice_pipeline free-on-last-release "S4 sees the fences differently from the contexts" \
   's/^  if odd & young\.kind = Descriptor & fence\[c\]\.busy then$/  if false then/; s/^  return fence\[c\]\.busy & fence\[c\]\.drained & isundefined(fence\[c\]\.head) & !referenced(c);$/  return fence[c].busy \& fence[c].drained \& (isundefined(fence[c].head) | (odd \& releasing_context() = c \& fence[c].head = fence[c].tail \& output_fill + verdicts_in_flight() < OUTPUT)) \& !referenced(c);/'
+
+fault slice_pipeline s3-potential "a drained context with an empty list and nothing of its microflow in flight frees within a cycle" \
+  's/^  -- Count a hold in S5$/  if !odd \& middle.kind = Descriptor \& exists w: way_id do middle.fenced[w] = c end then\n    return true;\n  end;\n\n&/'
+
+fault slice_pipeline no-s3-hit "S4 sees the fences differently from the contexts" \
+  's/^  if middle\.kind = Descriptor & middle\.hit & middle\.fenced\[middle\.hit_way\] = c then$/  if odd \& middle.kind = Descriptor \& middle.hit \& middle.fenced[middle.hit_way] = c then/'
+
+fault slice_pipeline no-s4-hold "a hold reached a free context" \
+  's/^  if middle\.kind = Descriptor & middle\.hit & middle\.fenced\[middle\.hit_way\] = c then$/  if !odd \& middle.kind = Descriptor \& middle.hit \& middle.fenced[middle.hit_way] = c then/'
+
+fault slice_pipeline no-s5-hold "every buffer entry is free or on exactly one hold list, in order" \
+  's/^  if !odd & old\.kind = Descriptor & old\.outcome = Hold & old\.context = c then$/  if false then/'
 
 fault slice_pipeline no-allocation-forward "S4 sees the fences differently from the contexts" \
   's/^  if ahead\.kind = Descriptor & ahead\.allocated then$/  if false then/'

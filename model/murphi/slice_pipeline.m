@@ -69,6 +69,7 @@ type
     head: entry_id;
     tail: entry_id;
     passed: 0..CONTEXTS - 1;
+    idle: 0..2;
   end;
 
   buffer_entry: record
@@ -207,25 +208,37 @@ begin
   return count;
 end;
 
--- A context is referenced while an op that found it is between its S2
--- lookup and its S5 buffer write, the lookup cycle included. The lookup of
--- the one set finds every busy context.
+-- A context is kept while S2 looks up its set, because the fenced ways are
+-- registered at the end of that cycle, and while a descriptor that hit its
+-- way is between the S3 compare and the S5 buffer write. The lookup of the
+-- one set finds every busy context. In even cycles S3 compares before this
+-- is read.
 function referenced(c: context_id): boolean;
 begin
+  -- Keep every context of the set looked up in S2
   if odd & young.kind = Descriptor & fence[c].busy then
     return true;
   end;
-  if middle.kind = Descriptor then
-    for w: way_id do
-      if middle.fenced[w] = c then
-        return true;
-      end;
-    end;
+
+  -- Count a hit on its way in S3 and a hold in S4
+  if middle.kind = Descriptor & middle.hit & middle.fenced[middle.hit_way] = c then
+    return true;
   end;
-  if old.kind = Descriptor & !odd & old.outcome = Hold & old.context = c then
+
+  -- Count a hold in S5
+  if !odd & old.kind = Descriptor & old.outcome = Hold & old.context = c then
     return true;
   end;
   return false;
+end;
+
+-- A descriptor of the microflow is in flight from issue until it is a
+-- verdict or its hold is written.
+function microflow_in_flight(m: microflow_id): boolean;
+begin
+  return (young.kind = Descriptor & young.microflow = m)
+         | (middle.kind = Descriptor & middle.microflow = m)
+         | (old.kind = Descriptor & old.microflow = m & old.outcome = Hold);
 end;
 
 -- Serve drained contexts round robin, starting after the last one served
@@ -351,7 +364,7 @@ begin
 end;
 
 -- S4 decides and writes the bank at the end of the odd cycle
-procedure stage_four(var op: operation; choice: boolean);
+procedure stage_four(var op: operation; choice: boolean; kept: boolean);
 var
   target: context_or_none;
   candidates: 0..WAYS;
@@ -366,9 +379,17 @@ begin
   op.wrote := false;
   op.allocated := false;
 
+  -- Check the fenced ways against the contexts
+  -- A descriptor that missed a context's way does not keep the context, so
+  -- the context may free while that way's fenced bit still sits in S4. The
+  -- bit then only keeps the way out of the victim choice.
   for w: way_id do
     if op.fenced[w] != fence_of_way(w) then
-      error "S4 sees the fences differently from the contexts";
+      if op.fenced[w] = CONTEXTS | fence_of_way(w) != CONTEXTS then
+        error "S4 sees the fences differently from the contexts";
+      elsif fence[op.fenced[w]].busy | (op.hit & op.hit_way = w) then
+        error "S4 sees the fences differently from the contexts";
+      end;
     end;
   end;
 
@@ -388,9 +409,10 @@ begin
     chosen := free_context();
     if op.scored & choice & chosen != CONTEXTS then
       fence[chosen].busy := true;
-      fence[chosen].drained := false;
+      fence[chosen].drained := kept;
       fence[chosen].way := op.hit_way;
       fence[chosen].passed := 0;
+      fence[chosen].idle := 0;
       op.allocated := true;
       op.outcome := Hold;
       op.context := chosen;
@@ -510,6 +532,7 @@ begin
   undefine fence[c].passed;
   undefine fence[c].drained;
   undefine fence[c].way;
+  undefine fence[c].idle;
 end;
 
 -- Initial state after initialization
@@ -535,6 +558,7 @@ begin
     undefine fence[c].head;
     undefine fence[c].tail;
     undefine fence[c].passed;
+    undefine fence[c].idle;
   end;
   for e: entry_id do
     buffer[e].free := true;
@@ -582,6 +606,13 @@ begin
   return unfenced = WAYS;
 end;
 
+-- A context reserved in S4 may start drained, when the slice's kept
+-- dequeue event already shows its recorded packet gone.
+function reserves(choice: boolean): boolean;
+begin
+  return choice & middle.hit & free_context() != CONTEXTS;
+end;
+
 function drain_valid(drain: 0..DRAIN_SETS): boolean;
 begin
   for c: context_id do
@@ -594,7 +625,8 @@ end;
 
 -- End of every cycle
 
-procedure finish_cycle(drain: 0..DRAIN_SETS; pop: boolean; freeing: array [context_id] of boolean);
+procedure finish_cycle(drain: 0..DRAIN_SETS; pop: boolean; freeing: array [context_id] of boolean;
+                       idle: array [context_id] of boolean);
 begin
   -- Dequeue events and hold timers drain contexts
   for c: context_id do
@@ -603,9 +635,16 @@ begin
     end;
   end;
 
+  -- Count cycles that a context stays idle
   for c: context_id do
     if freeing[c] then
       retire(c);
+    elsif fence[c].busy then
+      if !idle[c] then
+        fence[c].idle := 0;
+      elsif fence[c].idle < 2 then
+        fence[c].idle := fence[c].idle + 1;
+      end;
     end;
   end;
 
@@ -621,18 +660,28 @@ begin
   return fence[c].busy & fence[c].drained & isundefined(fence[c].head) & !referenced(c);
 end;
 
+-- A context is idle when drained with an empty list and nothing of its
+-- microflow in flight
+function context_idle(c: context_id): boolean;
+begin
+  return fence[c].busy & fence[c].drained & isundefined(fence[c].head)
+         & !microflow_in_flight(table[fence[c].way].tag);
+end;
+
 -- Odd cycle: S2, S4, S6 and the release read
 
-ruleset arrival: 0..ARRIVALS; drain: 0..DRAIN_SETS; pop: boolean; choice: boolean do
+ruleset arrival: 0..ARRIVALS; drain: 0..DRAIN_SETS; pop: boolean; choice: boolean; kept: boolean do
   rule "odd cycle"
     odd
     & (arrival != 0 -> (!input.valid & outstanding[(arrival - 1) / 2] < OUTSTANDING))
     & (pop -> output_fill > 0)
     & (choice -> choice_open())
+    & (kept -> reserves(choice))
     & drain_valid(drain)
   ==>
   var
     freeing: array [context_id] of boolean;
+    idle: array [context_id] of boolean;
     releasing: context_or_none;
     release_room: boolean;
     sent_microflow: microflow_id;
@@ -641,6 +690,7 @@ ruleset arrival: 0..ARRIVALS; drain: 0..DRAIN_SETS; pop: boolean; choice: boolea
     -- Decide from the state at the start of the cycle
     for c: context_id do
       freeing[c] := context_frees(c);
+      idle[c] := context_idle(c);
     end;
     releasing := releasing_context();
     release_room := releasing != CONTEXTS & output_fill + verdicts_in_flight() < OUTPUT;
@@ -660,7 +710,7 @@ ruleset arrival: 0..ARRIVALS; drain: 0..DRAIN_SETS; pop: boolean; choice: boolea
 
     -- Look up in S2 before S4 allocates
     stage_two(young);
-    stage_four(middle, choice);
+    stage_four(middle, choice, kept);
 
     -- Move every op on by one stage pair
     old := middle;
@@ -680,7 +730,7 @@ ruleset arrival: 0..ARRIVALS; drain: 0..DRAIN_SETS; pop: boolean; choice: boolea
       outstanding[input.microflow] := outstanding[input.microflow] + 1;
     end;
 
-    finish_cycle(drain, pop, freeing);
+    finish_cycle(drain, pop, freeing, idle);
   end;
 end;
 
@@ -694,15 +744,13 @@ ruleset drain: 0..DRAIN_SETS; pop: boolean do
   ==>
   var
     freeing: array [context_id] of boolean;
+    idle: array [context_id] of boolean;
     slots_used: 0..OUTPUT + 4;
     issue_allowed: boolean;
     sent_microflow: microflow_id;
     sent_order: order;
   begin
     -- Decide from the state at the start of the cycle
-    for c: context_id do
-      freeing[c] := context_frees(c);
-    end;
     slots_used := output_fill + verdicts_in_flight();
     issue_allowed := input.valid & slots_used < OUTPUT
                      & free_entries() > RESERVE + holds_in_flight();
@@ -716,6 +764,13 @@ ruleset drain: 0..DRAIN_SETS; pop: boolean do
       pass_over(CONTEXTS);
     end;
 
+    -- S3 overlays the op in S5 and compares, and its hit keeps the context
+    stage_three(middle, old);
+    for c: context_id do
+      freeing[c] := context_frees(c);
+      idle[c] := context_idle(c);
+    end;
+
     -- Release register to the output FIFO
     if release_register.valid then
       sent_microflow := release_register.microflow;
@@ -726,9 +781,8 @@ ruleset drain: 0..DRAIN_SETS; pop: boolean do
       emit(sent_microflow, sent_order);
     end;
 
-    -- S5 writes the hold, S3 overlays it
+    -- S5 writes the hold
     stage_five(old);
-    stage_three(middle, old);
     if old.kind = Descriptor & old.outcome = Verdict then
       trim_after_overlay(old);
     else
@@ -749,7 +803,7 @@ ruleset drain: 0..DRAIN_SETS; pop: boolean do
       undefine input.order;
     end;
 
-    finish_cycle(drain, pop, freeing);
+    finish_cycle(drain, pop, freeing, idle);
   end;
 end;
 
@@ -858,6 +912,15 @@ invariant "every descriptor waits in exactly one place"
     outstanding[m] = waiting_for(m)
   end;
 
+-- Free
+
+-- Another service flow that looks up the set in every issue slot must not
+-- keep a drained context busy.
+invariant "a drained context with an empty list and nothing of its microflow in flight frees within a cycle"
+  forall c: context_id do
+    fence[c].busy -> fence[c].idle <= 1
+  end;
+
 -- Progress
 
 liveness "every hold is released and every context frees"
@@ -893,3 +956,10 @@ cover "issue leaves the last verdict slot to a release"
 
 cover "every way fenced"
   forall w: way_id do fence_of_way(w) != CONTEXTS end;
+
+cover "a context starts drained"
+  !odd & old.kind = Descriptor & old.allocated & fence[old.context].drained;
+
+cover "a stale fenced bit reaches S4"
+  odd & middle.kind = Descriptor
+  & exists w: way_id do middle.fenced[w] != CONTEXTS & fence_of_way(w) = CONTEXTS end;

@@ -19,6 +19,8 @@ module qps_slice_fence #(
   input  logic [7:0]                      allocate_set,
   input  logic [1:0]                      allocate_way,
   input  logic [15:0]                     allocate_sequence,
+  input  logic                            descriptor_valid,
+  input  logic [1:0]                      descriptor_quadrant,
   input  logic                            append,
   input  logic [FENCE_CONTEXTS-1:0]       append_context,
   input  logic [6:0]                      append_entry,
@@ -64,6 +66,21 @@ module qps_slice_fence #(
   logic [6:0]                       first_ready_head;
   logic                             any_above;
   logic                             any_ready;
+  logic                             kept_clock;
+  logic                             kept_valid;
+  logic [10:0]                      kept_flow;
+  logic [15:0]                      kept_sequence;
+  logic                             latest_valid;
+  logic [10:0]                      latest_flow;
+  logic [15:0]                      latest_sequence;
+  logic                             latest_flow_match;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Serial order and a gap of two or three quadrants need only the high bit.
+  logic [15:0]                      latest_distance;
+  logic [1:0]                       latest_quadrant_gap;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                             latest_expired;
+  logic                             latest_shows_drain;
 
   // Reserve the lowest free context
   always_comb begin
@@ -172,9 +189,48 @@ module qps_slice_fence #(
     end
   end
 
-  // Drain on a dequeue event or timer expiry
+  // Keep the latest dequeue event
+  // A context reserved after its recorded packet's event has passed would
+  // otherwise wait for its timer, so a new context also checks the event
+  // kept here and the event of its own cycle.
+  assign latest_valid = dequeue_valid | kept_valid;
+  assign latest_flow = dequeue_valid ? dequeue_flow : kept_flow;
+  assign latest_sequence = dequeue_valid ? dequeue_sequence : kept_sequence;
+  assign latest_flow_match = latest_flow == allocate_flow;
+  assign latest_distance = latest_sequence - allocate_sequence;
+  assign latest_shows_drain = latest_valid & latest_flow_match & ~latest_distance[15];
+
+  // Drop a kept event that its flow has left two quadrants behind
+  // Its serial compare with a recorded sequence could otherwise wrap. Every
+  // low-latency descriptor of the flow passes S4, so none is missed.
+  assign latest_quadrant_gap = descriptor_quadrant - latest_sequence[15:14];
+  assign latest_expired = descriptor_valid & latest_flow_match & latest_quadrant_gap[1];
+
   always_ff @(posedge clock) begin
-    drained <= (drained | dequeue_match | timer_expired) & ~allocate_select;
+    if (reset) begin
+      kept_valid <= 1'b0;
+    end else begin
+      kept_valid <= latest_valid & ~latest_expired;
+    end
+  end
+
+  qps_clock_gate kept_gate (
+    .clock       (clock),
+    .enable      (dequeue_valid),
+    .test_enable (scan_enable),
+    .gated_clock (kept_clock)
+  );
+
+  always_ff @(posedge kept_clock) begin
+    kept_flow <= dequeue_flow;
+    kept_sequence <= dequeue_sequence;
+  end
+
+  // Drain on a dequeue event or timer expiry
+  // A new context starts drained when the latest event already shows its
+  // recorded packet gone.
+  always_ff @(posedge clock) begin
+    drained <= ((drained | dequeue_match | timer_expired) & ~allocate_select) | (latest_shows_drain ? allocate_select : '0);
   end
 
   // Count timer drains a cycle later

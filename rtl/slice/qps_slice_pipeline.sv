@@ -37,6 +37,8 @@ module qps_slice_pipeline #(
   output logic [7:0]                      allocate_set,
   output logic [1:0]                      allocate_way,
   output logic [15:0]                     allocate_sequence,
+  output logic                            descriptor_valid,
+  output logic [1:0]                      descriptor_quadrant,
   output logic                            hold_valid,
   output logic [FENCE_CONTEXTS-1:0]       hold_context,
   output logic [60:0]                     hold_data,
@@ -139,7 +141,6 @@ module qps_slice_pipeline #(
   logic [3:0][27:0]                s3_decay_carry;
   logic [63:0]                     s3_selected;
   logic [FENCE_CONTEXTS-1:0]       s3_hold_context;
-  logic [FENCE_CONTEXTS-1:0]       s3_potential;
   logic                            s3_potential_hold;
   /* verilator lint_off UNUSEDSIGNAL */
   // Serial order needs only the sign of each difference.
@@ -199,8 +200,9 @@ module qps_slice_pipeline #(
   logic                            victim_live;
   logic                            collision;
   logic                            unscored_update;
+  logic                            fenced_update;
   logic [3:0]                      write_ways;
-  logic                            keep_sequence;
+  logic                            mark_sequence;
   logic [15:0]                     score_field;
   logic [15:0]                     time_field;
   logic [15:0]                     sequence_field;
@@ -406,11 +408,9 @@ module qps_slice_pipeline #(
   always_comb begin
     s3_selected = '0;
     s3_hold_context = '0;
-    s3_potential = '0;
     for (int w = 0; w < 4; w++) begin
       if (s3_select[w]) s3_selected = s3_selected | s3_entry[w];
       if (s3_hit[w] & s3_fenced_now[w]) s3_hold_context = s3_hold_context | s3_context_now[w];
-      if (s3_descriptor) s3_potential = s3_potential | s3_context_now[w];
     end
   end
 
@@ -539,6 +539,8 @@ module qps_slice_pipeline #(
   assign allocate_set = s4_set;
   assign allocate_way = {s4_select[3] | s4_select[2], s4_select[3] | s4_select[1]};
   assign allocate_sequence = s4_selected[15:0];
+  assign descriptor_valid = s4_descriptor & s4_low_latency;
+  assign descriptor_quadrant = s4_sequence[15:14];
 
   // Add the charge
   assign score_total = {1'b0, decayed_hit} + {1'b0, s4_charge};
@@ -558,14 +560,19 @@ module qps_slice_pipeline #(
 
   // Choose the way to write
   assign unscored_update = s4_descriptor & ~s4_scored & s4_low_latency & s4_hit & ~s4_hit_fenced;
-  assign write_ways = (scored_hit | unscored_update | (s4_sweep & s4_clamp)) ? s4_select : (scored_miss ? victim : 4'b0000);
+  assign fenced_update = s4_descriptor & s4_low_latency & s4_hit_fenced;
+  assign write_ways = (scored_hit | unscored_update | fenced_update | (s4_sweep & s4_clamp)) ? s4_select : (scored_miss ? victim : 4'b0000);
 
   // Build the new entry
-  // A stale record or a new fence keeps the recorded sequence, every other write takes the descriptor's.
-  assign keep_sequence = sanction & (s4_stale | context_available);
-  assign score_field = ~s4_scored ? s4_selected[47:32] : (s4_hit ? new_score : s4_charge);
-  assign time_field = ~s4_scored ? s4_selected[31:16] : s4_now;
-  assign sequence_field = keep_sequence ? s4_selected[15:0] : s4_sequence;
+  // A stale sanction, a new fence or a hold writes the descriptor's sequence
+  // half the sequence space back, so that the microflow's later sanctions
+  // find it stale instead of waiting for an event that has passed or will
+  // not come. A hold leaves score and time alone. Every other write takes
+  // the descriptor's sequence as it is.
+  assign mark_sequence = (sanction & (s4_stale | context_available)) | fenced_update;
+  assign score_field = (~s4_scored | s4_hit_fenced) ? s4_selected[47:32] : (s4_hit ? new_score : s4_charge);
+  assign time_field = (~s4_scored | s4_hit_fenced) ? s4_selected[31:16] : s4_now;
+  assign sequence_field = {s4_sequence[15] ^ mark_sequence, s4_sequence[14:0]};
   assign write_data = s4_sweep ? {s4_selected[63:32], ~s4_now[15], s4_now[14:0], s4_selected[15:0]} : {1'b1, s4_tag, score_field, time_field, sequence_field};
 
   // Form the verdict
@@ -652,8 +659,8 @@ module qps_slice_pipeline #(
   end
 
   // Track holds in flight for context release
-  // A context must not free while a descriptor that may append to it is between lookup and the buffer write.
-  assign pending_holds = s3_potential | ((s4_descriptor & s4_hit_fenced) ? s4_hold_context : '0) | (s5_hold ? s5_hold_context : '0);
+  // A context must not free while a descriptor that hit its way is between the tag compare and the buffer write. The lookup cycle before is covered by the fence.
+  assign pending_holds = s3_hold_context | ((s4_descriptor & s4_hit_fenced) ? s4_hold_context : '0) | (s5_hold ? s5_hold_context : '0);
 
   // Count holds in flight for the buffer reserve
   // A descriptor counts from its lookup when its set has a fenced way or the fence being reserved, and exactly from S4 on.
