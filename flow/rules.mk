@@ -78,7 +78,7 @@ $(FLOW_STAMPS)/qps_slice.cts: $(FLOW_STAMPS)/qps_slice.place flow-stamps-always
 	$(call refresh_stamp,$< $(CTS_SCRIPTS),trunk build $(QPS_TRUNK_BUILD))
 
 $(FLOW_STAMPS)/qps_slice.grt: $(FLOW_STAMPS)/qps_slice.cts flow-stamps-always
-	$(call refresh_stamp,$< $(ROUTE_SCRIPTS))
+	$(call refresh_stamp,$< $(ROUTE_SCRIPTS),slew margin $(SLICE_GRT_SLEW_MARGIN))
 
 $(FLOW_STAMPS)/qps_slice.route: $(FLOW_STAMPS)/qps_slice.grt flow-stamps-always
 	$(call refresh_stamp,$< flow/scripts/timing_eco.tcl constraints/qps_slice.shift.sdc,$(SLICE_ROUTE_THREADS))
@@ -136,8 +136,14 @@ $(SLICE_RESULTS)/3_place.odb: $(FLOW_STAMPS)/qps_slice.place $(SLICE_RESULTS)/3_
 $(SLICE_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/qps_slice.cts $(SLICE_RESULTS)/3_place.odb
 	$(call flow_make,qps_slice) do-cts
 
+# Global route, with its repair of slew aimed below the limit
+# The routed wire of a long net can be slower than the global route's
+# estimate. A 91-pin select net of the input FIFO met the 320 ps limit at
+# global route and reached 341 ps routed, so the repair here keeps 20% in
+# hand. The stages before keep the flow's default.
+SLICE_GRT_SLEW_MARGIN ?= 20
 $(SLICE_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/qps_slice.grt $(SLICE_RESULTS)/4_cts.odb
-	$(call flow_make,qps_slice) do-5_1_grt
+	$(call flow_make,qps_slice) do-5_1_grt SLEW_MARGIN=$(SLICE_GRT_SLEW_MARGIN)
 
 # Detailed routing, then the timing ECO on the routed database
 # (timing_eco.tcl), then fill
