@@ -44,7 +44,7 @@ TOP_CTS_SCRIPTS = $(CTS_SCRIPTS) flow/scripts/clock_balance.tcl flow/scripts/clo
 ROUTE_SCRIPTS = flow/stages/route.mk flow/scripts/routing_layers.tcl flow/scripts/padding.tcl \
   flow/scripts/trunk_preroute.tcl flow/scripts/trunk_wire.tcl
 # The final report's hook runs at the top alone
-FINISH_SCRIPTS = flow/scripts/upper_layer_rc.tcl flow/scripts/supply_cleanup.tcl
+FINISH_SCRIPTS = flow/scripts/upper_layer_rc.tcl flow/scripts/supply_cleanup.tcl flow/scripts/slew_eco.tcl
 
 # Refresh a stamp only when the content of its inputs changes, so that a
 # stage reruns on a change of content and never on a change of date. A
@@ -84,7 +84,7 @@ $(FLOW_STAMPS)/qps_slice.route: $(FLOW_STAMPS)/qps_slice.grt flow-stamps-always
 	$(call refresh_stamp,$< flow/scripts/timing_eco.tcl constraints/qps_slice.shift.sdc,$(SLICE_ROUTE_THREADS))
 
 $(FLOW_STAMPS)/qps_slice.final: $(FLOW_STAMPS)/qps_slice.route flow-stamps-always
-	$(call refresh_stamp,$<)
+	$(call refresh_stamp,$< flow/scripts/slew_eco.tcl)
 
 $(FLOW_STAMPS)/qps_slice.views: $(FLOW_STAMPS)/qps_slice.final flow-stamps-always
 	$(call refresh_stamp,$< flow/scripts/views.tcl)
@@ -155,8 +155,9 @@ $(SLICE_RESULTS)/5_route.odb: $(FLOW_STAMPS)/qps_slice.route $(SLICE_RESULTS)/5_
 	$(call flow_make,qps_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco NUM_CORES=$(SLICE_ROUTE_THREADS)
 	$(call flow_make,qps_slice) do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Final stage, with the slew ECO (slew_eco.tcl) ahead of the final database
 $(SLICE_RESULTS)/6_final.odb: $(FLOW_STAMPS)/qps_slice.final $(SLICE_RESULTS)/5_route.odb
-	$(call flow_make,qps_slice) do-finish do-gds
+	$(call flow_make,qps_slice) do-finish do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/slew_eco.tcl
 
 # Slice views from the routed slice
 # Each corner's view is written in a session of its own, because with

@@ -7,3 +7,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Remove supply stripes that join nothing
 source [file join [file dirname [info script]] supply_cleanup.tcl]
+
+# Step the drivers of nets over their slew limit to faster flavors
+source [file join [file dirname [info script]] slew_eco.tcl]
