@@ -1,7 +1,7 @@
 Tavistock-QPS integration
 =========================
 
-``qps_top`` is a hard block of 423.665 x 283.177 um that you place once for each downstream MAC
+``qps_top`` is a hard block of 423.314 x 282.943 um that you place once for each downstream MAC
 pipe. Descriptors from the classifier enter at its west edge and verdicts leave for the queue
 manager at its east edge. The register port and both clocks enter at the north edge, and the scan
 ports at the south edge. Four copies of the hardened slice ``qps_slice`` stand two to a column at
@@ -9,18 +9,19 @@ the west and east edges, and the configuration and counter SRAMs stand in the sp
 columns. Signals are routed on M1 to M7, and M8 and M9 carry power.
 
 What you see at the ports and registers is described in Tavistock-QPS interface. Figures below
-come from the run each row or sentence names, with its run record: release 1.1
-(``release-1.1``, run record Release 1.1), whose layout is the build ``route-10`` (run record Route
-10), or an earlier run. Release 1.1 ends SIGNOFF PASS at both levels, with hold met at every port.
-The block is not signed off while the project's rule report fails on clock trunk wire off the trunk
-layers.
+come from the run each row or sentence names, with its run record: the build ``route-11`` (run
+record Route 11), which is the current layout, release 1.1 (``release-1.1``, run record Release
+1.1), whose layout is the build ``route-10`` of the RTL before the fence change, or an earlier run.
+``route-11`` ends SIGNOFF PASS at both levels, with hold met at every port (the tightest, ``in_desc[59]``, by 1.6 ps at the fast
+corner). The block is not signed off while the
+project's rule report fails on clock trunk wire off the trunk layers.
 
 Outline and placement
 ---------------------
 
 The block is built and checked at R0 only, and every edge, coordinate and track below is for R0.
 The origin is the lower-left corner of the die, and the core is inset by about 1.1 um on every
-side (421.092 x 280.530 um).
+side (421.146 x 280.530 um).
 
 .. list-table::
    :header-rows: 1
@@ -39,15 +40,15 @@ side (421.092 x 280.530 um).
      - R0
    * - ``u_slice2``
      - ``qps_slice``
-     - 321.624, 145.920
+     - 321.678, 145.920
      - MY
    * - ``u_slice3``
      - ``qps_slice``
-     - 321.624, 7.680
+     - 321.678, 7.680
      - MY
    * - ``u_config_lookup/u_sram/u_macro``
      - ``fakeram7_2048x39``
-     - 131.628, 58.128
+     - 131.597, 58.128
      - MY
    * - ``u_counters/u_sram/u_macro``
      - ``fakeram7_256x256``
@@ -177,15 +178,15 @@ of the slices' insertion. The delays below count from the block's clock pin.
      - 269.5 ps
      - ``release-1.1``, sign-off
    * - the clock pins of the four slices (4 buffers each)
-     - 198.9 to 207.3 ps
+     - 198.4 to 202.7 ps
      - not taken
-     - 134.6 to 141.6 ps at the buffers beside the pins
-     - ``route-10``, clock report of the routed top
+     - not taken
+     - ``route-11``, clock report of the routed top
    * - every ``clk_core`` register of the engine
-     - latest 515.5 ps, spread 70.3 ps
+     - latest 516.4 ps, spread 72.8 ps
      - not run
-     - latest 335.7 ps, spread 65.3 ps
-     - ``route-10``, flat timing
+     - latest 336.4 ps, spread 61.7 ps
+     - ``route-11``, flat timing
    * - the ``clk_reg`` port registers, mean
      - 81.3 ps
      - 61.2 ps
@@ -193,13 +194,13 @@ of the slices' insertion. The delays below count from the block's clock pin.
      - ``release-1.1``, sign-off
 
 Across the engine the registers stay within the specification's 590 ps of insertion at both
-corners, and within its 100 ps of skew (``route-10``).
+corners, and within its 100 ps of skew (``route-11``).
 
 The Liberty views give each clock pin a clock-tree path from the earliest to the latest clock
 latency of the top's registers and SRAMs and of each slice's clock pin plus the slice view's own
-path, without derates. For ``clk_core`` that is 389.4 to 471.1 ps at the slow corner, 295.5 to
-368.8 ps at the typical and 240.4 to 310.0 ps at the fast (rising edge), and for ``clk_reg`` 58.3
-to 64.7, 45.8 to 51.4 and 38.8 to 44.0 ps (``route-10``). The paths leave out the drive of your clock net and
+path, without derates. For ``clk_core`` that is 383.4 to 471.8 ps at the slow corner, 291.0 to
+369.2 ps at the typical and 237.6 to 310.9 ps at the fast (rising edge), and for ``clk_reg`` 56.6
+to 62.4, 44.3 to 49.3 and 37.5 to 42.0 ps (``route-11``). The paths leave out the drive of your clock net and
 the OCV derates, which the sign-off figures in the table above include.
 
 Port budgets
@@ -272,8 +273,8 @@ east edge, ``qm_dequeue_sequence[13]`` in with 7.7 ps and ``qm_verdict[0]`` out 
 the slow corner (``top-route-5``). In ``release-1.0`` every port path meets setup at sign-off,
 and every one meets hold except ``scan_in[1]``, which reaches the scan input of
 ``u_slice_access/access_valid[1]`` 4.51 ps early at the fast corner in both modes. Since ``route-7``
-the timing ECO mends that path, and in ``route-10`` every port path meets hold at sign-off (the
-top's worst hold slack is +2.3 ps at the fast corner).
+the timing ECO mends that path, and in ``route-11`` every port path meets hold at sign-off (the
+top's worst hold slack is +1.6 ps at the fast corner, from ``in_desc[59]``).
 
 Resets
 ------
@@ -478,24 +479,24 @@ flip-flops are left off the chains.
      - Whole chain
    * - 0
      - 1,119
-     - 1,122
-     - 5,607
+     - 1,129
+     - 5,635
    * - 1
      - 1,119
-     - 1,122
-     - 5,607
+     - 1,129
+     - 5,635
    * - 2
      - 1,119
-     - 1,122
-     - 5,607
+     - 1,129
+     - 5,635
    * - 3
      - 1,122
-     - 1,121
-     - 5,606
+     - 1,128
+     - 5,634
 
 Shift with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns in phase. The chain check
 on the routed databases counted these lengths, and a pattern shifted through every chain of both
-final netlists (``top-route-5``).
+final netlists (``route-11``).
 
 Corners and modes
 -----------------
@@ -559,7 +560,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every level to its views and copies them to ``build/handoff/LEVEL``. Its
-rules are in ``flow/rules.mk``, and the views below come from ``release-1.1``.
+rules are in ``flow/rules.mk``, and the views below come from ``route-11``.
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +654,7 @@ The slice also has two earlier abstracts, used while the slice was still being b
      - the top's clock tree, routing and threshold-voltage repair with ``TOP_TREE_VIEWS=grt``
        (``top-route-4``, ``top-route-5``)
 
-Checks of the views' databases (``release-1.1``):
+Checks of the views' databases (``route-11``):
 
 .. list-table::
    :header-rows: 1
@@ -664,18 +665,18 @@ Checks of the views' databases (``release-1.1``):
    * - sign-off rule check of the routing, LVS
      - 0 violations, no short
      - 0 violations, no short
-   * - DRC markers in rules that stock blocks keep clean
-     - 0
-     - 0
+   * - sign-off DRC
+     - passes
+     - passes
    * - sign-off setup and hold
-     - +4.46 ps and +2.56 ps
-     - +3.65 ps and +2.33 ps
+     - +11.78 ps and +3.19 ps
+     - +49.30 ps and +1.56 ps
    * - gatesim
-     - passes, 22 of 22 runs
+     - passes, 24 of 24 runs
      - passes, 24 of 24 runs
    * - rule report, clock trunks
-     - 2,025 trunk wires (596.04 of 3,741.35 um) off M5 and M6
-     - 1,424 trunk wires (428.20 of 6,654.80 um) off M6 and M7
+     - 2,097 trunk wires (610.37 of 3,964.48 um) off M5 and M6
+     - 1,397 trunk wires (394.84 of 6,143.74 um) off M6 and M7
 
 Slice abstracts against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -689,21 +689,21 @@ output, so a chain inverts once for each flip-flop on it.
      - Top segment
      - Whole top chain
    * - 0
-     - 1,122
+     - 1,129
      - 1,119
-     - 5,607
+     - 5,635
    * - 1
-     - 1,122
+     - 1,129
      - 1,119
-     - 5,607
+     - 5,635
    * - 2
-     - 1,122
+     - 1,129
      - 1,119
-     - 5,607
+     - 5,635
    * - 3
-     - 1,121
+     - 1,128
      - 1,122 (89 ``clk_reg`` flip-flops, the lockup latch, then ``clk_core``)
-     - 5,606
+     - 5,634
 
 A chain never ends on a synchronizer's first stage. The tester holds ``scan_en`` and ``test_mode``
 at 1 for the whole shift, with both clocks at 10 ns.

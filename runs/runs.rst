@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for both levels in
-``route-10``; the tool writes it.
+``route-11``; the tool writes it.
 
 .. list-table::
    :header-rows: 1
@@ -355,3 +355,16 @@ Runs
        slice J: routing, DRC, LVS, slack and clock checks pass; top I:
        routing, LVS, slack and clock checks pass, DRC stopped unfinished
      - 30,836 (I) and 30,997 (J) slice cells
+   * - ``route-11``
+     - e7c45b1, three attempts in one build folder that started empty; separate stage, sign-off,
+       check and hand-off targets
+     - both levels to GDS with the timing and slew ECOs, views, sign-off runs with ``--record``,
+       routed checks, hand-off views with the SDC check: SIGNOFF PASS qps_slice and qps_top;
+       rule report fails on trunk wire alone (slice 610.37 um, top 394.84 um)
+     - slice +11.8 ps, top +49.3 ps (sign-off, func, SS)
+     - 0
+     - slice +3.2 ps, top +1.6 ps (sign-off, FF)
+     - 0 (global route)
+     - 0 after iterations 7 (slice) and 5 (top); sign-off's rule check 0
+     - slice 4,492 um2 of cells in a 12,830 um2 core, top 3,635 um2 of cells and the macros
+       in a 118,144 um2 core
