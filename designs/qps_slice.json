@@ -12,7 +12,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=table", "+test=loop", "+test=fence", "+test=timer", "+test=reserve", "+test=aging", "+test=registers", "+test=starvation", "+test=places", "+test=forward", "+test=busy_set"]
+    "plusargs": ["+test=workload", "+test=table", "+test=loop", "+test=fence", "+test=timer", "+test=reserve", "+test=aging", "+test=registers", "+test=starvation", "+test=places", "+test=forward", "+test=busy_set +then=stale_mark"]
   },
   "spec": "doc/specification.rst",
   "model": "model/qps_model_pkg.sv",

@@ -258,16 +258,15 @@ on it.
      - serious
      - A sanction that opens a fence or is redirected as stale, and every held low-latency
        descriptor, write the descriptor's own sequence with bit 15 inverted, so the mark moves with
-       the microflow. A microflow idle for 2^15 numbers of its service flow still wraps, as any
-       recorded sequence does, which the specification states.
+       the microflow. Replaced by the mark bit of row C7, which does not wrap.
      - Fence message model check. Slice ``test=fence`` (held mark) and top ``test=passed_event``.
    * - E2
      - The kept event was dropped by any descriptor of its service flow, including a classic one
        whose sequence field is not defined, and the interface did not say whether an event dropped
        in the cycle of a reservation still counts.
      - minor
-     - Only a low-latency descriptor drops it, and the drop takes effect from the next cycle. The
-       interface row says so.
+     - Only a low-latency descriptor drops it, and the drop takes effect from the next cycle.
+       Replaced: the kept event is gone (section In-flight count review).
      - Fence message model check.
    * - E3
      - The sentence "the entry's sequence is written only when the packet goes to the low-latency
@@ -279,7 +278,8 @@ on it.
      - The kept event adds 28 flip-flops, so the scan chain lengths of the Test section no longer
        hold.
      - minor
-     - The chain lengths are measured again on the new build and restated.
+     - The chain lengths are measured again on each new build and restated. The kept event's
+       flip-flops are gone, and the count's are in the chains.
      - Scan chain check in CI.
    * - E5
      - The model section did not say which model carries the mark, the kept event and the new free
@@ -293,9 +293,9 @@ on it.
        the latest event of each of the slice's 512 service flows would take 512 words of 16 bits,
        which the frozen outline cannot hold.
      - minor
-     - Left. A queue delay above the threshold normally means the service flow still has
-       low-latency packets queued, whose events drain the context. Stated in the specification.
-     - None.
+     - Replaced: the kept event is gone, and the count of low-latency verdicts in flight drains
+       such a context once the slice has nothing in flight. The case itself stays open as row C1.
+     - Top ``test=passed_event``.
    * - E7
      - A drained context with an empty list never freed while another service flow's descriptors,
        looking up the same set in every issue slot, counted as its holds in flight from S3 whether
@@ -304,6 +304,106 @@ on it.
      - Only a hit on the context's way counts from S3, so the context frees in the cycle after its
        last release.
      - Slice pipeline model check. Slice ``test=busy_set``.
+
+In-flight count review
+----------------------
+
+A context reserved after its recorded packet's event still waited for its timer when another
+service flow's event had come in between, because the slice kept one event, and that kept event
+could belong to an earlier numbering of its service flow and drain a context whose recorded packet
+was still queued. A mark written by stale redirects also read as a recorded sequence once its
+service flow had numbered far enough on or afresh. The change (Redirect fence step 2, the
+paragraphs after step 7 and the first and third conditions, the flow-table rows and the entry
+format) drops the kept event, compares the event of the reservation cycle with the new context,
+adds the count of low-latency verdicts in flight with its two epochs, and gives the entry a mark
+bit. It was reviewed twice against the requirements by working concrete cases through it at the
+slice's ports in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - C1
+     - The count reaches zero only when the slice has no low-latency packet in flight. With another
+       service flow's packets each held 3,000 cycles in the queue manager, a context reserved 49
+       cycles after its recorded packet's event waited for its timer, and with 160 descriptors of
+       the microflow held the slice took nothing for 3,007 cycles, until those packets had left.
+     - serious
+     - Left. Knowing the latest event of each of the slice's 512 service flows takes 8,192 bits. The
+       slice's five SRAMs are full, the requirements fix the engine at 22 SRAMs, and in flip-flops
+       the table would take the slice past its cell limit and its utilization target. A stop now
+       ends when the slice's packets in flight have left, instead of at the hold timer.
+     - None at the ports. Top ``test=passed_event`` (case c, another service flow's packet passed
+       and dequeued between the event and the sanction) covers the report's input.
+   * - C2
+     - One lost event held the count above zero until the slice sent nothing to the low-latency
+       queue for twice ``HOLD_LIMIT``, which never happens under steady traffic. The count in two
+       epochs that replaced that rule does no better: an event carries no epoch, so newer packets'
+       events take the place of the lost one in the older part, and that place moves on into the
+       newer part at each epoch end.
+     - serious
+     - Left. A lost event is dropped at the end of the first epoch in which the slice sends no
+       verdict to the low-latency queue, as the specification states. Dropping it under traffic
+       needs an epoch in the verdict and the event, which the queue-manager ports do not carry.
+     - None at the ports.
+   * - C3
+     - The rule that cleared the count after twice ``HOLD_LIMIT`` without a verdict dropped
+       verdicts that had waited 2,540 cycles at the top for ``qm_verdict_ready``, and a later event
+       then took the count to zero early.
+     - serious
+     - That rule is gone. The first condition on the traffic now bounds the time from the verdict
+       in S5 to its event, waits at the top included, which the hold timer needed too, because a
+       context's timer starts after its recorded packet's verdict has left S5.
+     - Fence message model check.
+   * - C4
+     - After a core reset, events of verdicts taken before it bring the new count to zero early.
+     - serious
+     - Left to the system: the integration notes (Resets) and the ``qm_dequeue_valid`` row ask
+       that the queue manager's low-latency queues are reset with the core, or that those events
+       are dropped. No port tells the queue manager of the reset.
+     - None.
+   * - C5
+     - With events lost, a count of 21 bits wraps after 2^21 verdicts and drains every context.
+     - serious
+     - Each part saturates and then takes neither verdicts nor events until it is dropped. The
+       parts are 16 bits wide, so that the slice's starting utilization stays within its target.
+     - None in the bench (2^16 verdicts without their events take over 130,000 cycles).
+   * - C6
+     - Row E6, the README and the ``qm_dequeue_valid`` row still described the kept event, and the
+       change of the entry format had no row.
+     - minor
+     - Restated, and row C8 added.
+     - None needed.
+   * - C7
+     - Stale redirects from 0x8006 to 0xC004 left the mark 0x4004. When the microflow numbered on
+       from 0x8005, the mark read as a recorded sequence and a fence waited for an event that no
+       packet would send.
+     - serious
+     - The entry has a mark bit. A stale sanction, a new fence and a hold set it, a packet sent to
+       the low-latency queue clears it, and a marked entry is stale whatever its sequence. A
+       recorded sequence of a sent packet can still wrap or meet a fresh numbering, and its fence
+       then waits for an event of its service flow or for the count.
+     - Slice ``test=busy_set,then=stale_mark``.
+   * - C9
+     - A service flow that numbered afresh from 0, with its packet 0 still queued, had a context on
+       0 start drained on the kept event of its earlier numbering, and released 21 cycles after
+       the sanction.
+     - serious
+     - The kept event is gone. A context starts drained only on the event of its reservation cycle
+       or on a count of zero, and the count cannot reach zero while packet 0 is queued.
+     - Top ``test=passed_event,then=renumber``.
+   * - C8
+     - The mark bit takes a bit of the tag, so two microflows of one set share a tag twice as
+       often: one compare in 16,384 against a valid way instead of one in 32,768.
+     - minor
+     - Accepted. A shared entry merges the two microflows' scores, as it did before at half the
+       rate.
+     - None needed.
 
 Clock trunk review
 ------------------

@@ -61,8 +61,11 @@ Top ports
      - in
      - east
      - ``clk_core``
-     - a low-latency packet left the queue manager; no ready, one per cycle at most; never sent for
-       a classic dequeue
+     - a low-latency packet left the queue manager; no ready, one per cycle at most; one for each
+       verdict to the low-latency queue taken since the last core reset, and none for a classic
+       dequeue or for a verdict taken before that reset; it arrives within ``HOLD_LIMIT`` - 1 time
+       units of the verdict's S5 cycle, any wait on ``qm_verdict_ready`` included, or is lost, which
+       only delays releases (Tavistock-QPS specification, Redirect fence)
    * - ``qm_dequeue_flow[10:0]``
      - in
      - east
@@ -246,7 +249,7 @@ These are reached through the top at 0x4000 + 0x1000 x k, and at the slice's acc
    * - 0x805
      - ``STALE_REDIRECTS``
      - read
-     - [15:0] sanctions redirected at once on a stale sequence, saturating
+     - [15:0] sanctions redirected at once on a marked entry or a stale sequence, saturating
      - 0
    * - 0x806
      - ``RESERVE_STALLS``
@@ -255,7 +258,8 @@ These are reached through the top at 0x4000 + 0x1000 x k, and at the slice's acc
      - 0
 
 Writes to ``TABLE`` and to read-only registers are acknowledged and ignored. A ``HOLD_LIMIT`` of 0
-drains a context at the next time unit.
+drains a context at the next time unit, and ends an epoch of the count of low-latency verdicts in
+flight at every time unit.
 
 Where requests meet
 -------------------
@@ -282,12 +286,14 @@ Where requests meet
      - A table read is an operation of the slice pipeline. It returns the entry as left by every
        operation issued to the slice before it, and by none issued after it.
    * - Dequeue event and fence allocation in the same cycle
-     - A context reserved in S4 starts drained when the slice's latest event, counting the one
-       compared in that cycle, belongs to its service flow and is at or after its recorded
-       sequence, and it is matched against every event compared after the reservation. The latest
-       event still counts when a low-latency descriptor of its service flow drops it in the same
-       cycle. An earlier event of its service flow that another service flow's event has followed
-       is not seen, and the context then waits for a later event or its timer.
+     - A context reserved in S4 starts drained when the event compared in that cycle belongs to its
+       service flow and is at or after its recorded sequence, or when the slice's count of
+       low-latency verdicts in flight is zero at the start of that cycle. It is matched against
+       every event compared after the reservation, and it drains in the first cycle that starts
+       with the count at zero.
+   * - Dequeue event and a verdict to the low-latency queue in the same cycle
+     - The count of low-latency verdicts in flight takes both, so it is unchanged. An event that
+       finds the count at zero is dropped from it, even when a verdict adds one in the same cycle.
    * - Dequeue event and release of the last held descriptor
      - A context that is already drained ignores further events. It frees when its list is empty
        and no hold is in flight.

@@ -107,7 +107,7 @@ Fields are listed most significant first.
    * - Configuration word, 39 bits
      - protection enable 1, latency threshold 10, aging rate 12, critical score 16
    * - Flow-table entry, 64 bits
-     - valid 1, tag 15, score 16, last-update time 16, last low-latency sequence 16
+     - valid 1, tag 14, mark 1, score 16, last-update time 16, last low-latency sequence 16
    * - Counter word, 256 bits
      - eight service flows, each a 16-bit collision count (upper) and a 16-bit sanction count
        (lower), service flow ``8*word + lane`` in lane ``lane``, lane 0 least significant
@@ -162,11 +162,11 @@ Hash
 ~~~~
 
 The slice hashes the service flow and the digest with its own salt (register ``SALT``) into an 8-bit
-set index and a 15-bit tag::
+set index and a 14-bit tag::
 
    m   = digest ^ salt ^ {sf[10:0], sf[10:0], sf[10:1]}
    set = m[7:0] ^ m[31:24]
-   tag = m[22:8] ^ {6'b0, m[31:23]}
+   tag = m[21:8] ^ {4'b0, m[31:22]}
 
 Changing ``SALT`` while entries are valid leaves them under their old set and tag. Write it only
 while no traffic runs, or accept that the old entries age out.
@@ -189,22 +189,22 @@ A scored descriptor is handled as follows.
      - Entry
    * - hit on a fenced way
      - held in that context's list
-     - score and time unchanged, sequence = descriptor's with bit 15 inverted
+     - score and time unchanged, mark set, sequence = descriptor's
    * - hit, no sanction
      - low latency, passed
-     - new score, time = stamp, sequence = descriptor's
-   * - hit, sanction, (descriptor sequence - entry sequence) mod 2^16 >= 2^15
+     - new score, time = stamp, mark clear, sequence = descriptor's
+   * - hit, sanction, entry marked or (descriptor sequence - entry sequence) mod 2^16 >= 2^15
      - classic, sanctioned, at once
-     - new score, time = stamp, sequence = descriptor's with bit 15 inverted
+     - new score, time = stamp, mark set, sequence = descriptor's
    * - hit, sanction, a context free
      - held as the first descriptor of a new context
-     - new score, time = stamp, sequence = descriptor's with bit 15 inverted
+     - new score, time = stamp, mark set, sequence = descriptor's
    * - hit, sanction, no context free
      - low latency, sanctioned
-     - new score, time = stamp, sequence = descriptor's
+     - new score, time = stamp, mark clear, sequence = descriptor's
    * - miss, a way that is not fenced
      - low latency, passed
-     - new entry: score = charge, time = stamp, sequence = descriptor's
+     - new entry: score = charge, time = stamp, mark clear, sequence = descriptor's
    * - miss, all four ways fenced
      - low latency, passed (untracked)
      - none written
@@ -214,17 +214,18 @@ sanction on it could not know whether the microflow still has packets in the low
 descriptor therefore goes to the low-latency queue and its sequence is recorded, so that a later
 fence has a packet to wait for.
 
-The entry takes the descriptor's sequence as it is only when the packet goes to the low-latency
-queue. A stale sequence, half the sequence space or more behind the descriptor's, means that the
-recorded packet left long ago, so a sanctioned descriptor in that case is redirected at once instead
-of waiting for a dequeue event that will not come.
+The mark is clear only when the entry's sequence is that of a packet sent to the low-latency
+queue. A marked entry, or a sequence half the sequence space or more behind the descriptor's, means
+that the microflow has no packet left in the low-latency queue that a fence would wait for, so a
+sanctioned descriptor in that case is redirected at once instead of waiting for a dequeue event that
+will not come.
 
 A sanction that opens a fence or is redirected as stale, and every low-latency descriptor held by a
-fence, writes the descriptor's sequence with bit 15 inverted, half the sequence space behind it.
-When the fence frees, its dequeue event or its timer has shown that the recorded packet left, so
-every later sanction of the microflow finds the sequence stale and is redirected at once, and each
-such redirect moves the mark along with the microflow's sequence. The next low-latency packet of
-the microflow writes its own sequence again. A ``TABLE`` read shows the inverted bit.
+fence, sets the mark. When the fence frees, a dequeue event, the count of low-latency verdicts in
+flight or the timer has shown that the recorded packet left, so every later sanction of the
+microflow finds the entry marked and is redirected at once. The next low-latency packet of the
+microflow that is sent clears the mark. A ``TABLE`` read shows the mark. A sweep leaves the mark
+and the sequence as they are.
 
 A miss takes the lowest invalid way first, then the way with the least decayed score (the lowest
 way on a tie), and never a fenced way. All four decayed scores use the incoming descriptor's aging
@@ -303,12 +304,10 @@ its holds that are still between lookup and the buffer write. The next pointers 
    descriptor of the microflow are written to the list instead of being sent.
 2. Each dequeue event is compared with every busy context in one cycle. A context drains when the
    event's service flow equals its own and the event's sequence is at or after the recorded one.
-   The slice also keeps its latest dequeue event, and a context reserved in S4 starts drained when
-   the latest event, counting the one compared in that cycle, would drain it. The kept event is
-   dropped when a low-latency descriptor of its service flow reaches S4 with bits [15:14] of its
-   sequence two or three quadrants ahead of the event's, so that a kept event never lies half the
-   sequence space behind a recorded sequence. A drop takes effect from the next cycle, so an event
-   still counts for a context reserved in the cycle of its drop.
+   The event of the cycle in which a context is reserved in S4 is compared with the new context
+   too, which then starts drained. The slice also counts its low-latency verdicts in flight, and
+   in each cycle that starts with that count at zero every busy context drains and a context
+   reserved in S4 starts drained.
 3. A drained context releases its list in order, as classic verdicts with cause released, one per
    two cycles in all (the buffer is read at the end of odd cycles). Drained contexts are served
    round robin, starting after the one served last, so a microflow that keeps sending cannot
@@ -317,7 +316,8 @@ its holds that are still between lookup and the buffer write. The next pointers 
    ``TIMER`` bit and increments ``TIMER_DRAINS``. A timer already at or above a lowered
    ``HOLD_LIMIT`` drains its context at the next time unit. The timer counts time-unit increments
    from the allocation, so the drain comes between ``HOLD_LIMIT`` - 1 and ``HOLD_LIMIT`` units after the
-   sanction. This recovers from a lost dequeue event.
+   sanction. This recovers from a lost dequeue event. A context that an event or the count of
+   step 2 drains in the cycle of its expiry is not counted.
 5. A sanction with no free context is not redirected and increments ``UNFENCED_SANCTIONS``.
 6. A context frees only when it is drained, its list is empty and none of its holds is still in
    flight. A hold is in flight from a hit on the context's way in S3 until its buffer write in S5,
@@ -331,28 +331,56 @@ its holds that are still between lookup and the buffer write. The next pointers 
    S5. Dequeue matching and releases go on, sweeps and table reads still issue, and
    ``RESERVE_STALLS`` counts the cycles in which a descriptor waited.
 
+A verdict to the low-latency queue adds one to the count at the end of its S5 cycle, and each
+dequeue event takes one away at the end of the cycle in which it is compared (an event that finds
+the count at zero leaves it there). At zero every packet that the slice has sent to the
+low-latency queue has left, whichever events showed it, so every recorded packet has left. A
+context whose recorded packet has left therefore waits only for events still to come: a later
+event of its own service flow, or the events of the slice's other low-latency packets in flight.
+
+The count is kept in two parts, one for each of the two latest epochs of ``HOLD_LIMIT`` time units.
+A verdict adds to the newer part, and an event takes one from the older part while it is above
+zero, else from the newer part. An epoch ends at every ``HOLD_LIMIT``-th time-unit increment (its
+timer restarts at each end, and a timer at or above a lowered ``HOLD_LIMIT`` ends the epoch at the
+next increment). At the end of each epoch, every packet that was counted in the older part has had
+its event under the first condition below, so whatever remains there stands for lost events and is
+dropped, and the newer part becomes the older. Each part has 16 bits. A part that reaches 2^16 - 1, which
+only lost events or more than 65,534 low-latency packets of one slice in flight can cause, takes
+neither verdicts nor events until it is dropped, because one taken from a saturated count could
+reach zero while packets are still in flight.
+
+An event carries no epoch, so the events of newer packets can take the places that lost events
+left in the older part, and those places then move on into the newer part. A lost event is
+therefore dropped only at the end of the first epoch in which the slice sends no verdict to the
+low-latency queue. Under steady low-latency traffic it holds the count above zero, and contexts
+then drain by their own events and timers only.
+
 Step 7 replaces a forced drain of the plan, which released a flow as soon as the buffer reached its
 reserve even though its low-latency packets had not yet left. Requirements allow a release only
-after the dequeue events show the drain, so the slice waits instead. The wait is bounded by the
-hold timer. While it lasts, descriptors for this slice wait at the dispatch bus and descriptors
-for the other slices wait behind them. A context whose recorded packet's event arrived before the
-context was reserved drains at once when that event is still the slice's latest, as step 2
-describes. When another service flow's event has reached the slice since, the context waits for a
-later event of its own service flow or for its timer. A queue delay above the threshold normally
-means that the service flow still has low-latency packets queued, and their events drain the
-context.
+after the dequeue events show the drain, so the slice waits instead. While descriptor issue is
+stopped the slice sends nothing new to the low-latency queue, so the count reaches zero once the
+low-latency packets already sent have left, and every context drains then. A stop therefore lasts
+at most as long as those packets take to leave the queue manager, or, when an event is lost, until
+the end of the first whole epoch after the stop began or until the hold timer expires. While it
+lasts, descriptors for this slice wait at the dispatch bus and descriptors for the other slices
+wait behind them.
 
 Order holds under three conditions on the traffic, which the queue manager and its configuration
 must meet.
 
-- ``HOLD_LIMIT`` is longer than the longest wait in any low-latency queue. A timer that expires
-  while a held microflow's packet is still queued would release its later packets ahead of it, so
-  a lost dequeue event only delays the release when this holds.
+- ``HOLD_LIMIT`` - 1 time units is longer than the longest time from a verdict to the low-latency
+  queue in S5 to the arrival of its packet's dequeue event at the slice. This includes any wait
+  for ``qm_verdict_ready`` at the top as well as the wait in the queue. A timer that expires while
+  a held microflow's packet is still on its way would release its later packets ahead of it, and
+  an epoch that ends then would take that packet out of the count, so a lost dequeue event only
+  delays the release when this holds.
 - A service flow numbers fewer than 2^15 low-latency descriptors while one of its low-latency
   packets or dequeue events is still in flight (about 1.6 ms at 20 million packets per second).
-  The stale-sequence rule and the event match read sequences in that window.
-- Dequeue events report low-latency dequeues only. An event for a classic dequeue would drain
-  another microflow's context early.
+  The stale-sequence rule and the event match read sequences in that window. A service flow also
+  numbers afresh only while none of its low-latency packets or dequeue events is in flight.
+- Dequeue events report low-latency dequeues only, one for each verdict to the low-latency queue
+  that the engine has sent since its reset. An event for a classic dequeue, or a second event for
+  one packet, would drain a context early, through the event match or through the count.
 
 The fence orders a microflow's step into the classic queue, not its return. A microflow whose fence
 has freed and that is no longer sanctioned goes back to the low-latency queue, and its next packet
@@ -360,10 +388,12 @@ can leave before its released packets that still wait in the classic queue. Prev
 need classic dequeue events, which the queue manager does not send.
 
 A microflow that is sanctioned again after its fence has freed, with no low-latency packet in
-between, finds the sequence that its fence marked and is redirected at once as stale. Its earlier
-packets in the classic queue are ahead of it, so order is kept. A microflow that stays idle while
-its service flow numbers 2^15 or more descriptors sees its mark wrap, as any recorded sequence
-does, and a fence opened then waits for a later event of its service flow or for its timer.
+between, finds its entry marked and is redirected at once as stale, however its service flow has
+numbered since. Its earlier packets in the classic queue are ahead of it, so order is kept. A
+recorded sequence of a packet that was sent can still wrap, when the microflow stays idle while its
+service flow numbers 2^15 or more descriptors, or when the service flow numbers afresh. The fence
+opened then holds the microflow until a later event of its service flow at or after the recorded
+sequence, or until the count reaches zero.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -712,7 +742,7 @@ Model checks
 ------------
 
 Two Murphi models check the fence before and alongside the RTL. ``make model`` runs them with
-Rumur, outside CI, and also runs 27 broken copies of them, each of which must fail with its own
+Rumur, outside CI, and also runs 31 broken copies of them, each of which must fail with its own
 error.
 
 .. list-table::
@@ -723,17 +753,21 @@ error.
      - What it checks
    * - fence and queue manager (``fence_messages.m``)
      - one service flow, three microflows, six descriptors, two contexts, four buffer entries with a
-       reserve of three, sequences modulo 8 (half the space is 4, a quadrant 2), two dequeue
-       events in flight and the kept event
+       reserve of three, sequences modulo 8 (half the space is 4), two dequeue events in flight,
+       the two parts of the count of low-latency verdicts in flight, and one low-latency packet of
+       another service flow
      - ownership of every buffer entry and held descriptor, released data, the order in which
        packets leave the queue manager, that every descriptor is eventually sent and every
-       context freed, that no context waits for an event that the slice keeps, and that no fence
-       opens for a microflow whose last fence has drained while its mark still holds
+       context freed, that the count equals the packets in flight and the lost places not yet
+       dropped, that no context waits for an event compared in or after the cycle of its
+       reservation, that no context waits while nothing is in flight and no place is lost, and that
+       no fence opens for a microflow whose last fence has drained with no low-latency packet since
    * - slice pipeline (``slice_pipeline.m``)
      - one set of two ways, three microflows, two contexts, five buffer entries with a reserve of
        three, output FIFO of four
      - the pipeline cycle by cycle with the S4-to-S3 overlay, the forwarded context reservation,
-       holds in flight, the reserve, releases on odd cycles, dequeue events in any cycle and
+       holds in flight, the reserve, releases on odd cycles, drains by dequeue events, the empty
+       count or timers in any cycle and
        contexts that start drained: one verdict per descriptor, order per microflow, no leaked or
        doubly used entry, no hold that finds the buffer empty, no starvation of a drained context,
        and no drained context with an empty list that stays busy for more than one cycle while
@@ -747,32 +781,48 @@ error.
      - Rules fired
      - Run time, two threads
    * - fence and queue manager
-     - 3,513,431
-     - 13,143,526
-     - 102 s
+     - 4,926,779
+     - 21,301,668
+     - 197 s
    * - slice pipeline
      - 427,165
      - 2,133,972
-     - 56 s
+     - 59 s
 
-The broken copies take about four more minutes, so the whole of ``make model`` takes about seven.
+The broken copies run on one thread, so that each reports the same error on every run. They take
+about eight more minutes, so the whole of ``make model`` takes about twelve.
 
 The message model abstracts scoring into a free choice of sanction and keeps scored descriptors
-only. Another service flow appears only as a dequeue event that replaces the kept one. The
-pipeline model leaves out sweep steps and table reads, has a one-entry input FIFO, and reduces
-scores, sequences, events and timers to free choices of sanction, victim, drain and a drained
-start. It carries no sequences, so the mark that a held descriptor writes is checked in the message
-model only.
+only. Another service flow appears only as one low-latency packet in flight at a time, which moves
+the count and whose event is compared as it leaves. A verdict to the low-latency queue joins the
+count when it is decided, because its S5 cycle comes before the S4 of the next operation. A
+reservation can meet a dequeue event in its own cycle. At most one lost event is counted at a time.
+Epochs end only while no low-latency packet is in flight, so the model does not check that an epoch
+end drops no place of a packet still in flight. That rests on the first condition on the traffic.
+The service flow numbers afresh at most once, when nothing of it is left but its table entries and
+at most two descriptors are still to come. Only differences of sequences are read, so the model
+shifts every stored sequence instead. Numbering afresh at any time, or epochs that end at any time,
+made the model run past five minutes. The pipeline model leaves out sweep steps and table reads,
+has a one-entry input FIFO, and reduces scores, sequences, marks, events, the count and timers to
+free choices of sanction, victim, drain and a drained start. The marks are therefore checked in the
+message model only.
 
-The check against a needless fence applies while the microflow's last low-latency descriptor lies
-less than half the sequence space behind, because a longer idle period wraps the mark, as Redirect
-fence states. Two broken copies show why both marks and the drop are needed. With only the
-sanction marking the entry, a descriptor held after the sanction leaves the mark at the sanction's
-sequence, so a later sanction at least half the sequence space after the first one, but less than
-that after the held descriptor, finds the mark current and opens a fence with nothing to wait for.
-A copy that never drops the kept event fails on order, because an event kept from long before reads
-as at or after a newer recorded sequence and the new context releases while its recorded packet is
-still queued.
+The check against a needless fence holds however the service flow numbers, because the mark is a
+bit of its own. A copy that never marks the entry opens such a fence. A copy in which a sent packet
+leaves the mark set redirects the microflow's next sanction at once while its packet is still
+queued, and fails on order. The mark that a held descriptor sets changes nothing in the model,
+because the sanction has already marked the entry and nothing clears the mark while the fence is
+busy.
+
+Seven broken copies cover the count and the numbering. A count that events do not decrement, one
+that takes a verdict only when the verdict reaches the queue manager, and an epoch that ends with a
+packet still queued each make the count differ from the packets in flight. An event for a classic
+dequeue does the same. Without the drain of busy contexts on an empty count, or without the drained
+start of a context reserved then, a context waits although nothing is in flight. Without the compare
+of the reservation's own cycle, a context waits for an event that it was shown. A service flow that
+numbers afresh while one of its packets is still queued has that packet's sequence read as stale,
+and its next sanction overtakes it, so a service flow numbers afresh only while nothing of it is in
+flight.
 
 In the pipeline model, a copy that counts every context of the looked-up set as a hold in flight in
 S3, instead of a hit on the context's way, keeps a drained context with an empty list busy while

@@ -14,6 +14,7 @@ package qps_model_pkg;
   localparam int TOP_INITIALIZATION_CYCLES = 2048;
   localparam int SWEEP_INTERVAL = 16;
   localparam longint HALF_SEQUENCE = 32768;
+  localparam longint FOREVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   // Verdict causes
   localparam bit [1:0] CAUSE_PASSED = 2'd0;
@@ -64,7 +65,8 @@ package qps_model_pkg;
 
   typedef struct packed {
     bit        valid;
-    bit [14:0] tag;
+    bit [13:0] tag;
+    bit        mark;
     bit [15:0] score;
     bit [15:0] last_update;
     bit [15:0] ll_sequence;
@@ -103,7 +105,7 @@ package qps_model_pkg;
     bit             hit;
     int             way;
     bit [7:0]       set_index;
-    bit [14:0]      tag;
+    bit [13:0]      tag;
     int             context_index;
     bit             allocated;
     bit             uncertain;
@@ -120,18 +122,19 @@ package qps_model_pkg;
     return mix[7:0] ^ mix[31:24];
   endfunction
 
-  function automatic bit [14:0] hash_tag(bit [10:0] service_flow, bit [31:0] digest, bit [31:0] salt);
+  function automatic bit [13:0] hash_tag(bit [10:0] service_flow, bit [31:0] digest, bit [31:0] salt);
     bit [31:0] mix;
     mix = hash_mix(service_flow, digest, salt);
-    return mix[22:8] ^ {6'b0, mix[31:23]};
+    return mix[21:8] ^ {4'b0, mix[31:22]};
   endfunction
 
   // Digest that lands on a given set and tag, one of 512 chosen by high
   function automatic bit [31:0] digest_for(bit [10:0] service_flow, bit [31:0] salt, bit [7:0] set_index,
-                                           bit [14:0] tag, bit [8:0] high);
+                                           bit [13:0] tag, bit [8:0] high);
     bit [31:0] mix;
     mix[31:23] = high;
-    mix[22:8] = tag ^ {6'b0, high};
+    mix[22] = 1'b0;
+    mix[21:8] = tag ^ {4'b0, high, 1'b0};
     mix[7:0] = set_index ^ mix[31:24];
     return mix ^ salt ^ {service_flow, service_flow, service_flow[10:1]};
   endfunction
@@ -184,8 +187,8 @@ package qps_model_pkg;
   endfunction
 
   function automatic string entry_text(entry_t entry);
-    return $sformatf("valid %0d tag 0x%04h score %0d time %0d sequence %0d",
-                     entry.valid, entry.tag, entry.score, entry.last_update, entry.ll_sequence);
+    return $sformatf("valid %0d tag 0x%04h mark %0d score %0d time %0d sequence %0d",
+                     entry.valid, entry.tag, entry.mark, entry.score, entry.last_update, entry.ll_sequence);
   endfunction
 
   // One fence context
@@ -197,21 +200,22 @@ package qps_model_pkg;
     bit [15:0]   recorded;
     verdict_t    held [$];
 
-    // Drain knowledge, possible and certain, by dequeue event or timer
+    // Drain knowledge, possible and certain, by dequeue event, empty count or timer
     bit          drain_possible;
     bit          drained;
     bit          dequeue_possible;
+    bit          count_certain;
     bit          timer_possible;
     bit          timer_certain;
+    bit          timer_expired;
     longint      timer_certain_cycle;
+    longint      timer_first_period;
+    longint      timer_last_period;
 
-    // Drained by the latest event at the reservation, or by an event soon after it, which a later
-    // event compared before the reservation would undo
-    bit          early_drain;
-    bit          released;
-
-    // Allocation window, from dispatch to the model's decision
-    longint      allocation_cycle;
+    // Periods in which the reservation in S4 can lie, and the time units at dispatch and decision
+    longint      reservation_first;
+    longint      reservation_last;
+    longint      passes_before;
     longint      allocation_ticks_early;
     longint      allocation_ticks_late;
 
@@ -236,12 +240,16 @@ package qps_model_pkg;
       duplicate.drain_possible = drain_possible;
       duplicate.drained = drained;
       duplicate.dequeue_possible = dequeue_possible;
+      duplicate.count_certain = count_certain;
       duplicate.timer_possible = timer_possible;
       duplicate.timer_certain = timer_certain;
+      duplicate.timer_expired = timer_expired;
       duplicate.timer_certain_cycle = timer_certain_cycle;
-      duplicate.early_drain = early_drain;
-      duplicate.released = released;
-      duplicate.allocation_cycle = allocation_cycle;
+      duplicate.timer_first_period = timer_first_period;
+      duplicate.timer_last_period = timer_last_period;
+      duplicate.reservation_first = reservation_first;
+      duplicate.reservation_last = reservation_last;
+      duplicate.passes_before = passes_before;
       duplicate.allocation_ticks_early = allocation_ticks_early;
       duplicate.allocation_ticks_late = allocation_ticks_late;
       duplicate.empty_since = empty_since;
@@ -259,9 +267,15 @@ package qps_model_pkg;
   // A bench calls process_descriptor() with what it saw (sent or held), and the model records an
   // error when the specification does not allow that. Races that the specification leaves to
   // pipeline timing (a dequeue event against an allocation, the free of a drained context against a
-  // lookup, the hold timer against a tick) are kept as possible and certain knowledge, or split by
-  // hold_is_ambiguous() into two models that the bench runs side by side until one contradicts
-  // what is seen. Each cycle the bench calls set_cycle() before time_tick(), dequeue() and the rest.
+  // lookup, the hold timer against a tick, the count of low-latency verdicts in flight) are kept as
+  // possible and certain knowledge, or split by hold_is_ambiguous() into two models that the bench
+  // runs side by side until one contradicts what is seen. Each cycle the bench calls set_cycle()
+  // before time_tick(), dequeue() and the rest.
+  //
+  // The count is followed as a lower and an upper bound at the start of each period, from windows
+  // of the periods from which the slice reflects each verdict, event and time unit. A verdict placed
+  // later, or an event placed earlier, can only raise the count, so each bound places every change
+  // at the matching end of its window.
   class qps_slice_model;
     // Settings
     int          context_count;
@@ -282,12 +296,23 @@ package qps_model_pkg;
     int          release_slack;
     int          allocations;
 
-    // Cycles after dispatch in which an event may still be compared before the reservation, for a
-    // bench that processes each descriptor at dispatch (0 when it processes them after S4)
-    int          allocation_window;
-
-    // Cycles by which a descriptor's S4 can trail its dispatch
+    // Cycles from dispatch to the earliest and latest S4 of a descriptor
+    int          reservation_lag;
     int          issue_lag;
+
+    // Periods, counted from the bench cycle of each call, from which the count can reflect a change:
+    // a verdict from its dispatch and from the cycle it was seen, an event from its dequeue() call,
+    // and the period of a time unit from its time_tick() call
+    int          pass_first_lag;
+    int          pass_seen_lag;
+    int          event_first_lag;
+    int          event_last_lag;
+    int          tick_first_lag;
+    int          tick_last_lag;
+
+    // Dispatch cycle of the oldest descriptor not yet processed, or -1, kept by a bench that
+    // processes descriptors after their verdicts
+    longint      unresolved_since;
 
     // Table
     entry_t      flow_table [SETS][WAYS];
@@ -325,12 +350,30 @@ package qps_model_pkg;
     } dequeue_record_t;
     dequeue_record_t dequeue_log [$];
 
+    // Count of low-latency verdicts in flight
     typedef struct {
-      longint    cycle;
-      bit [10:0] service_flow;
-      bit [15:0] ll_sequence;
-    } passage_t;
-    passage_t    passage_log [$];
+      longint    first;
+      longint    last;
+      longint    serial;
+      bit [19:0] pointer;
+      bit        unsure;
+      bit        skipped;
+    } flight_change_t;
+    flight_change_t flight_passes [$];
+    flight_change_t flight_events [$];
+    longint      epoch_ends [$];
+    longint      epoch_ends_last [$];
+    bit          epoch_origin_valid;
+    int          epoch_ticks;
+    longint      count_base;
+    int          base_low;
+    int          base_high;
+    bit          base_pass_valid;
+    longint      base_pass_first;
+    longint      base_pass_last;
+    longint      low_until;
+    longint      high_until;
+    longint      pass_serial;
 
     typedef struct {
       longint    index;
@@ -356,8 +399,15 @@ package qps_model_pkg;
       keep_history = 0;
       release_order_check = 0;
       release_slack = 8;
-      allocation_window = 0;
+      reservation_lag = 4;
       issue_lag = 64;
+      pass_first_lag = 5;
+      pass_seen_lag = -1;
+      event_first_lag = 1;
+      event_last_lag = 3;
+      tick_first_lag = 1;
+      tick_last_lag = 2;
+      unresolved_since = -1;
       contexts = new[context_count];
       foreach (contexts[index]) begin
         contexts[index] = new();
@@ -389,9 +439,23 @@ package qps_model_pkg;
       observed_events.delete();
       events_matched = 0;
       dequeue_log.delete();
-      passage_log.delete();
       history.delete();
       pending_reads.delete();
+      flight_passes.delete();
+      flight_events.delete();
+      epoch_ends.delete();
+      epoch_ends_last.delete();
+      epoch_origin_valid = 1;
+      epoch_ticks = 0;
+      count_base = cycle_now;
+      base_low = 0;
+      base_high = 0;
+      base_pass_valid = 0;
+      base_pass_first = 0;
+      base_pass_last = 0;
+      low_until = cycle_now;
+      high_until = cycle_now;
+      pass_serial = 0;
     endfunction
 
     function qps_slice_model clone();
@@ -403,8 +467,15 @@ package qps_model_pkg;
       duplicate.release_order_check = release_order_check;
       duplicate.release_slack = release_slack;
       duplicate.allocations = allocations;
-      duplicate.allocation_window = allocation_window;
+      duplicate.reservation_lag = reservation_lag;
       duplicate.issue_lag = issue_lag;
+      duplicate.pass_first_lag = pass_first_lag;
+      duplicate.pass_seen_lag = pass_seen_lag;
+      duplicate.event_first_lag = event_first_lag;
+      duplicate.event_last_lag = event_last_lag;
+      duplicate.tick_first_lag = tick_first_lag;
+      duplicate.tick_last_lag = tick_last_lag;
+      duplicate.unresolved_since = unresolved_since;
       duplicate.flow_table = flow_table;
       duplicate.entry_time = entry_time;
       foreach (contexts[index]) begin
@@ -427,7 +498,21 @@ package qps_model_pkg;
       duplicate.observed_events = observed_events;
       duplicate.events_matched = events_matched;
       duplicate.dequeue_log = dequeue_log;
-      duplicate.passage_log = passage_log;
+      duplicate.flight_passes = flight_passes;
+      duplicate.flight_events = flight_events;
+      duplicate.epoch_ends = epoch_ends;
+      duplicate.epoch_ends_last = epoch_ends_last;
+      duplicate.epoch_origin_valid = epoch_origin_valid;
+      duplicate.epoch_ticks = epoch_ticks;
+      duplicate.count_base = count_base;
+      duplicate.base_low = base_low;
+      duplicate.base_high = base_high;
+      duplicate.base_pass_valid = base_pass_valid;
+      duplicate.base_pass_first = base_pass_first;
+      duplicate.base_pass_last = base_pass_last;
+      duplicate.low_until = low_until;
+      duplicate.high_until = high_until;
+      duplicate.pass_serial = pass_serial;
       duplicate.history = history;
       duplicate.pending_reads = pending_reads;
       return duplicate;
@@ -443,12 +528,14 @@ package qps_model_pkg;
     // Bench cycle, set before the other calls of that cycle
     function void set_cycle(longint cycle);
       cycle_now = cycle;
+      follow_count();
     endfunction
 
     // Advance time by one unit (absolute time, time_now = its low 16 bits)
     function void time_tick();
       time_now++;
       ticks++;
+      end_epoch();
       foreach (contexts[index]) begin
         if (contexts[index].busy && !contexts[index].drained) begin
           timer_step(index);
@@ -467,21 +554,25 @@ package qps_model_pkg;
       context_state = contexts[index];
       longest = ticks - context_state.allocation_ticks_early;
       shortest = ticks - context_state.allocation_ticks_late;
-      if (longest >= effective_limit()) begin
+      if (longest >= effective_limit() && !context_state.timer_possible) begin
         context_state.drain_possible = 1;
         context_state.timer_possible = 1;
+        context_state.timer_first_period = cycle_now + tick_first_lag;
         timer_sticky_high = 1;
       end
       if (shortest >= effective_limit()) begin
         context_state.drained = 1;
+        context_state.timer_expired = 1;
         context_state.timer_certain = !context_state.dequeue_possible;
         context_state.timer_certain_cycle = cycle_now;
+        context_state.timer_last_period = cycle_now + tick_last_lag;
       end
     endfunction
 
     // Dequeue event as driven at the slice's port in the current cycle
     function void dequeue(bit [10:0] service_flow, bit [15:0] ll_sequence);
       dequeue_record_t record;
+      flight_change_t change;
       record.cycle = cycle_now;
       record.service_flow = service_flow;
       record.ll_sequence = ll_sequence;
@@ -489,27 +580,24 @@ package qps_model_pkg;
       if (dequeue_log.size() > 4096) begin
         void'(dequeue_log.pop_front());
       end
+      change = '{default: 0};
+      change.first = cycle_now + event_first_lag;
+      change.last = cycle_now + event_last_lag;
+      flight_events.push_back(change);
       foreach (contexts[index]) begin
         qps_fence_context context_state;
-        bit drains;
         context_state = contexts[index];
-        if (!context_state.busy) begin
+        if (!context_state.busy || !shows_drain(record, context_state.service_flow, context_state.recorded)) begin
           continue;
         end
-        drains = context_state.service_flow == service_flow && at_or_after(ll_sequence, context_state.recorded);
 
-        // An event soon after a reservation that the bench took early may still come before it, and
-        // then it replaces the latest event that the new context was drained by
-        if (allocation_window > 0 && !context_state.released
-            && cycle_now - context_state.allocation_cycle <= allocation_window) begin
-          if (!drains && context_state.early_drain) begin
-            context_state.drained = 0;
-            context_state.early_drain = 0;
-          end else if (drains && !context_state.drained) begin
-            context_state.early_drain = 1;
-          end
+        // Compared in the reservation's cycle or later it drains; before the reservation it is lost
+        if (cycle_now + event_last_lag - 1 < context_state.reservation_first) begin
+          continue;
         end
-        if (!drains) begin
+        if (cycle_now + event_first_lag - 1 < context_state.reservation_last) begin
+          context_state.drain_possible = 1;
+          context_state.dequeue_possible = 1;
           continue;
         end
         if (context_state.drained) begin
@@ -639,7 +727,7 @@ package qps_model_pkg;
     endfunction
 
     function void allocate(int index, bit [10:0] service_flow, int set_index, int way, bit [15:0] recorded,
-                           dispatch_time_t dispatched);
+                           dispatch_time_t dispatched, observe_e observed);
       qps_fence_context context_state;
       context_state = new();
       context_state.busy = 1;
@@ -648,108 +736,386 @@ package qps_model_pkg;
       context_state.way = way;
       context_state.recorded = recorded;
       context_state.empty_since = -1;
-      context_state.allocation_cycle = dispatched.cycle;
+      context_state.reservation_first = dispatched.cycle + reservation_lag;
+      context_state.reservation_last = dispatched.cycle + issue_lag;
+      if (observed != OBSERVE_NONE && context_state.reservation_last > cycle_now) begin
+        context_state.reservation_last = cycle_now;
+      end
+      if (context_state.reservation_first > context_state.reservation_last) begin
+        context_state.reservation_first = context_state.reservation_last;
+      end
+      context_state.passes_before = pass_serial;
       context_state.allocation_ticks_early = dispatched.ticks;
       context_state.allocation_ticks_late = ticks;
       allocations++;
       context_state.serial = allocations;
       contexts[index] = context_state;
 
-      // Take dequeue events and ticks that may have met the new context
-      begin
-        bit certain;
-        bit possible;
-        latest_drain(service_flow, recorded, dispatched.cycle, certain, possible);
-        if (possible) begin
-          context_state.drain_possible = 1;
-          context_state.dequeue_possible = 1;
+      // Take the events compared in the reservation's cycle or after it
+      foreach (dequeue_log[position]) begin
+        if (!shows_drain(dequeue_log[position], service_flow, recorded)
+            || dequeue_log[position].cycle + event_last_lag - 1 < context_state.reservation_first) begin
+          continue;
         end
-        if (certain) begin
+        context_state.drain_possible = 1;
+        context_state.dequeue_possible = 1;
+        if (dequeue_log[position].cycle + event_first_lag - 1 >= context_state.reservation_last) begin
           context_state.drained = 1;
-          context_state.early_drain = 1;
+        end
+      end
+
+      // Take an empty count from the reservation on
+      for (longint period = context_state.reservation_first; period <= low_until; period++) begin
+        if (period <= count_base || count_low(period, 0, context_state.passes_before) == 0) begin
+          count_possible(context_state, period);
+          break;
+        end
+      end
+      for (longint period = context_state.reservation_last; period <= high_until; period++) begin
+        if (period > count_base && count_high(period) == 0) begin
+          count_shown(context_state, period);
+          break;
         end
       end
       if (ticks - context_state.allocation_ticks_early >= effective_limit()) begin
         context_state.drain_possible = 1;
         context_state.timer_possible = 1;
+        context_state.timer_first_period = cycle_now + tick_first_lag;
         timer_sticky_high = 1;
       end
-    endfunction
-
-    // Whether a descriptor that passed S4 after the given cycle dropped this kept event
-    function bit dropped_since(dequeue_record_t record, longint since);
-      for (int position = passage_log.size() - 1; position >= 0; position--) begin
-        bit [1:0] gap;
-        if (passage_log[position].cycle <= since) begin
-          break;
-        end
-        gap = passage_log[position].ll_sequence[15:14] - record.ll_sequence[15:14];
-        if (passage_log[position].service_flow == record.service_flow && gap[1]) begin
-          return 1;
-        end
-      end
-      return 0;
     endfunction
 
     function bit shows_drain(dequeue_record_t record, bit [10:0] service_flow, bit [15:0] recorded);
       return record.service_flow == service_flow && at_or_after(record.ll_sequence, recorded);
     endfunction
 
-    // Whether the slice's latest event at the reservation drains the new context. An event driven
-    // before the dispatch is compared before the reservation, and a later one before or after it.
-    // A low-latency descriptor dispatched after an event surely drops it on its way through S4, one
-    // dispatched up to issue_lag cycles before it may, and the drop counts only from the next cycle.
-    function void latest_drain(bit [10:0] service_flow, bit [15:0] recorded, longint dispatch_cycle,
-                               output bit certain, output bit possible);
-      bit window_seen;
-      bit window_all;
-      certain = 0;
-      possible = 0;
-      window_seen = 0;
-      window_all = 1;
-      for (int position = dequeue_log.size() - 1; position >= 0; position--) begin
-        dequeue_record_t record;
-        record = dequeue_log[position];
-        if (record.cycle >= dispatch_cycle) begin
-          window_seen = 1;
-          if (shows_drain(record, service_flow, recorded)) begin
-            possible = 1;
-          end else begin
-            window_all = 0;
-          end
-          if (dropped_since(record, record.cycle - issue_lag)) begin
-            window_all = 0;
-          end
-          continue;
-        end
+    // Record a verdict to the low-latency queue, or one the model cannot predict (unsure)
+    function void note_pass(bit [19:0] pointer, longint dispatch_cycle, bit seen, bit unsure);
+      flight_change_t change;
+      change = '{default: 0};
+      change.first = dispatch_cycle + pass_first_lag;
+      change.last = seen ? cycle_now + pass_seen_lag : FOREVER;
+      change.pointer = pointer;
+      change.unsure = unsure;
+      change.serial = pass_serial;
+      pass_serial++;
+      flight_passes.push_back(change);
+    endfunction
 
-        // Latest event before the dispatch
-        if (shows_drain(record, service_flow, recorded)) begin
-          if (!dropped_since(record, record.cycle)) begin
-            possible = 1;
-          end
-          if (!window_seen && !dropped_since(record, record.cycle - issue_lag)) begin
-            certain = 1;
-          end
+    // Bound the pass of a verdict taken at the port in this cycle
+    function void verdict_left(bit [19:0] pointer);
+      foreach (flight_passes[position]) begin
+        if (flight_passes[position].pointer == pointer && flight_passes[position].last == FOREVER) begin
+          flight_passes[position].last = cycle_now + pass_seen_lag;
+          return;
         end
-        break;
-      end
-      if (window_seen && window_all) begin
-        certain = 1;
       end
     endfunction
 
-    function void note_passage(descriptor_t descriptor, dispatch_time_t dispatched);
-      passage_t passage;
-      if (!descriptor.low_latency) begin
+    // First period from which every verdict to the low-latency queue is known
+    function longint known_until();
+      return ((unresolved_since >= 0) ? unresolved_since : cycle_now) + pass_first_lag - 1;
+    endfunction
+
+    // End an epoch of the count at every HOLD_LIMIT-th time unit, as the slice's epoch timer does
+    function void end_epoch();
+      if (epoch_ticks + 1 >= ((hold_limit == 0) ? 1 : int'(hold_limit))) begin
+        epoch_ticks = 0;
+        epoch_ends.push_back(cycle_now + tick_first_lag + 1);
+        epoch_ends_last.push_back(cycle_now + tick_last_lag + 1);
+      end else begin
+        epoch_ticks++;
+      end
+    endfunction
+
+    // Periods from which an epoch end may have dropped part of the count. An event carries no
+    // epoch, so the model cannot tell how much of the older part stands for lost events. The upper
+    // bound takes no drop at all, and the lower bound keeps only what the newer part surely holds.
+    function void clears_for(longint period, bit upper, ref longint clears [$]);
+      clears.delete();
+      if (upper) begin
         return;
       end
-      passage.cycle = dispatched.cycle;
-      passage.service_flow = descriptor.service_flow;
-      passage.ll_sequence = descriptor.ll_sequence;
-      passage_log.push_back(passage);
-      if (passage_log.size() > 4096) begin
-        void'(passage_log.pop_front());
+      foreach (epoch_ends[position]) begin
+        if (epoch_ends[position] > count_base && epoch_ends[position] <= period) begin
+          clears.push_back(epoch_ends[position]);
+        end
+      end
+    endfunction
+
+    // Least count that the newer part keeps at the given epoch end: verdicts surely placed inside
+    // the epoch that ends, less every event that may fall inside it. Without the start of that
+    // epoch, or once a rebase has folded changes of it, nothing is kept for sure.
+    function int epoch_kept(int index);
+      longint start_first;
+      longint start_last;
+      longint end_first;
+      longint end_last;
+      int position;
+      int passes;
+      int events;
+      position = index;
+      if (position < 0 || position >= epoch_ends.size()) begin
+        return 0;
+      end
+      if (position > 0) begin
+        start_first = epoch_ends[position - 1];
+        start_last = epoch_ends_last[position - 1];
+        if (start_first <= count_base) begin
+          return 0;
+        end
+      end else if (epoch_origin_valid) begin
+        start_first = count_base;
+        start_last = count_base;
+      end else begin
+        return 0;
+      end
+      end_first = epoch_ends[position];
+      end_last = epoch_ends_last[position];
+      passes = 0;
+      foreach (flight_passes[pass]) begin
+        if (!flight_passes[pass].skipped && !flight_passes[pass].unsure
+            && flight_passes[pass].first > start_last && flight_passes[pass].last < end_first) begin
+          passes++;
+        end
+      end
+      events = 0;
+      foreach (flight_events[change]) begin
+        if (flight_events[change].last >= start_first && flight_events[change].first <= end_last) begin
+          events++;
+        end
+      end
+      return (passes > events) ? passes - events : 0;
+    endfunction
+
+    // Lower bound of the count at the start of a period. Verdicts are placed as early and events as
+    // late as their windows allow, and a verdict counts only once it has surely been sent, or when
+    // it comes ahead of a context's reservation in issue order (serial below sure_before). At a
+    // rebase, events that may come after the cut are left for later.
+    function int count_low(longint period, bit cut = 0, longint sure_before = 0);
+      int value;
+      int pass_index;
+      int event_index;
+      int clear_index;
+      longint clears [$];
+      value = base_low;
+      pass_index = 0;
+      event_index = 0;
+      clear_index = 0;
+      clears_for(period, 0, clears);
+      forever begin
+        longint pass_at;
+        longint event_at;
+        longint clear_at;
+        flight_change_t change;
+        pass_at = FOREVER;
+        while (pass_index < flight_passes.size()) begin
+          change = flight_passes[pass_index];
+          if (!change.skipped && !change.unsure && (change.last <= period || change.serial < sure_before)) begin
+            pass_at = change.first;
+            break;
+          end
+          pass_index++;
+        end
+        event_at = FOREVER;
+        while (event_index < flight_events.size()) begin
+          change = flight_events[event_index];
+          if (change.first <= period && (!cut || change.last <= period)) begin
+            event_at = (change.last < period) ? change.last : period;
+            break;
+          end
+          event_index++;
+        end
+        clear_at = (clear_index < clears.size()) ? clears[clear_index] : FOREVER;
+        if (pass_at == FOREVER && event_at == FOREVER && clear_at == FOREVER) begin
+          break;
+        end
+        if (clear_at < pass_at && clear_at < event_at) begin
+          int kept;
+          kept = epoch_kept(clear_index);
+          value = (kept < value) ? kept : value;
+          clear_index++;
+        end else if (pass_at <= event_at) begin
+          value++;
+          pass_index++;
+        end else begin
+          if (value > 0) begin
+            value--;
+          end
+          event_index++;
+        end
+      end
+      return value;
+    endfunction
+
+    // Upper bound of the count at the start of a period. Verdicts are placed as late and events as
+    // early as their windows allow, and an event counts only once it has surely been compared. At a
+    // rebase, verdicts that may come after the cut are left for later.
+    function int count_high(longint period, bit cut = 0);
+      int value;
+      int pass_index;
+      int event_index;
+      int clear_index;
+      longint clears [$];
+      value = base_high;
+      pass_index = 0;
+      event_index = 0;
+      clear_index = 0;
+      clears_for(period, 1, clears);
+      forever begin
+        longint pass_at;
+        longint event_at;
+        longint clear_at;
+        flight_change_t change;
+        pass_at = FOREVER;
+        while (pass_index < flight_passes.size()) begin
+          change = flight_passes[pass_index];
+          if (change.first <= period && (!cut || change.last <= period)) begin
+            pass_at = (change.last < period) ? change.last : period;
+            break;
+          end
+          pass_index++;
+        end
+        event_at = FOREVER;
+        while (event_index < flight_events.size()) begin
+          change = flight_events[event_index];
+          if (!change.skipped && change.last <= period) begin
+            event_at = change.first;
+            break;
+          end
+          event_index++;
+        end
+        clear_at = (clear_index < clears.size()) ? clears[clear_index] : FOREVER;
+        if (pass_at == FOREVER && event_at == FOREVER && clear_at == FOREVER) begin
+          break;
+        end
+        if (clear_at < pass_at && clear_at < event_at) begin
+          value = 0;
+          clear_index++;
+        end else if (event_at <= pass_at) begin
+          if (value > 0) begin
+            value--;
+          end
+          event_index++;
+        end else begin
+          value++;
+          pass_index++;
+        end
+      end
+      return value;
+    endfunction
+
+    // An empty count may have drained the context from this period
+    function void count_possible(qps_fence_context context_state, longint period);
+      context_state.drain_possible = 1;
+      if (!context_state.timer_expired || period <= context_state.timer_last_period) begin
+        context_state.dequeue_possible = 1;
+        context_state.timer_certain = 0;
+      end
+    endfunction
+
+    // An empty count has surely drained the context by this period
+    function void count_shown(qps_fence_context context_state, longint period);
+      context_state.drain_possible = 1;
+      context_state.drained = 1;
+      context_state.count_certain = 1;
+      if (context_state.timer_possible && period <= context_state.timer_first_period) begin
+        context_state.timer_possible = 0;
+        context_state.timer_certain = 0;
+      end
+    endfunction
+
+    // Follow the count up to the periods that every bound can judge, and drain the contexts it shows
+    function void follow_count();
+      longint low_frontier;
+      longint high_frontier;
+      longint cut;
+      low_frontier = cycle_now - 1 + ((event_first_lag < tick_first_lag + 1) ? event_first_lag : tick_first_lag + 1);
+      high_frontier = known_until();
+      for (longint period = low_until + 1; period <= low_frontier; period++) begin
+        foreach (contexts[index]) begin
+          qps_fence_context context_state;
+          context_state = contexts[index];
+          if (context_state.busy && period >= context_state.reservation_first
+              && (!context_state.dequeue_possible || context_state.timer_certain)
+              && count_low(period, 0, context_state.passes_before) == 0) begin
+            count_possible(context_state, period);
+          end
+        end
+      end
+      if (low_frontier > low_until) begin
+        low_until = low_frontier;
+      end
+      for (longint period = high_until + 1; period <= high_frontier; period++) begin
+        bit wanted;
+        wanted = 0;
+        foreach (contexts[index]) begin
+          qps_fence_context context_state;
+          context_state = contexts[index];
+          if (context_state.busy && period >= context_state.reservation_last && !context_state.count_certain
+              && (!context_state.drained || context_state.timer_possible)) begin
+            wanted = 1;
+          end
+        end
+        if (wanted && count_high(period) == 0) begin
+          foreach (contexts[index]) begin
+            if (contexts[index].busy && period >= contexts[index].reservation_last) begin
+              count_shown(contexts[index], period);
+            end
+          end
+        end
+      end
+      if (high_frontier > high_until) begin
+        high_until = high_frontier;
+      end
+
+      // Rebase below every period still to be judged, so that the windows stay short
+      if (flight_passes.size() + flight_events.size() < 64) begin
+        return;
+      end
+      cut = (low_until < high_until) ? low_until : high_until;
+      if (((unresolved_since >= 0) ? unresolved_since : cycle_now) + reservation_lag - 1 < cut) begin
+        cut = ((unresolved_since >= 0) ? unresolved_since : cycle_now) + reservation_lag - 1;
+      end
+      if (cut > count_base) begin
+        rebase(cut);
+      end
+    endfunction
+
+    // Fold every change placed at or before a period into the base
+    function void rebase(longint period);
+      int low_value;
+      int high_value;
+      low_value = count_low(period, 1);
+      high_value = count_high(period, 1);
+      while (flight_passes.size() > 0 && flight_passes[0].last <= period) begin
+        base_pass_valid = 1;
+        base_pass_first = flight_passes[0].first;
+        base_pass_last = flight_passes[0].last;
+        void'(flight_passes.pop_front());
+      end
+      foreach (flight_passes[position]) begin
+        if (flight_passes[position].first <= period) begin
+          flight_passes[position].skipped = 1;
+        end
+      end
+      while (flight_events.size() > 0 && flight_events[0].last <= period) begin
+        void'(flight_events.pop_front());
+      end
+      foreach (flight_events[position]) begin
+        if (flight_events[position].first <= period) begin
+          flight_events[position].skipped = 1;
+        end
+      end
+      count_base = period;
+      base_low = low_value;
+      base_high = high_value;
+
+      // Keep the epoch ends that the bounds can still take
+      epoch_origin_valid = 0;
+      while (epoch_ends.size() > 0 && epoch_ends[0] <= period) begin
+        void'(epoch_ends.pop_front());
+        void'(epoch_ends_last.pop_front());
       end
     endfunction
 
@@ -789,7 +1155,7 @@ package qps_model_pkg;
     // Whether a hold seen by the bench can mean either the old drained context or a new one
     function bit hold_is_ambiguous(descriptor_t descriptor, config_t configuration, dispatch_time_t dispatched);
       bit [7:0] set_index;
-      bit [14:0] tag;
+      bit [13:0] tag;
       int hit_way;
       int index;
       bit uncertain;
@@ -821,7 +1187,7 @@ package qps_model_pkg;
       sequence_gap = descriptor.ll_sequence - flow_table[set_index][hit_way].ll_sequence;
       return score > configuration.critical_score
              && descriptor.queue_delay > {6'b0, configuration.latency_threshold}
-             && sequence_gap < 16'h8000;
+             && !flow_table[set_index][hit_way].mark && sequence_gap < 16'h8000;
     endfunction
 
     // Process one descriptor in issue order. freed_choice picks the second reading of an ambiguous hold.
@@ -830,7 +1196,7 @@ package qps_model_pkg;
       outcome_t outcome;
       bit scored;
       bit [7:0] set_index;
-      bit [14:0] tag;
+      bit [13:0] tag;
       int hit_way;
       int index;
       entry_t entry;
@@ -876,13 +1242,13 @@ package qps_model_pkg;
             outcome.held = 1;
             outcome.context_index = index;
 
-            // Mark the sequence of a held low-latency packet stale, keeping score and time
+            // Mark the entry of a held low-latency packet, keeping score and time
             if (descriptor.low_latency) begin
               entry = flow_table[set_index][hit_way];
-              entry.ll_sequence = {!descriptor.ll_sequence[15], descriptor.ll_sequence[14:0]};
+              entry.mark = 1;
+              entry.ll_sequence = descriptor.ll_sequence;
               write_entry(set_index, hit_way, entry, entry_time[set_index][hit_way]);
             end
-            note_passage(descriptor, dispatched);
             descriptors_done++;
             check_table_reads();
             return outcome;
@@ -896,6 +1262,7 @@ package qps_model_pkg;
         outcome.verdict = make_verdict(descriptor, !descriptor.low_latency, CAUSE_NOT_PROTECTED);
         if (descriptor.low_latency && hit_way >= 0) begin
           entry = flow_table[set_index][hit_way];
+          entry.mark = 0;
           entry.ll_sequence = descriptor.ll_sequence;
           write_entry(set_index, hit_way, entry, entry_time[set_index][hit_way]);
         end
@@ -911,25 +1278,29 @@ package qps_model_pkg;
         entry.score = new_score;
         entry.last_update = dispatched.stamp[15:0];
         if (!sanction) begin
+          entry.mark = 0;
           entry.ll_sequence = descriptor.ll_sequence;
           outcome.verdict = make_verdict(descriptor, 1'b0, CAUSE_PASSED);
         end else begin
           raise_event(outcome, descriptor.service_flow, 1'b1, 1'b0);
-          if (!at_or_after(descriptor.ll_sequence, entry.ll_sequence)) begin
+          if (entry.mark || !at_or_after(descriptor.ll_sequence, entry.ll_sequence)) begin
             stale_redirects++;
-            entry.ll_sequence = {!descriptor.ll_sequence[15], descriptor.ll_sequence[14:0]};
+            entry.mark = 1;
+            entry.ll_sequence = descriptor.ll_sequence;
             outcome.verdict = make_verdict(descriptor, 1'b1, CAUSE_SANCTIONED);
           end else begin
             index = free_context_for(observed);
             if (index >= 0) begin
-              allocate(index, descriptor.service_flow, set_index, hit_way, entry.ll_sequence, dispatched);
-              entry.ll_sequence = {!descriptor.ll_sequence[15], descriptor.ll_sequence[14:0]};
+              allocate(index, descriptor.service_flow, set_index, hit_way, entry.ll_sequence, dispatched, observed);
+              entry.mark = 1;
+              entry.ll_sequence = descriptor.ll_sequence;
               hold(index, descriptor);
               outcome.held = 1;
               outcome.allocated = 1;
               outcome.context_index = index;
             end else begin
               unfenced_sanctions++;
+              entry.mark = 0;
               entry.ll_sequence = descriptor.ll_sequence;
               outcome.verdict = make_verdict(descriptor, 1'b0, CAUSE_SANCTIONED);
             end
@@ -970,6 +1341,7 @@ package qps_model_pkg;
           end
           entry.valid = 1;
           entry.tag = tag;
+          entry.mark = 0;
           entry.score = new_charge;
           entry.last_update = dispatched.stamp[15:0];
           entry.ll_sequence = descriptor.ll_sequence;
@@ -987,7 +1359,9 @@ package qps_model_pkg;
         fail($sformatf("pointer 0x%05h was sent, but the model holds it in a new fence context (set %0d way %0d)",
                        descriptor.buffer_pointer, set_index, outcome.way));
       end
-      note_passage(descriptor, dispatched);
+      if (!outcome.held && outcome.verdict.queue == 1'b0) begin
+        note_pass(descriptor.buffer_pointer, dispatched.cycle, observed == OBSERVE_SENT, 1'b0);
+      end
       descriptors_done++;
       check_table_reads();
       return outcome;
@@ -1013,7 +1387,6 @@ package qps_model_pkg;
                          verdict_text(verdict)));
         end
         context_state.drained = 1;
-        context_state.released = 1;
         void'(context_state.held.pop_front());
         if (context_state.held.size() == 0) begin
           context_state.empty_since = cycle_now;

@@ -122,6 +122,7 @@ module qps_slice_tb;
 
   // Run state
   string           test_name;
+  string           then_name;
   real             period_ns;
   longint          cycle;
   longint          watchdog_cycles;
@@ -409,6 +410,7 @@ module qps_slice_tb;
   always @(posedge clk_core) begin
     cycle++;
     foreach (models[index]) begin
+      models[index].unresolved_since = (pending.size() > 0) ? pending[0].dispatched.cycle : -1;
       models[index].set_cycle(cycle);
     end
     if (cycle > watchdog_cycles) begin
@@ -1009,7 +1011,7 @@ module qps_slice_tb;
     set_index = 8'h5A;
     configure(flow, 1'b1, 10, 2, 1000);
     for (int number = 0; number < 10; number++) begin
-      digests[number] = digest_for(flow, bench_salt, set_index, 15'(16'h1111 * (number + 1)), 9'(number * 37));
+      digests[number] = digest_for(flow, bench_salt, set_index, 14'(16'h1111 * (number + 1)), 9'(number * 37));
     end
 
     // Fill the set with one dead and three live entries
@@ -1018,7 +1020,7 @@ module qps_slice_tb;
     first = make_descriptor(flow, digests[0], 1000, 61440, 1'b1);
     send(first);
     expect_verdict(first, 1'b0, CAUSE_PASSED, "first packet of a microflow, far above the critical score");
-    expected = '{valid: 1'b1, tag: hash_tag(flow, digests[0], bench_salt), score: 16'd60000, last_update: 16'd0,
+    expected = '{valid: 1'b1, tag: hash_tag(flow, digests[0], bench_salt), mark: 1'b0, score: 16'd60000, last_update: 16'd0,
                  ll_sequence: first.ll_sequence};
     expect_entry(0, set_index, expected, "miss allocates the lowest invalid way with score = charge");
     jump_time(29900);
@@ -1038,7 +1040,7 @@ module qps_slice_tb;
     send(descriptor);
     expect_verdict(descriptor, 1'b0, CAUSE_PASSED, "miss at time 30000");
     wait_quiet();
-    expected = '{valid: 1'b1, tag: hash_tag(flow, digests[4], bench_salt), score: 16'd100, last_update: 16'd30000,
+    expected = '{valid: 1'b1, tag: hash_tag(flow, digests[4], bench_salt), mark: 1'b0, score: 16'd100, last_update: 16'd30000,
                  ll_sequence: descriptor.ll_sequence};
     expect_entry(0, set_index, expected, "R4: way 0 (stored 60000, decayed 0) is the victim");
     if (collisions_seen != 0) begin
@@ -1062,7 +1064,7 @@ module qps_slice_tb;
     descriptor = make_descriptor(flow, digests[6], 3000, 1024, 1'b1);
     send(descriptor);
     wait_quiet();
-    expected = '{valid: 1'b1, tag: hash_tag(flow, digests[6], bench_salt), score: 16'd3000, last_update: 16'd30000,
+    expected = '{valid: 1'b1, tag: hash_tag(flow, digests[6], bench_salt), mark: 1'b0, score: 16'd3000, last_update: 16'd30000,
                  ll_sequence: descriptor.ll_sequence};
     expect_entry(0, set_index, expected, "tie of decayed scores goes to the lowest way");
     if (collisions_seen != 2) begin
@@ -1083,7 +1085,7 @@ module qps_slice_tb;
     for (int way = 0; way < 4; way++) begin
       check_entry(way, set_index);
     end
-    expected = '{valid: 1'b1, tag: hash_tag(flow, digests[7], bench_salt), score: 16'd100, last_update: 16'd30000,
+    expected = '{valid: 1'b1, tag: hash_tag(flow, digests[7], bench_salt), mark: 1'b0, score: 16'd100, last_update: 16'd30000,
                  ll_sequence: descriptor.ll_sequence};
     expect_entry(3, set_index, expected, "fenced way 1 (least decayed) is skipped, way 3 is the victim");
 
@@ -1129,10 +1131,10 @@ module qps_slice_tb;
       scores[trap % 4] = (trap < 4) ? 20000 : 50000;
       scores[(trap + 1) % 4] = (trap < 4) ? 10000 : 40000;
       for (int way = 0; way < 4; way++) begin
-        send(make_descriptor(slice_flow(7), digest_for(slice_flow(7), bench_salt, high_set, 15'(way + 1), 9'd0),
+        send(make_descriptor(slice_flow(7), digest_for(slice_flow(7), bench_salt, high_set, 14'(way + 1), 9'd0),
                              1000, scores[way] * 1024 / 1000, 1'b1));
       end
-      send(make_descriptor(slice_flow(7), digest_for(slice_flow(7), bench_salt, high_set, 15'(9), 9'd0), 64, 1024, 1'b1));
+      send(make_descriptor(slice_flow(7), digest_for(slice_flow(7), bench_salt, high_set, 14'(9), 9'd0), 64, 1024, 1'b1));
       wait_quiet();
       for (int way = 0; way < 4; way++) begin
         check_entry(way, high_set);
@@ -1144,13 +1146,13 @@ module qps_slice_tb;
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
       bit [7:0] bit_set;
       bit_set = 8'(100 + bit_index);
-      send(make_descriptor(slice_flow(7), digest_for(slice_flow(7), bench_salt, bit_set, 15'd1, 9'd0), 1024,
+      send(make_descriptor(slice_flow(7), digest_for(slice_flow(7), bench_salt, bit_set, 14'd1, 9'd0), 1024,
                            1 << bit_index, 1'b1));
       for (int way = 1; way < 4; way++) begin
-        send(make_descriptor(slice_flow(7), digest_for(slice_flow(7), bench_salt, bit_set, 15'(way + 1), 9'd0),
+        send(make_descriptor(slice_flow(7), digest_for(slice_flow(7), bench_salt, bit_set, 14'(way + 1), 9'd0),
                              16383, 8000, 1'b1));
       end
-      send(make_descriptor(slice_flow(7), digest_for(slice_flow(7), bench_salt, bit_set, 15'd9, 9'd0), 64, 1024, 1'b1));
+      send(make_descriptor(slice_flow(7), digest_for(slice_flow(7), bench_salt, bit_set, 14'd9, 9'd0), 64, 1024, 1'b1));
     end
     wait_quiet();
     if (collisions_seen != earlier + 16) begin
@@ -1169,7 +1171,7 @@ module qps_slice_tb;
       for (int packet = 0; packet < 6; packet++) begin
         bit [31:0] digest;
         int length;
-        digest = digest_for(random_flow, bench_salt, random_set, 15'($urandom_range(7)), 9'($urandom_range(3)));
+        digest = digest_for(random_flow, bench_salt, random_set, 14'($urandom_range(7)), 9'($urandom_range(3)));
         length = $urandom_range(1) ? 64 + $urandom_range(1400) : 1024 + $urandom_range(15359);
         send(make_descriptor(random_flow, digest, length, $urandom_range(4095), 1'b1));
       end
@@ -1197,7 +1199,7 @@ module qps_slice_tb;
     configure(flow, 1'b1, 100, 5, 30000);
     configure(filler_flow, 1'b0, 0, 0, 0);
     for (int number = 0; number < 8; number++) begin
-      digests[number] = digest_for(flow, bench_salt, set_index, 15'(16'h0A0A + 16'h0101 * number), 9'(number));
+      digests[number] = digest_for(flow, bench_salt, set_index, 14'(16'h0A0A + 16'h0101 * number), 9'(number));
     end
 
     // Measure latency on an idle slice
@@ -1277,7 +1279,7 @@ module qps_slice_tb;
     time_step = 0;
     configure(flow, 1'b1, 100, 0, 40000);
     for (int number = 0; number < 6; number++) begin
-      digests[number] = digest_for(flow, bench_salt, 8'hC4, 15'(16'h2000 + number), 9'(number + 100));
+      digests[number] = digest_for(flow, bench_salt, 8'hC4, 14'(16'h2000 + number), 9'(number + 100));
     end
     send(make_descriptor(flow, digests[0], 10125, 4096, 1'b1));
     for (int number = 1; number < 4; number++) begin
@@ -1321,8 +1323,16 @@ module qps_slice_tb;
     digest = 32'h1234_5678;
     set_index = hash_set(flow, digest, bench_salt);
 
-    // Build up the score, then sanction
+    // Keep packets of another microflow in flight, so that the count of step 2 stays above zero
+    // through the events below and only the event match can drain
     $display("fence: drain on the dequeue event, release in order");
+    for (int packet = 0; packet < 4; packet++) begin
+      descriptor = make_descriptor(flow, digest ^ 32'h0F0F_0000, 100, 50, 1'b1);
+      send(descriptor);
+      expect_verdict(descriptor, 1'b0, CAUSE_PASSED, "packet of another microflow left in flight");
+    end
+
+    // Build up the score, then sanction
     for (int packet = 0; packet < 3; packet++) begin
       descriptor = make_descriptor(flow, digest, 1500, 1024, 1'b1);
       send(descriptor);
@@ -1448,7 +1458,8 @@ module qps_slice_tb;
     wait_quiet();
     expect_no_verdict(descriptor, "sanction with a free context");
     check_entry(way, set_index);
-    if (models[0].flow_table[set_index][way].ll_sequence != {~descriptor.ll_sequence[15], descriptor.ll_sequence[14:0]}
+    if (models[0].flow_table[set_index][way].ll_sequence != descriptor.ll_sequence
+        || !models[0].flow_table[set_index][way].mark
         || models[0].contexts[models[0].fence_of(set_index, way)].recorded != expected.ll_sequence) begin
       fail_now("model error: a new fence must record the entry's sequence and mark the sanctioned one");
     end
@@ -1538,6 +1549,7 @@ module qps_slice_tb;
     descriptor_t resanctioned;
     bit [31:0] stale_before;
     bit [31:0] data;
+    bit [31:0] data_high;
     entry_t entry;
     $display("fence: mark of a held packet");
     flow = slice_flow(9);
@@ -1565,7 +1577,8 @@ module qps_slice_tb;
     wait_quiet();
     expect_no_verdict(held, "held mark: packet at y held");
     read_register(12'({way[1:0], set_index, 1'b0}), data);
-    entry = entry_t'({32'd0, data});
+    read_register(12'({way[1:0], set_index, 1'b1}), data_high);
+    entry = entry_t'({data_high, data});
 
     // End the fence with the event of the packet before it
     send_dequeue(flow, passed.ll_sequence);
@@ -1586,9 +1599,9 @@ module qps_slice_tb;
     end
 
     // Judge the mark that the hold wrote, read before the fence ended
-    if (entry.ll_sequence != {~held.ll_sequence[15], held.ll_sequence[14:0]}) begin
-      fail_check($sformatf("held mark: entry sequence %0d after the hold at %0d, expected %0d", entry.ll_sequence,
-                           held.ll_sequence, {~held.ll_sequence[15], held.ll_sequence[14:0]}));
+    if (entry.ll_sequence != held.ll_sequence || !entry.mark) begin
+      fail_check($sformatf("held mark: entry mark %0d sequence %0d after the hold at %0d, expected mark 1 and that sequence",
+                           entry.mark, entry.ll_sequence, held.ll_sequence));
     end
     wait_quiet();
     expect_verdict(resanctioned, 1'b1, CAUSE_SANCTIONED, "held mark: stale redirect at once");
@@ -1621,7 +1634,7 @@ module qps_slice_tb;
         bit [31:0] digest;
         longint base;
         int last_step;
-        digest = digest_for(flow, bench_salt, 8'(episode), 15'(16'h4000 + episode), 9'(episode % 512));
+        digest = digest_for(flow, bench_salt, 8'(episode), 14'(16'h4000 + episode), 9'(episode % 512));
         first = make_descriptor(flow, digest, 16383, 8000, 1'b1);
         second = make_descriptor(flow, digest, 100, 200, 1'b1);
         third = make_descriptor(flow, digest, 100, 50, 1'b1);
@@ -1677,7 +1690,7 @@ module qps_slice_tb;
 
   function automatic int hash_way(bit [10:0] flow, bit [31:0] digest);
     bit [7:0] set_index;
-    bit [14:0] tag;
+    bit [13:0] tag;
     set_index = hash_set(flow, digest, bench_salt);
     tag = hash_tag(flow, digest, bench_salt);
     for (int way = 0; way < WAYS; way++) begin
@@ -2017,7 +2030,7 @@ module qps_slice_tb;
     send(descriptor);
     expect_verdict(descriptor, 1'b0, CAUSE_PASSED, "after 70,000 units, no false sanction");
     wait_quiet();
-    expected = '{valid: 1'b1, tag: hash_tag(flow, digest, bench_salt), score: 16'd9000,
+    expected = '{valid: 1'b1, tag: hash_tag(flow, digest, bench_salt), mark: 1'b0, score: 16'd9000,
                  last_update: time_absolute[15:0], ll_sequence: descriptor.ll_sequence};
     expect_entry(way, set_index, expected, "R5: score is the charge alone, time is the stamp");
     check_entry(way, set_index);
@@ -2061,7 +2074,7 @@ module qps_slice_tb;
     // Table reads against traffic, with verdict credits held back at random
     $display("registers: table reads against traffic");
     for (int number = 0; number < 12; number++) begin
-      digests[number] = digest_for(flow, bench_salt, 8'(40 + number % 2), 15'(number + 1), 9'(number));
+      digests[number] = digest_for(flow, bench_salt, 8'(40 + number % 2), 14'(number + 1), 9'(number));
     end
     time_step = 7;
     credit_percent = 40;
@@ -2325,6 +2338,110 @@ module qps_slice_tb;
   endtask
 
   // A drained fence frees while another flow looks up its set in every issue slot
+  // A microflow redirected as stale over a quarter of the sequence space steps back by one. Its
+  // sanction reads the last redirect's mark as a recorded sequence and opens a fence, which has no
+  // packet to wait for, so it drains on the empty count and issue goes on.
+  task automatic test_stale_mark();
+    localparam int REDIRECTS = 16'hC004 - 16'h8006 + 1;
+    localparam int STEPPED = 200;
+    localparam int ISSUE_GAP_LIMIT = 64;
+    bit [10:0] flow;
+    bit [31:0] digest;
+    descriptor_t descriptor;
+    descriptor_t stepped [$];
+    bit [31:0] status;
+    longint returned;
+    longint last_credit;
+    longint longest_gap;
+    longint started;
+    int released;
+    int redirected;
+    flow = slice_flow(40);
+    digest = 32'h5EA1_0C04;
+    configure(flow, 1'b1, 0, 0, 100);
+    time_step = 0;
+
+    // Pass sequence 5 and send its event
+    $display("stale_mark: sequence 5 passes and its event is sent");
+    sequence_counter[flow] = 16'd4;
+    descriptor = make_descriptor(flow, digest, 10, 10, 1'b1);
+    send(descriptor);
+    expect_verdict(descriptor, 1'b0, CAUSE_PASSED, "sequence 5");
+    send_dequeue(flow, descriptor.ll_sequence);
+    wait_quiet();
+
+    // Redirect 0x8006 to 0xC004 as stale, each moving the mark along
+    $display("stale_mark: sequences 0x8006 to 0xC004 sanctioned");
+    sequence_counter[flow] = 16'h8005;
+    for (int packet = 0; packet < REDIRECTS; packet++) begin
+      descriptor = make_descriptor(flow, digest, 2000, 1000, 1'b1);
+      expected_outcome[descriptor.buffer_pointer] = '{1'b1, CAUSE_SANCTIONED, "sanction between 0x8006 and 0xC004"};
+      send(descriptor);
+    end
+    wait_quiet(60, 4 * REDIRECTS);
+    expect_register(SLICE_STALE_REDIRECTS, 32'(REDIRECTS), "every sanction from 0x8006 to 0xC004 redirected as stale");
+    expect_register(SLICE_STATUS, 32'h0080_0000, "no context after the stale redirects");
+
+    // Step back to 0x8005 and number on, with nothing of the slice in flight
+    $display("stale_mark: the microflow steps back to 0x8005 and numbers on");
+    sequence_counter[flow] = 16'h8004;
+    for (int packet = 0; packet < STEPPED; packet++) begin
+      descriptor = make_descriptor(flow, digest, 2000, 1000, 1'b1);
+      stepped.push_back(descriptor);
+      send(descriptor);
+    end
+
+    // Watch issue until every stepped descriptor has left
+    started = cycle;
+    returned = credits_returned;
+    last_credit = cycle;
+    longest_gap = 0;
+    while (!seen_verdicts.exists(stepped[STEPPED - 1].buffer_pointer)) begin
+      @(negedge clk_core);
+      if (credits_returned != returned || dispatch_queue.size() == 0) begin
+        returned = credits_returned;
+        last_credit = cycle;
+      end
+      if (cycle - last_credit > longest_gap) begin
+        longest_gap = cycle - last_credit;
+      end
+      if (cycle - last_credit > ISSUE_GAP_LIMIT) begin
+        read_register(SLICE_STATUS, status);
+        fail_now($sformatf("stale_mark: the slice took no descriptor for %0d cycles with %0d waiting (STATUS 0x%08h)",
+                           ISSUE_GAP_LIMIT, dispatch_queue.size(), status));
+      end
+    end
+    wait_quiet();
+
+    // Judge the stepped descriptors: all classic, redirected at once on the marked entry
+    released = 0;
+    redirected = 0;
+    foreach (stepped[index]) begin
+      verdict_t seen;
+      seen = seen_verdicts[stepped[index].buffer_pointer];
+      if (seen.queue != 1'b1 || !(seen.cause inside {CAUSE_RELEASED, CAUSE_SANCTIONED})) begin
+        fail_check($sformatf("stale_mark: sequence 0x%04h left as %s, expected the classic queue",
+                             stepped[index].ll_sequence, verdict_text(seen)));
+      end
+      released += (seen.cause == CAUSE_RELEASED);
+      redirected += (seen.cause == CAUSE_SANCTIONED);
+    end
+    if (seen_verdicts[stepped[0].buffer_pointer].cause != CAUSE_SANCTIONED) begin
+      fail_check($sformatf("stale_mark: sequence 0x8005 left as %s, expected a stale redirect on the marked entry",
+                           verdict_text(seen_verdicts[stepped[0].buffer_pointer])));
+    end
+    if (released != 0) begin
+      fail_check($sformatf("stale_mark: %0d stepped descriptors released from a fence, expected none opened on the marked entry",
+                           released));
+    end
+    expect_register(SLICE_STATUS, 32'h0080_0000, "no context after the step back");
+    $display("stale_mark: %0d stepped descriptors left in %0d cycles, %0d released, %0d redirected, longest issue gap %0d cycles",
+             STEPPED, cycle - started, released, redirected, longest_gap);
+    expect_register(SLICE_STATUS, 32'h0080_0000, "every context and entry free after the step back");
+    expect_register(SLICE_TIMER_DRAINS, 32'd0, "no timer drain");
+    finish_run();
+  endtask
+
   task automatic test_busy_set();
     bit [10:0] fenced_flow;
     bit [10:0] busy_flow;
@@ -2343,8 +2460,8 @@ module qps_slice_tb;
     configure(fenced_flow, 1'b1, 10, 0, 10000);
     configure(busy_flow, 1'b0, 10, 0, 10000);
     set_index = 8'd77;
-    fenced_digest = digest_for(fenced_flow, bench_salt, set_index, 15'h1A2B, 9'd5);
-    busy_digest = digest_for(busy_flow, bench_salt, set_index, 15'h2C3D, 9'd6);
+    fenced_digest = digest_for(fenced_flow, bench_salt, set_index, 14'h1A2B, 9'd5);
+    busy_digest = digest_for(busy_flow, bench_salt, set_index, 14'h2C3D, 9'd6);
 
     // Pass s, then sanction s + 1
     $display("busy_set: fence in set %0d", set_index);
@@ -2532,7 +2649,7 @@ module qps_slice_tb;
     end
   endtask
 
-  function automatic int ways_holding(bit [7:0] set_index, bit [14:0] tag, bit [31:0] words [8]);
+  function automatic int ways_holding(bit [7:0] set_index, bit [13:0] tag, bit [31:0] words [8]);
     int count;
     count = 0;
     for (int way = 0; way < 4; way++) begin
@@ -2561,7 +2678,7 @@ module qps_slice_tb;
       bit [31:0] digest;
       bit [7:0] set_index;
       bit third_held;
-      digest = digest_for(flow, bench_salt, 8'(64 + episode), 15'(16'h1200 + episode), 9'(episode));
+      digest = digest_for(flow, bench_salt, 8'(64 + episode), 14'(16'h1200 + episode), 9'(episode));
       set_index = 8'(64 + episode);
       if (episode >= 4) begin
         send(make_descriptor(flow, digest, 100, 10, 1'b1));
@@ -2601,11 +2718,11 @@ module qps_slice_tb;
       set_index = 8'(96 + episode);
       filled = episode % 5;
       for (int way = 0; way < filled; way++) begin
-        send(make_descriptor(overlay_flow, digest_for(overlay_flow, bench_salt, set_index, 15'(16'h0100 + way), 9'(way)),
+        send(make_descriptor(overlay_flow, digest_for(overlay_flow, bench_salt, set_index, 14'(16'h0100 + way), 9'(way)),
                              1000 * (way + 1), 1024, 1'b1));
       end
-      x_digest = digest_for(overlay_flow, bench_salt, set_index, 15'(16'h0200 + episode), 9'(episode + 7));
-      y_digest = digest_for(overlay_flow, bench_salt, set_index, 15'(16'h0300 + episode), 9'(episode + 9));
+      x_digest = digest_for(overlay_flow, bench_salt, set_index, 14'(16'h0200 + episode), 9'(episode + 7));
+      y_digest = digest_for(overlay_flow, bench_salt, set_index, 14'(16'h0300 + episode), 9'(episode + 9));
       first = make_descriptor(overlay_flow, x_digest, (episode % 2) ? 16383 : 60000 * 1024 / 4096, 4096, 1'b1);
       second = make_descriptor(overlay_flow, y_digest, 50000 * 1024 / 4096, 4096, 1'b1);
       third = make_descriptor(overlay_flow, y_digest, 64, 16, 1'b1);
@@ -2709,6 +2826,17 @@ module qps_slice_tb;
       end
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
+
+    // Run a second test on a slice reset again, which keeps the runs within the bench's limit
+    if ($value$plusargs("then=%s", then_name)) begin
+      $display("%s: finished after %0d cycles, %s follows", test_name, cycle, then_name);
+      test_name = then_name;
+      reset_slice();
+      case (then_name)
+        "stale_mark": test_stale_mark();
+        default: fail_now($sformatf("unknown test %s", then_name));
+      endcase
+    end
     if (failures > 0) begin
       $display("BENCH FAIL %s: %0d expectations failed, first reported above", test_name, failures);
     end else begin

@@ -5,6 +5,18 @@ package qps_top_engine_pkg;
   import qps_model_pkg::*;
 
   localparam int SAFE_MARGIN = 48;
+
+  // Cycles from the bench's view to the periods in which a slice reflects each change: the
+  // reservation from acceptance, a verdict in the count from acceptance and from the cycle it is
+  // taken at the port, an event from the cycle it is driven, and a time unit from the cycle the
+  // bench advances its time
+  localparam int RESERVATION_LAG = 8;
+  localparam int PASS_FIRST_LAG = 10;
+  localparam int PASS_SEEN_LAG = -5;
+  localparam int EVENT_FIRST_LAG = 3;
+  localparam int EVENT_LAST_LAG = 5;
+  localparam int TICK_FIRST_LAG = -1;
+  localparam int TICK_LAST_LAG = 3;
   localparam int REPORTED_ERRORS = 20;
   localparam int KIND_EXACT = 0;
   localparam int KIND_WILD = 1;
@@ -216,8 +228,14 @@ package qps_top_engine_pkg;
   function automatic void model_init();
     model = new();
     for (int s = 0; s < SLICES; s++) begin
-      model.slices[s].allocation_window = SAFE_MARGIN;
+      model.slices[s].reservation_lag = RESERVATION_LAG;
       model.slices[s].issue_lag = SAFE_MARGIN;
+      model.slices[s].pass_first_lag = PASS_FIRST_LAG;
+      model.slices[s].pass_seen_lag = PASS_SEEN_LAG;
+      model.slices[s].event_first_lag = EVENT_FIRST_LAG;
+      model.slices[s].event_last_lag = EVENT_LAST_LAG;
+      model.slices[s].tick_first_lag = TICK_FIRST_LAG;
+      model.slices[s].tick_last_lag = TICK_LAST_LAG;
     end
     for (int f = 0; f < SERVICE_FLOWS; f++) begin
       flow_sequence[f] = 16'(f * 37);
@@ -236,7 +254,7 @@ package qps_top_engine_pkg;
     id = microflow_count;
     microflow_count++;
     mf_flow.push_back(flow);
-    mf_digest.push_back(digest_for(flow, model.slices[flow[1:0]].salt, 8'(set), 15'(tag),
+    mf_digest.push_back(digest_for(flow, model.slices[flow[1:0]].salt, 8'(set), 14'(tag),
                                    9'($urandom)));
     mf_slice.push_back(int'(flow[1:0]));
     mf_set.push_back(set);
@@ -356,7 +374,7 @@ package qps_top_engine_pkg;
     int s;
     bit [10:0] f;
     bit [7:0] set;
-    bit [14:0] tag;
+    bit [13:0] tag;
 
     s = int'(d.fields.service_flow[1:0]);
     f = d.fields.service_flow;
@@ -378,6 +396,9 @@ package qps_top_engine_pkg;
 
     // Take a wild microflow without prediction
     if (mf_kind[d.microflow] == KIND_WILD) begin
+      if (d.fields.low_latency) begin
+        model.slices[s].note_pass(d.fields.buffer_pointer, at_cycle, 1'b0, 1'b1);
+      end
       e.wild = 1'b1;
       e.expected = make_verdict(d.fields, 1'b0, CAUSE_PASSED);
       record(d, e);
@@ -395,6 +416,9 @@ package qps_top_engine_pkg;
         end
       end
       set_tainted[s][set] = 1'b1;
+      if (d.fields.low_latency) begin
+        model.slices[s].note_pass(d.fields.buffer_pointer, at_cycle, 1'b0, 1'b1);
+      end
       e.expected = fresh_verdict(d.fields, word);
       e.alternative = fresh_verdict(d.fields, new_config[f]);
       e.has_alternative = 1'b1;
@@ -498,6 +522,7 @@ package qps_top_engine_pkg;
     delivered_count++;
     outcome = v[2:0];
     low_latency_entry = !v[2];
+    model.slices[e.slice].verdict_left(v[63:44]);
 
     // Accept a verdict that a reset may have cut off
     if (e.may_lose) begin

@@ -627,6 +627,16 @@ module qps_top_tb;
       bit [31:0] data;
       bit [31:0] expected;
       reg_read_word(address, data);
+
+      // Judge a slice's timer drains against the model's possible and certain knowledge
+      if (address >= 16'h4000 && address < 16'h8000 && address[11:0] inside {12'h800, 12'h804}) begin
+        model.slices[address[13:12]].check_register(address[11:0], data);
+        if (model.slices[address[13:12]].error != "") begin
+          fail($sformatf("%s: %s", what, model.slices[address[13:12]].error));
+          model.slices[address[13:12]].error = "";
+        end
+        return;
+      end
       expected = model.register_read(address);
       if (data !== expected) begin
         fail($sformatf("%s: register 0x%04h read 0x%08h, expected 0x%08h", what, address, data,
@@ -1197,7 +1207,7 @@ module qps_top_tb;
       int s;
       s = mf_slice[id];
       for (int w = 0; w < WAYS; w++) begin
-        if (entry_of(s, mf_set[id], w).valid && entry_of(s, mf_set[id], w).tag == 15'(mf_tag[id])) begin
+        if (entry_of(s, mf_set[id], w).valid && entry_of(s, mf_set[id], w).tag == 14'(mf_tag[id])) begin
           return w;
         end
       end
@@ -2397,7 +2407,7 @@ module qps_top_tb;
       int s;
       s = mf_slice[id];
       for (int w = 0; w < WAYS; w++) begin
-        if (entry_of(s, mf_set[id], w).valid && entry_of(s, mf_set[id], w).tag == 15'(mf_tag[id])) begin
+        if (entry_of(s, mf_set[id], w).valid && entry_of(s, mf_set[id], w).tag == 14'(mf_tag[id])) begin
           return 1'b1;
         end
       end
@@ -2744,20 +2754,26 @@ module qps_top_tb;
       dequeue_delay_low = 1;
       dequeue_delay_high = 1;
 
-      // Run one case alone with +case=a or +case=b
+      // Run one case alone with +case=a, +case=b or +case=c
       if (!$value$plusargs("case=%s", case_name)) begin
-        case_name = "ab";
+        case_name = "abc";
       end
-      if (case_name != "b") begin
-        passed_event_case(flow, 1'b0);
+      if (case_name == "a" || case_name == "abc") begin
+        passed_event_case(flow, 1'b0, 1'b0);
       end
-      if (case_name != "a") begin
-        passed_event_case(flow, 1'b1);
+      if (case_name == "b" || case_name == "abc") begin
+        passed_event_case(flow, 1'b1, 1'b0);
+      end
+      if (case_name == "c" || case_name == "abc") begin
+        passed_event_case(flow, 1'b0, 1'b1);
       end
       final_checks(1'b0, 1'b0);
     endtask
 
-    task automatic passed_event_case(bit [10:0] flow, bit refenced);
+    // Case a sanctions s + 1 after the event of s, case b sanctions again after a fence on s + 1
+    // has freed, and case c is case a with a low-latency packet of another service flow of the
+    // slice passed and dequeued between the event of s and the sanction
+    task automatic passed_event_case(bit [10:0] flow, bit refenced, bit interleaved);
       localparam int READY_LOW_LIMIT = 64;
       localparam int OTHER_LATENCY_LIMIT = 100;
       localparam int QUEUED_LIMIT = 2000;
@@ -2778,10 +2794,14 @@ module qps_top_tb;
       stimulus_t passed;
       stimulus_t sanctioned;
       stimulus_t resanctioned;
+      stimulus_t between;
+      bit [10:0] other_flow;
       bit [31:0] data;
       int base_set;
-      base_set = refenced ? 100 : 90;
-      $display("cycle %0d: passed event, case %s", edge_count, refenced ? "b" : "a");
+      string case_name;
+      base_set = refenced ? 100 : (interleaved ? 110 : 90);
+      case_name = refenced ? "b" : (interleaved ? "c" : "a");
+      $display("cycle %0d: passed event, case %s", edge_count, case_name);
       microflow = new_microflow(flow, base_set);
       other = new_microflow(flow, base_set + 1);
       for (int i = 0; i < 3; i++) begin
@@ -2807,6 +2827,25 @@ module qps_top_tb;
       end
       event_edge = last_event_edge;
       $display("cycle %0d: dequeue event (%0d, %0d) sent", edge_count, flow, passed.fields.ll_sequence);
+
+      // Pass a packet of another service flow of the slice and wait for its event
+      if (interleaved) begin
+        other_flow = 11'(4 * 21 + 1);
+        write_config(other_flow, 1'b0, 0, 0, 0);
+        between = make_descriptor(new_microflow(other_flow, base_set + 3), 1, 100, 10);
+        send(between);
+        waited = 0;
+        while (!(last_event_flow == other_flow && last_event_sequence == between.fields.ll_sequence) && !finished) begin
+          @(posedge clk_core);
+          waited++;
+          if (waited > 2000) begin
+            fail("the dequeue event of the other service flow's packet was never sent");
+            finish_bench();
+          end
+        end
+        $display("cycle %0d: dequeue event (%0d, %0d) of another service flow sent", edge_count, other_flow,
+                 between.fields.ll_sequence);
+      end
 
       if (refenced) begin
         // Drain the fence of s + 1 with the event and check that it frees
@@ -2904,6 +2943,10 @@ module qps_top_tb;
             fail($sformatf("s + 2 left as %s, expected a stale redirect to the classic queue",
                            word_text(verdict_of[p])));
           end
+        end else if (interleaved && p == int'(between.fields.buffer_pointer)) begin
+          if (outcome != {1'b0, CAUSE_NOT_PROTECTED}) begin
+            fail($sformatf("the other service flow's packet left as %s, expected not protected", word_text(verdict_of[p])));
+          end
         end else if (p == last - 40) begin
           if (outcome != {1'b0, CAUSE_PASSED}) begin
             fail($sformatf("the other microflow's packet left as %s, expected passed", word_text(verdict_of[p])));
@@ -2916,12 +2959,116 @@ module qps_top_tb;
         end
       end
       $display("cycle %0d: case %s left after %0d cycles, in_ready low for at most %0d cycles in a row, other slices' verdicts at most %0d cycles after acceptance",
-               edge_count, refenced ? "b" : "a", waited, longest_low, longest_other);
+               edge_count, case_name, waited, longest_low, longest_other);
 
       // Check that the fence has freed
       wait_quiet(2000);
       expect_slice_status(1, 0, BUFFER_ENTRIES, 1'b0, "no context busy after the burst");
       expect_model_register(slice_address(1, 12'h805), "STALE_REDIRECTS after the burst");
+    endtask
+
+    // A service flow numbers afresh from 0 while its packet 0 is still queued. The events of its
+    // earlier numbering are all at or after 0, yet none of them shows that 0 has left, so the fence
+    // that 1 opens on 0 must hold 1 to 3 until the event of 0.
+    task automatic test_renumber();
+      localparam int QUEUED_CYCLES = 1000;
+      localparam int EVENT_LIMIT = 2000;
+      bit [10:0] flow;
+      bit [15:0] top_sequence;
+      int senders[4];
+      int microflow;
+      int waited;
+      int first;
+      longint event_edge;
+      stimulus_t first_packet;
+      stimulus_t held[3];
+      flow = 11'(4 * 30 + 2);
+      $display("cycle %0d: renumber", edge_count);
+      write_config(flow, 1'b1, 10, 0, 10000);
+      reg_write_word(slice_address(2, 12'h802), 32'd40);
+      time_known = 1'b0;
+      reg_write_word(16'h3001, 32'd50);
+      keep_verdicts = 1'b1;
+      auto_dequeue = 1'b1;
+      dequeue_delay_low = 1;
+      dequeue_delay_high = 1;
+
+      // Pass L - 3 to L, each from its own microflow, and send their events
+      top_sequence = 16'($urandom_range(2300, 300));
+      flow_sequence[flow] = top_sequence - 16'd3;
+      for (int i = 0; i < 4; i++) begin
+        senders[i] = new_microflow(flow, 120 + i);
+        send_one(senders[i], 1, 10, 10);
+      end
+      waited = 0;
+      while (!(last_event_flow == flow && last_event_sequence == top_sequence) && !finished) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > EVENT_LIMIT) begin
+          fail($sformatf("the dequeue event of sequence %0d was never sent", top_sequence));
+          finish_bench();
+        end
+      end
+      $display("cycle %0d: sequences %0d to %0d passed and dequeued", edge_count, top_sequence - 16'd3, top_sequence);
+
+      // Stop dequeuing the flow and number afresh: 0 passes and stays queued, 1 is sanctioned
+      flow_withheld[flow] = 1'b1;
+      flow_sequence[flow] = 16'd0;
+      microflow = new_microflow(flow, 130);
+      first_packet = make_descriptor(microflow, 1, 100, 1000);
+      first = int'(first_packet.fields.buffer_pointer);
+      send(first_packet);
+      held[0] = make_descriptor(microflow, 1, 16000, 1000);
+      held[1] = make_descriptor(microflow, 1, 10, 10);
+      held[2] = make_descriptor(microflow, 1, 10, 10);
+      foreach (held[i]) begin
+        tracked_pointer[int'(held[i].fields.buffer_pointer)] = -1;
+        send(held[i]);
+      end
+      wait_sent();
+
+      // Hold 1 to 3 while 0 is queued, well inside the 2,000-cycle hold timer
+      wait_cycles(QUEUED_CYCLES);
+      if (!verdict_of.exists(first) || verdict_of[first][2:0] != {1'b0, CAUSE_PASSED}) begin
+        fail($sformatf("sequence 0 has no verdict or did not pass %0d cycles after it was sent", QUEUED_CYCLES));
+      end
+      foreach (held[i]) begin
+        if (verdict_of.exists(int'(held[i].fields.buffer_pointer))) begin
+          fail($sformatf("sequence %0d left as %s %0d cycles after acceptance, while sequence 0 was still queued and no event of flow %0d at or after 0 had been sent",
+                         held[i].fields.ll_sequence, word_text(verdict_of[int'(held[i].fields.buffer_pointer)]),
+                         verdict_edge[int'(held[i].fields.buffer_pointer)] - tracked_pointer[int'(held[i].fields.buffer_pointer)],
+                         flow));
+        end
+      end
+      expect_slice_status(2, 1, BUFFER_ENTRIES - 3, 1'b0, "one fence holds 1 to 3 while 0 is queued");
+
+      // Dequeue 0 and check that the release follows its event
+      flow_withheld[flow] = 1'b0;
+      waited = 0;
+      while (!(last_event_flow == flow && last_event_sequence == 16'd0) && !finished) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > EVENT_LIMIT) begin
+          fail("the dequeue event of sequence 0 was never sent");
+          finish_bench();
+        end
+      end
+      event_edge = last_event_edge;
+      $display("cycle %0d: dequeue event (%0d, 0) sent", edge_count, flow);
+      wait_quiet(EVENT_LIMIT);
+      foreach (held[i]) begin
+        int p;
+        p = int'(held[i].fields.buffer_pointer);
+        if (!verdict_of.exists(p)) begin
+          fail($sformatf("sequence %0d never left after the event of 0", held[i].fields.ll_sequence));
+        end else if (verdict_of[p][2:0] != {1'b1, CAUSE_RELEASED} || verdict_edge[p] <= event_edge) begin
+          fail($sformatf("sequence %0d left as %s at cycle %0d, expected released after the event of 0 at cycle %0d",
+                         held[i].fields.ll_sequence, word_text(verdict_of[p]), verdict_edge[p], event_edge));
+        end
+      end
+      expect_slice_status(2, 0, BUFFER_ENTRIES, 1'b0, "fence free after the event of 0");
+      $display("cycle %0d: 1 to 3 released after the event of 0", edge_count);
+      final_checks(1'b0, 1'b0);
     endtask
 
   endclass
@@ -2967,6 +3114,7 @@ module qps_top_tb;
       test_name = then_name;
       case (then_name)
         "unscored": procedures.test_unscored();
+        "renumber": procedures.test_renumber();
         default: fail($sformatf("unknown test %s", then_name));
       endcase
     end

@@ -9,8 +9,9 @@ const
   PIPELINE: 3;
   SEQUENCES: 8;
   HALF: 4;
-  QUARTER: 2;
   EVENTS: 2;
+  OTHERS: 1;
+  COUNT_LIMIT: DESCRIPTORS + OTHERS;
 
 type
   descriptor_id: 0..DESCRIPTORS - 1;
@@ -23,21 +24,20 @@ type
   pending_count: 0..PIPELINE;
   event_index: 0..EVENTS - 1;
   event_count: 0..EVENTS;
-  quadrant: 0..3;
+  other_count: 0..OTHERS;
+  verdict_count: 0..COUNT_LIMIT;
 
   place: enum { Unborn, Looking, Verdict, Holding, Held, LowLatency, Classic, Departed };
-  cause: enum { Passed, Sanctioned, Released };
 
   descriptor: record
     microflow: microflow_id;
     place: place;
     classic: boolean;
-    cause: cause;
     context: context_id;
   end;
 
   context_state: enum { Free, Fenced, Drained };
-  drain_cause: enum { ByEvent, ByTimer, AtReservation };
+  drain_cause: enum { ByEvent, ByCount, ByTimer, StartByEvent, StartByCount };
 
   context: record
     state: context_state;
@@ -46,17 +46,12 @@ type
     head: entry_id;
     tail: entry_id;
     pending: pending_count;
-    drained_by: drain_cause;
-    needless: boolean;
-  end;
-
-  kept_event: record
-    this_flow: boolean;
-    sequence: sequence;
+    shown: boolean;
   end;
 
   flow_entry: record
     valid: boolean;
+    marked: boolean;
     sequence: sequence;
   end;
 
@@ -76,9 +71,12 @@ var
   classic_count: descriptor_count;
   events: array [event_index] of descriptor_id;
   event_total: event_count;
-  latest: kept_event;
+  other_queued: other_count;
+  older: verdict_count;
+  newer: verdict_count;
+  excess: 0..1;
+  afresh: boolean;
   known_gone: array [microflow_id] of boolean;
-  last_seen: array [microflow_id] of descriptor_count;
 
 -- Sequence arithmetic
 
@@ -92,14 +90,10 @@ begin
   return (a + SEQUENCES - b) % SEQUENCES < HALF;
 end;
 
-function quadrant_of(s: sequence): quadrant;
+-- The event compared in this cycle shows the recorded packet gone
+function event_shows_drain(recorded: sequence): boolean;
 begin
-  return s / QUARTER;
-end;
-
-function latest_shows_drain(recorded: sequence): boolean;
-begin
-  return latest.this_flow & at_or_after(latest.sequence, recorded);
+  return event_total > 0 & at_or_after(sequence_of(events[0]), recorded);
 end;
 
 -- Pipeline view
@@ -161,6 +155,38 @@ begin
     end;
   end;
   return count;
+end;
+
+-- Low-latency packets of any service flow from their verdict until their
+-- dequeue event is compared or lost
+function packets_in_flight(): 0..COUNT_LIMIT;
+var
+  count: 0..COUNT_LIMIT;
+begin
+  count := other_queued + event_total;
+  for d: descriptor_id do
+    if desc[d].place = LowLatency | (desc[d].place = Verdict & !desc[d].classic) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- Nothing of the modelled service flow is left in the slice or the queue
+-- manager but its table entries
+function flow_gone(): boolean;
+begin
+  for d: descriptor_id do
+    if desc[d].place != Unborn & desc[d].place != Departed then
+      return false;
+    end;
+  end;
+  for c: context_id do
+    if fence[c].state != Free then
+      return false;
+    end;
+  end;
+  return event_total = 0;
 end;
 
 function fence_of(m: microflow_id): 0..CONTEXTS;
@@ -225,6 +251,15 @@ begin
   return true;
 end;
 
+-- Epochs end here only while no low-latency packet is in flight, so the
+-- count holds nothing but lost places then. That an end drops no place of a
+-- packet still in flight rests on the first condition on the traffic and is
+-- not checked.
+function epoch_may_end(): boolean;
+begin
+  return packets_in_flight() = 0 & older + newer > 0;
+end;
+
 -- Order check
 
 procedure depart(d: descriptor_id);
@@ -244,12 +279,24 @@ begin
   desc[d].place := Departed;
   undefine desc[d].microflow;
   undefine desc[d].classic;
-  undefine desc[d].cause;
 end;
 
 -- Context messages
 
-procedure allocate(c: context_id; m: microflow_id; d: descriptor_id);
+-- Cover each way to drain here, so that no field of the state records it
+procedure drain(c: context_id; why: drain_cause);
+begin
+  fence[c].state := Drained;
+  undefine fence[c].shown;
+  known_gone[fence[c].microflow] := true;
+
+  cover "context drained by its timer" why = ByTimer;
+  cover "context starts drained on the event of its cycle" why = StartByEvent;
+  cover "context starts drained on an empty count" why = StartByCount;
+  cover "context drained when the count reaches zero" why = ByCount;
+end;
+
+procedure allocate(c: context_id; m: microflow_id; d: descriptor_id; together: boolean);
 begin
   switch fence[c].state
   case Free:
@@ -257,16 +304,19 @@ begin
     fence[c].microflow := m;
     fence[c].recorded := table[m].sequence;
     fence[c].pending := 1;
-    undefine fence[c].drained_by;
-    fence[c].needless := known_gone[m] & d < last_seen[m] + HALF;
+    fence[c].shown := false;
+
+    if known_gone[m] then
+      error "a sanction after a drained fence with no low-latency packet between is redirected at once";
+    end;
     desc[d].place := Holding;
     desc[d].context := c;
 
-    -- Start drained when the kept event already shows the recorded packet gone
-    if latest_shows_drain(fence[c].recorded) then
-      fence[c].state := Drained;
-      fence[c].drained_by := AtReservation;
-      known_gone[m] := true;
+    -- Start drained on an empty count or on the event of this cycle
+    if older + newer = 0 then
+      drain(c, StartByCount);
+    elsif together & event_shows_drain(fence[c].recorded) then
+      drain(c, StartByEvent);
     end;
   else
     error "allocation of a busy context";
@@ -325,21 +375,65 @@ begin
   switch fence[c].state
   case Fenced:
     if at_or_after(s, fence[c].recorded) then
-      fence[c].state := Drained;
-      fence[c].drained_by := ByEvent;
-      known_gone[fence[c].microflow] := true;
+      drain(c, ByEvent);
     end;
   case Drained, Free:
   end;
+end;
+
+procedure drain_on_empty_count();
+begin
+  if older + newer = 0 then
+    for c: context_id do
+      if fence[c].state = Fenced then
+        drain(c, ByCount);
+      end;
+    end;
+  end;
+end;
+
+procedure take_from_count();
+begin
+  if older > 0 then
+    older := older - 1;
+  elsif newer > 0 then
+    newer := newer - 1;
+  end;
+  drain_on_empty_count();
+end;
+
+-- Compare the oldest dequeue event with every busy context. A context
+-- reserved in the same cycle is not busy yet and has compared the event
+-- itself.
+procedure compare_event(fresh: 0..CONTEXTS);
+var
+  s: sequence;
+begin
+  s := sequence_of(events[0]);
+  for c: context_id do
+    if fence[c].state = Fenced & at_or_after(s, fence[c].recorded) then
+      fence[c].shown := true;
+    end;
+    if c != fresh then
+      match_event(c, s);
+    end;
+  end;
+  take_from_count();
+
+  for i: event_index do
+    if i + 1 < event_total then
+      events[i] := events[i + 1];
+    end;
+  end;
+  event_total := event_total - 1;
+  undefine events[event_total];
 end;
 
 procedure expire(c: context_id);
 begin
   switch fence[c].state
   case Fenced:
-    fence[c].state := Drained;
-    fence[c].drained_by := ByTimer;
-    known_gone[fence[c].microflow] := true;
+    drain(c, ByTimer);
   else
     error "timer of a context that is not fenced";
   end;
@@ -380,9 +474,9 @@ begin
     undefine buffer[e].next;
 
     -- Send to the classic queue
+    cover "released while a later hold is in flight" exists later: descriptor_id do desc[later].place = Holding end;
     desc[d].place := Classic;
     desc[d].classic := true;
-    desc[d].cause := Released;
     undefine desc[d].context;
     classic_queue[classic_count] := d;
     classic_count := classic_count + 1;
@@ -402,8 +496,7 @@ begin
     undefine fence[c].microflow;
     undefine fence[c].recorded;
     undefine fence[c].pending;
-    undefine fence[c].drained_by;
-    undefine fence[c].needless;
+    undefine fence[c].shown;
   else
     error "free of a context that is not drained";
   end;
@@ -413,69 +506,70 @@ end;
 
 procedure write_sequence(m: microflow_id; s: sequence);
 begin
+  table[m].marked := false;
   table[m].sequence := s;
   known_gone[m] := false;
 end;
 
+-- The sequence of a marked entry is never read, so the model drops it
 procedure mark_stale(m: microflow_id; s: sequence);
 begin
-  table[m].sequence := (s + HALF) % SEQUENCES;
+  table[m].marked := true;
+  undefine table[m].sequence;
 end;
 
-procedure send(d: descriptor_id; to_classic: boolean; why: cause);
+-- The count takes a verdict to the low-latency queue at the end of its S5
+-- cycle, which comes before the S4 of the next operation, so every later
+-- reservation sees it.
+procedure send(d: descriptor_id; to_classic: boolean);
 begin
   desc[d].place := Verdict;
   desc[d].classic := to_classic;
-  desc[d].cause := why;
+  if !to_classic then
+    newer := newer + 1;
+  end;
 end;
 
 -- Initial state
 
--- The slice may start with an event kept from before the first modelled
--- descriptor, so that a kept event can lie far behind a later sequence.
-ruleset history: boolean do
-  startstate
-  begin
-    arrived := 0;
-    for d: descriptor_id do
-      desc[d].place := Unborn;
-      undefine desc[d].microflow;
-      undefine desc[d].classic;
-      undefine desc[d].cause;
-      undefine desc[d].context;
-    end;
-    for m: microflow_id do
-      table[m].valid := false;
-      undefine table[m].sequence;
-      known_gone[m] := false;
-      undefine last_seen[m];
-    end;
-    for c: context_id do
-      fence[c].state := Free;
-      undefine fence[c].microflow;
-      undefine fence[c].recorded;
-      undefine fence[c].head;
-      undefine fence[c].tail;
-      undefine fence[c].pending;
-      undefine fence[c].drained_by;
-      undefine fence[c].needless;
-    end;
-    for e: entry_id do
-      buffer[e].free := true;
-      undefine buffer[e].data;
-      undefine buffer[e].next;
-    end;
-    undefine classic_queue;
-    classic_count := 0;
-    undefine events;
-    event_total := 0;
-    latest.this_flow := history;
-    if history then
-      latest.sequence := SEQUENCES - 1;
-    else
-      undefine latest.sequence;
-    end;
+startstate
+begin
+  arrived := 0;
+  for d: descriptor_id do
+    desc[d].place := Unborn;
+    undefine desc[d].microflow;
+    undefine desc[d].classic;
+    undefine desc[d].context;
   end;
+  for m: microflow_id do
+    table[m].valid := false;
+    undefine table[m].marked;
+    undefine table[m].sequence;
+    known_gone[m] := false;
+  end;
+  for c: context_id do
+    fence[c].state := Free;
+    undefine fence[c].microflow;
+    undefine fence[c].recorded;
+    undefine fence[c].head;
+    undefine fence[c].tail;
+    undefine fence[c].pending;
+    undefine fence[c].shown;
+  end;
+  for e: entry_id do
+    buffer[e].free := true;
+    undefine buffer[e].data;
+    undefine buffer[e].next;
+  end;
+  undefine classic_queue;
+  classic_count := 0;
+  undefine events;
+  event_total := 0;
+  other_queued := 0;
+  older := 0;
+  newer := 0;
+  excess := 0;
+  afresh := false;
 end;
 
 -- Issue a descriptor
@@ -497,11 +591,26 @@ end;
 
 -- Look up table and fence
 
-ruleset sanction: boolean do
+-- A sanction of the oldest descriptor in lookup would reserve a context
+function would_reserve(): boolean;
+var
+  d: descriptor_id;
+  m: microflow_id;
+begin
+  d := oldest_in(Looking);
+  m := desc[d].microflow;
+  return table[m].valid & !table[m].marked & fence_of(m) = CONTEXTS
+         & at_or_after(sequence_of(d), table[m].sequence) & free_context() < CONTEXTS;
+end;
+
+-- A reservation may meet a dequeue event in its own cycle. Otherwise the
+-- event is compared in a cycle of its own, before or after.
+ruleset sanction: boolean; together: boolean do
   rule "look up"
     oldest_in(Looking) < DESCRIPTORS
     & (sanction -> (table[desc[oldest_in(Looking)].microflow].valid
                     & fence_of(desc[oldest_in(Looking)].microflow) = CONTEXTS))
+    & (together -> (sanction & event_total > 0 & would_reserve()))
   ==>
   var
     d: descriptor_id;
@@ -518,32 +627,26 @@ ruleset sanction: boolean do
     elsif !table[m].valid then
       table[m].valid := true;
       write_sequence(m, s);
-      send(d, false, Passed);
+      send(d, false);
     elsif !sanction then
       write_sequence(m, s);
-      send(d, false, Passed);
-    elsif !at_or_after(s, table[m].sequence) then
-      send(d, true, Sanctioned);
+      send(d, false);
+    elsif table[m].marked | !at_or_after(s, table[m].sequence) then
+      cover "redirected at once on a stale record" true;
+      cover "redirected at once on the mark that a fence left" known_gone[m];
+      send(d, true);
       mark_stale(m, s);
     elsif free_context() < CONTEXTS then
-      allocate(free_context(), m, d);
+      allocate(free_context(), m, d, together);
       mark_stale(m, s);
     else
+      cover "sanctioned with no context free" true;
       write_sequence(m, s);
-      send(d, false, Sanctioned);
+      send(d, false);
     end;
 
-    -- Drop a kept event that lies half the sequence space behind
-    if latest.this_flow & (quadrant_of(s) + 4 - quadrant_of(latest.sequence)) % 4 >= 2 then
-      latest.this_flow := false;
-      undefine latest.sequence;
-    end;
-
-    -- Track the microflow while a fence of it may be needless
-    if fence_of(m) < CONTEXTS | known_gone[m] then
-      last_seen[m] := d;
-    else
-      undefine last_seen[m];
+    if together then
+      compare_event(fence_of(m));
     end;
   end;
 end;
@@ -571,17 +674,21 @@ end;
 
 -- Queue manager
 
+-- A lost event leaves its place on the count until an end of an epoch drops
+-- it. One such place at a time is enough to hold the count above zero.
 ruleset lost: boolean do
   rule "dequeue low latency"
     oldest_in(LowLatency) < DESCRIPTORS
-    & (lost | event_total < EVENTS)
+    & (lost ? excess = 0 : event_total < EVENTS)
   ==>
   var
     d: descriptor_id;
   begin
     d := oldest_in(LowLatency);
     depart(d);
-    if !lost then
+    if lost then
+      excess := 1;
+    else
       events[event_total] := d;
       event_total := event_total + 1;
     end;
@@ -605,36 +712,69 @@ begin
   undefine classic_queue[classic_count];
 end;
 
+-- Another service flow of the slice
+
+-- Its low-latency packets only move the count, so one in flight at a time
+-- keeps the count from being trivially zero. Its event drains none of the
+-- modelled contexts and is compared as its packet leaves.
+rule "verdict of another service flow"
+  other_queued < OTHERS
+==>
+  other_queued := other_queued + 1;
+  newer := newer + 1;
+end;
+
+rule "dequeue another service flow"
+  other_queued > 0
+==>
+  other_queued := other_queued - 1;
+  take_from_count();
+end;
+
 -- Dequeue events reach the fence
 
 rule "match dequeue event"
   event_total > 0
 ==>
-var
-  s: sequence;
-begin
-  s := sequence_of(events[0]);
-  for c: context_id do
-    match_event(c, s);
-  end;
-  latest.this_flow := true;
-  latest.sequence := s;
-  for i: event_index do
-    if i + 1 < event_total then
-      events[i] := events[i + 1];
-    end;
-  end;
-  event_total := event_total - 1;
-  undefine events[event_total];
+  compare_event(CONTEXTS);
 end;
 
--- An event of another service flow drains none of these contexts and only
--- replaces the kept event, so it is the same to them as no event kept.
-rule "dequeue event of another service flow"
-  latest.this_flow
+-- The older part is dropped and the newer part becomes the older one
+rule "end of an epoch"
+  epoch_may_end()
 ==>
-  latest.this_flow := false;
-  undefine latest.sequence;
+  cover "a lost place dropped at the end of an epoch" older > 0;
+  if older > excess then
+    excess := 0;
+  else
+    excess := excess - older;
+  end;
+  older := newer;
+  newer := 0;
+  drain_on_empty_count();
+end;
+
+-- Numbering afresh
+
+-- The service flow starts its numbering again, as when it is set up anew
+-- under the same index. Only differences of sequences are ever read, so
+-- every stored sequence is shifted instead. To keep the state space small
+-- this happens once, with at most two descriptors still to come.
+ruleset shift: 1..SEQUENCES - 1 do
+  rule "number afresh"
+    !afresh
+    & arrived >= DESCRIPTORS - 2
+    & arrived < DESCRIPTORS
+    & flow_gone()
+    & exists m: microflow_id do table[m].valid & !table[m].marked end
+  ==>
+    for m: microflow_id do
+      if table[m].valid & !table[m].marked then
+        table[m].sequence := (table[m].sequence + shift) % SEQUENCES;
+      end;
+    end;
+    afresh := true;
+  end;
 end;
 
 -- Hold timer
@@ -730,18 +870,19 @@ invariant "holds in flight match the pipeline"
     fence[c].state != Free -> fence[c].pending = holding_for(c)
   end;
 
--- Waits
+-- Count and waits
 
-invariant "no context waits for an event that the slice has kept"
+invariant "the count equals the packets in flight and the lost places not yet dropped"
+  older + newer = packets_in_flight() + excess;
+
+invariant "no context waits for an event that it was shown"
   forall c: context_id do
-    fence[c].state = Fenced -> !latest_shows_drain(fence[c].recorded)
+    fence[c].state = Fenced -> !fence[c].shown
   end;
 
--- A microflow that sends nothing while its service flow numbers half the
--- sequence space sees its mark wrap, so the check ends there.
-invariant "a sanction after a drained fence with no low-latency packet between is redirected at once"
+invariant "no context waits while nothing is in flight"
   forall c: context_id do
-    fence[c].state != Free -> !fence[c].needless
+    fence[c].state = Fenced -> (packets_in_flight() > 0 | excess > 0)
   end;
 
 -- Progress
@@ -753,11 +894,7 @@ liveness "every held descriptor leaves and every context frees"
 
 -- Coverage
 
-cover "redirected at once on a stale record"
-  exists d: descriptor_id do desc[d].place = Classic & desc[d].cause = Sanctioned end;
-
-cover "sanctioned with no context free"
-  exists d: descriptor_id do desc[d].place = LowLatency & desc[d].cause = Sanctioned end;
+-- Further goals are covered where the model takes the step.
 
 cover "issue stopped by the reserve"
   arrived < DESCRIPTORS & free_entries() <= RESERVE + holds_in_flight();
@@ -765,24 +902,23 @@ cover "issue stopped by the reserve"
 cover "hold joins a drained context"
   exists d: descriptor_id do desc[d].place = Holding & fence[desc[d].context].state = Drained end;
 
-cover "context drained by its timer"
-  exists c: context_id do fence[c].state = Drained & fence[c].drained_by = ByTimer end;
+cover "context waits only for another service flow's packet"
+  other_queued > 0
+  & packets_in_flight() = other_queued
+  & exists c: context_id do fence[c].state = Fenced end;
 
-cover "released while a later hold is in flight"
-  exists d: descriptor_id do desc[d].place = Classic & desc[d].cause = Released end
-  & exists d: descriptor_id do desc[d].place = Holding end;
+cover "context waits for the count after a lost event"
+  excess > 0 & packets_in_flight() = 0
+  & exists c: context_id do fence[c].state = Fenced end;
 
-cover "context starts drained from the kept event"
-  exists c: context_id do fence[c].state = Drained & fence[c].drained_by = AtReservation end;
-
-cover "redirected at once on the sequence a fence inverted"
-  exists m: microflow_id do
-    known_gone[m] & table[m].valid
-    & exists d: descriptor_id do
-        desc[d].place = Verdict & desc[d].cause = Sanctioned & desc[d].classic
-        & desc[d].microflow = m
-      end
-  end;
+cover "context waits with nothing of its microflow in flight after numbering afresh"
+  afresh
+  & exists c: context_id do
+      fence[c].state = Fenced
+      & forall d: descriptor_id do
+          (desc[d].place = LowLatency | desc[d].place = Verdict) -> desc[d].microflow != fence[c].microflow
+        end
+    end;
 
 cover "microflow returns to the low-latency queue ahead of its classic packets"
   exists d: descriptor_id do

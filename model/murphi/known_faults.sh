@@ -6,7 +6,9 @@ set -u
 source_dir=$1
 build_dir=$2/faults
 time_limit=$3
-rumur_options="--threads 2 --deadlock-detection off --pack-state off"
+# One thread keeps the search order fixed. With two, a copy whose fault
+# breaks two checks at the same depth can report either of them.
+rumur_options="--threads 1 --deadlock-detection off --pack-state off"
 mkdir -p "$build_dir"
 
 caught=0
@@ -21,8 +23,9 @@ fault() {
   local edit=$4
   local variant=$build_dir/$model.$name
 
-  # Drop the coverage goals, which only the models themselves must reach
-  sed '/^-- Coverage$/,$d' "$source_dir/$model.m" > "$variant.original.m"
+  # Drop the coverage goals, which only the models themselves must reach.
+  # An unreached goal would stop the verifier before its liveness check.
+  sed -e '/^-- Coverage$/,$d' -e '/^ *cover "/d' "$source_dir/$model.m" > "$variant.original.m"
   sed "$edit" "$variant.original.m" > "$variant.m"
   if cmp -s "$variant.m" "$variant.original.m"; then
     echo "fault $model $name: MISSED, the edit does not apply"
@@ -55,7 +58,7 @@ fault fence_messages no-reserve "a hold found the buffer empty" \
 fault fence_messages hold-limit-below-sojourn "a packet left the queue manager before an earlier one of its microflow" \
   '/^function timer_may_expire/,/^end;/ s/^      if desc\[d\]\.microflow = fence\[c\]\.microflow then$/      if false then/'
 
-fault fence_messages classic-dequeue-events "a packet left the queue manager before an earlier one of its microflow" \
+fault fence_messages classic-dequeue-events "the count equals the packets in flight and the lost places not yet dropped" \
   's/^  d := classic_queue\[0\];$/  d := classic_queue[0];\n  if event_total < EVENTS then events[event_total] := d; event_total := event_total + 1; end;/'
 
 fault fence_messages wrapped-sequences "a packet left the queue manager before an earlier one of its microflow" \
@@ -70,20 +73,32 @@ fault fence_messages entry-not-freed "every buffer entry is free or in exactly o
 fault fence_messages release-stops-with-issue "every held descriptor leaves and every context frees" \
   's/^    fence\[c\]\.state = Drained & !isundefined(fence\[c\]\.head)$/    fence[c].state = Drained \& !isundefined(fence[c].head) \& free_entries() > RESERVE + holds_in_flight()/'
 
-fault fence_messages no-kept-event "no context waits for an event that the slice has kept" \
-  's/^    if latest_shows_drain(fence\[c\]\.recorded) then$/    if false then/'
-
-fault fence_messages no-inversion "a sanction after a drained fence with no low-latency packet between is redirected at once" \
+fault fence_messages no-mark "a sanction after a drained fence with no low-latency packet between is redirected at once" \
   '/^      mark_stale(m, s);$/d'
 
-fault fence_messages entry-inversion "a sanction after a drained fence with no low-latency packet between is redirected at once" \
-  '/^procedure mark_stale/,/^end;/ s/^  table\[m\]\.sequence := (s + HALF) % SEQUENCES;$/  table[m].sequence := (table[m].sequence + HALF) % SEQUENCES;/'
+fault fence_messages sent-packet-keeps-mark "a packet left the queue manager before an earlier one of its microflow" \
+  '/^procedure write_sequence/,/^end;/ s/^  table\[m\]\.marked := false;$/  if isundefined(table[m].marked) then table[m].marked := false; end;/'
 
-fault fence_messages held-does-not-mark "a sanction after a drained fence with no low-latency packet between is redirected at once" \
-  '/^      join(fence_of(m), d);$/,/^    elsif/ {/^      mark_stale(m, s);$/d}'
+fault fence_messages count-not-decremented "the count equals the packets in flight and the lost places not yet dropped" \
+  '/^procedure take_from_count/,/^end;/ s/^    \(older\|newer\) := \(older\|newer\) - 1;$/    \1 := \2;/'
 
-fault fence_messages kept-event-never-dropped "a packet left the queue manager before an earlier one of its microflow" \
-  's/^    if latest\.this_flow & (quadrant_of(s) + 4 - quadrant_of(latest\.sequence)) % 4 >= 2 then$/    if false then/'
+fault fence_messages busy-ignores-empty-count "no context waits while nothing is in flight" \
+  '/^procedure drain_on_empty_count/,/^end;/ s/^  if older + newer = 0 then$/  if false then/'
+
+fault fence_messages reservation-ignores-empty-count "no context waits while nothing is in flight" \
+  '/^procedure allocate/,/^end;/ s/^    if older + newer = 0 then$/    if false then/'
+
+fault fence_messages no-same-cycle-compare "no context waits for an event that it was shown" \
+  's/^    elsif together & event_shows_drain(fence\[c\]\.recorded) then$/    elsif false then/'
+
+fault fence_messages count-taken-late "the count equals the packets in flight and the lost places not yet dropped" \
+  '/^procedure send/,/^end;/ s/^  if !to_classic then$/  if false then/; s/^    desc\[d\]\.place := LowLatency;$/    desc[d].place := LowLatency;\n    newer := newer + 1;/'
+
+fault fence_messages epoch-ends-with-packet-queued "the count equals the packets in flight and the lost places not yet dropped" \
+  '/^function epoch_may_end/,/^end;/ s/^  return packets_in_flight() = 0 & older + newer > 0;$/  return event_total = 0 \& older + newer > 0;/'
+
+fault fence_messages afresh-with-packet-queued "a packet left the queue manager before an earlier one of its microflow" \
+  '/^function flow_gone/,/^end;/ s/^    if desc\[d\]\.place != Unborn & desc\[d\]\.place != Departed then$/    if desc[d].place != Unborn \& desc[d].place != Departed \& desc[d].place != LowLatency then/'
 
 # Slice pipeline by cycle
 

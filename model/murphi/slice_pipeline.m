@@ -364,7 +364,7 @@ begin
 end;
 
 -- S4 decides and writes the bank at the end of the odd cycle
-procedure stage_four(var op: operation; choice: boolean; kept: boolean);
+procedure stage_four(var op: operation; choice: boolean; start_drained: boolean);
 var
   target: context_or_none;
   candidates: 0..WAYS;
@@ -409,7 +409,7 @@ begin
     chosen := free_context();
     if op.scored & choice & chosen != CONTEXTS then
       fence[chosen].busy := true;
-      fence[chosen].drained := kept;
+      fence[chosen].drained := start_drained;
       fence[chosen].way := op.hit_way;
       fence[chosen].passed := 0;
       fence[chosen].idle := 0;
@@ -606,8 +606,10 @@ begin
   return unfenced = WAYS;
 end;
 
--- A context reserved in S4 may start drained, when the slice's kept
--- dequeue event already shows its recorded packet gone.
+-- A context reserved in S4 may start drained, when the dequeue event of that
+-- cycle shows its recorded packet gone or the slice's count of low-latency
+-- verdicts in flight is zero. Any set of busy contexts may drain in any
+-- cycle, which includes every busy context at once on an empty count.
 function reserves(choice: boolean): boolean;
 begin
   return choice & middle.hit & free_context() != CONTEXTS;
@@ -628,7 +630,7 @@ end;
 procedure finish_cycle(drain: 0..DRAIN_SETS; pop: boolean; freeing: array [context_id] of boolean;
                        idle: array [context_id] of boolean);
 begin
-  -- Dequeue events and hold timers drain contexts
+  -- Dequeue events, the empty count and hold timers drain contexts
   for c: context_id do
     if bit(drain, c) then
       fence[c].drained := true;
@@ -670,13 +672,13 @@ end;
 
 -- Odd cycle: S2, S4, S6 and the release read
 
-ruleset arrival: 0..ARRIVALS; drain: 0..DRAIN_SETS; pop: boolean; choice: boolean; kept: boolean do
+ruleset arrival: 0..ARRIVALS; drain: 0..DRAIN_SETS; pop: boolean; choice: boolean; start_drained: boolean do
   rule "odd cycle"
     odd
     & (arrival != 0 -> (!input.valid & outstanding[(arrival - 1) / 2] < OUTSTANDING))
     & (pop -> output_fill > 0)
     & (choice -> choice_open())
-    & (kept -> reserves(choice))
+    & (start_drained -> reserves(choice))
     & drain_valid(drain)
   ==>
   var
@@ -710,7 +712,7 @@ ruleset arrival: 0..ARRIVALS; drain: 0..DRAIN_SETS; pop: boolean; choice: boolea
 
     -- Look up in S2 before S4 allocates
     stage_two(young);
-    stage_four(middle, choice, kept);
+    stage_four(middle, choice, start_drained);
 
     -- Move every op on by one stage pair
     old := middle;

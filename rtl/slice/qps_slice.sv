@@ -92,8 +92,7 @@ module qps_slice #(
   logic [7:0]                      allocate_set;
   logic [1:0]                      allocate_way;
   logic [15:0]                     allocate_sequence;
-  logic                            descriptor_valid;
-  logic [1:0]                      descriptor_quadrant;
+  logic                            low_latency_pass;
   logic                            hold_valid;
   logic [FENCE_CONTEXTS-1:0]       hold_context;
   logic [60:0]                     hold_data;
@@ -227,8 +226,7 @@ module qps_slice #(
     .allocate_set       (allocate_set),
     .allocate_way       (allocate_way),
     .allocate_sequence  (allocate_sequence),
-    .descriptor_valid   (descriptor_valid),
-    .descriptor_quadrant (descriptor_quadrant),
+    .low_latency_pass   (low_latency_pass),
     .hold_valid         (hold_valid),
     .hold_context       (hold_context),
     .hold_data          (hold_data),
@@ -266,8 +264,7 @@ module qps_slice #(
     .allocate_set      (allocate_set),
     .allocate_way      (allocate_way),
     .allocate_sequence (allocate_sequence),
-    .descriptor_valid  (descriptor_valid),
-    .descriptor_quadrant (descriptor_quadrant),
+    .low_latency_pass  (low_latency_pass),
     .append            (hold_valid),
     .append_context    (hold_context),
     .append_entry      (append_entry),

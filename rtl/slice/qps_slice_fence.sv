@@ -19,8 +19,7 @@ module qps_slice_fence #(
   input  logic [7:0]                      allocate_set,
   input  logic [1:0]                      allocate_way,
   input  logic [15:0]                     allocate_sequence,
-  input  logic                            descriptor_valid,
-  input  logic [1:0]                      descriptor_quadrant,
+  input  logic                            low_latency_pass,
   input  logic                            append,
   input  logic [FENCE_CONTEXTS-1:0]       append_context,
   input  logic [6:0]                      append_entry,
@@ -66,21 +65,24 @@ module qps_slice_fence #(
   logic [6:0]                       first_ready_head;
   logic                             any_above;
   logic                             any_ready;
-  logic                             kept_clock;
-  logic                             kept_valid;
-  logic [10:0]                      kept_flow;
-  logic [15:0]                      kept_sequence;
-  logic                             latest_valid;
-  logic [10:0]                      latest_flow;
-  logic [15:0]                      latest_sequence;
-  logic                             latest_flow_match;
+  logic [15:0]                      older_count;
+  logic [15:0]                      newer_count;
+  logic [15:0]                      older_next;
+  logic [15:0]                      newer_next;
+  logic                             older_full;
+  logic                             newer_full;
+  logic                             older_decrement;
+  logic                             newer_decrement;
+  logic                             newer_increment;
+  logic [15:0]                      epoch_timer;
+  logic                             epoch_end;
+  logic                             in_flight_zero;
+  logic                             event_flow_match;
   /* verilator lint_off UNUSEDSIGNAL */
-  // Serial order and a gap of two or three quadrants need only the high bit.
-  logic [15:0]                      latest_distance;
-  logic [1:0]                       latest_quadrant_gap;
+  // Serial order needs only the sign of the difference.
+  logic [15:0]                      event_distance;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic                             latest_expired;
-  logic                             latest_shows_drain;
+  logic                             event_shows_drain;
 
   // Reserve the lowest free context
   always_comb begin
@@ -189,55 +191,63 @@ module qps_slice_fence #(
     end
   end
 
-  // Keep the latest dequeue event
-  // A context reserved after its recorded packet's event has passed would
-  // otherwise wait for its timer, so a new context also checks the event
-  // kept here and the event of its own cycle.
-  assign latest_valid = dequeue_valid | kept_valid;
-  assign latest_flow = dequeue_valid ? dequeue_flow : kept_flow;
-  assign latest_sequence = dequeue_valid ? dequeue_sequence : kept_sequence;
-  assign latest_flow_match = latest_flow == allocate_flow;
-  assign latest_distance = latest_sequence - allocate_sequence;
-  assign latest_shows_drain = latest_valid & latest_flow_match & ~latest_distance[15];
+  // Count low-latency verdicts still in flight
+  // A verdict to the low-latency queue counts until the dequeue event of its
+  // packet arrives. At zero every recorded packet has left, whichever event
+  // showed it, so each busy context drains. Verdicts count in the newer of
+  // two epochs of HOLD_LIMIT time units, and an event is taken from the older
+  // count first. At each epoch end every packet of the older epoch has left,
+  // so what remains of its count stands for lost events and is dropped. A
+  // full count takes nothing more until its epoch is dropped, because one
+  // taken from a saturated count could reach zero early.
+  assign epoch_end = tick & ({1'b0, epoch_timer} + 17'd1 >= {1'b0, hold_limit});
+  assign older_full = older_count == '1;
+  assign newer_full = newer_count == '1;
+  assign older_decrement = dequeue_valid & (older_count != '0) & ~older_full;
+  assign newer_decrement = dequeue_valid & (older_count == '0) & (newer_count != '0) & ~newer_full;
+  assign newer_increment = low_latency_pass & ~newer_full;
+  assign in_flight_zero = (older_count == '0) & (newer_count == '0);
 
-  // Drop a kept event that its flow has left two quadrants behind
-  // Its serial compare with a recorded sequence could otherwise wrap. Every
-  // low-latency descriptor of the flow passes S4, so none is missed.
-  assign latest_quadrant_gap = descriptor_quadrant - latest_sequence[15:14];
-  assign latest_expired = descriptor_valid & latest_flow_match & latest_quadrant_gap[1];
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      kept_valid <= 1'b0;
+  always_comb begin
+    if (epoch_end) begin
+      older_next = newer_count - 16'(newer_decrement);
+      newer_next = 16'(low_latency_pass);
     end else begin
-      kept_valid <= latest_valid & ~latest_expired;
+      older_next = older_count - 16'(older_decrement);
+      newer_next = newer_count - 16'(newer_decrement) + 16'(newer_increment);
     end
   end
 
-  qps_clock_gate kept_gate (
-    .clock       (clock),
-    .enable      (dequeue_valid),
-    .test_enable (scan_enable),
-    .gated_clock (kept_clock)
-  );
-
-  always_ff @(posedge kept_clock) begin
-    kept_flow <= dequeue_flow;
-    kept_sequence <= dequeue_sequence;
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      older_count <= '0;
+      newer_count <= '0;
+      epoch_timer <= '0;
+    end else begin
+      older_count <= older_next;
+      newer_count <= newer_next;
+      if (epoch_end) epoch_timer <= '0;
+      else if (tick) epoch_timer <= epoch_timer + 16'd1;
+    end
   end
 
-  // Drain on a dequeue event or timer expiry
-  // A new context starts drained when the latest event already shows its
-  // recorded packet gone.
+  // Compare the event of the reservation cycle
+  // A new context is not yet busy, so it would miss this event.
+  assign event_flow_match = dequeue_flow == allocate_flow;
+  assign event_distance = dequeue_sequence - allocate_sequence;
+  assign event_shows_drain = dequeue_valid & event_flow_match & ~event_distance[15];
+
+  // Drain on a dequeue event, an empty count or timer expiry
   always_ff @(posedge clock) begin
-    drained <= ((drained | dequeue_match | timer_expired) & ~allocate_select) | (latest_shows_drain ? allocate_select : '0);
+    drained <= ((drained | dequeue_match | timer_expired | (in_flight_zero ? busy : '0)) & ~allocate_select)
+               | ((in_flight_zero | event_shows_drain) ? allocate_select : '0);
   end
 
   // Count timer drains a cycle later
   always_comb begin
     timer_drain_count = '0;
     for (int c = 0; c < FENCE_CONTEXTS; c++) begin
-      if (timer_expired[c] & ~dequeue_match[c]) timer_drain_count = timer_drain_count + 5'd1;
+      if (timer_expired[c] & ~dequeue_match[c] & ~in_flight_zero) timer_drain_count = timer_drain_count + 5'd1;
     end
   end
 

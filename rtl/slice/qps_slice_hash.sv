@@ -5,7 +5,7 @@ module qps_slice_hash (
   input  logic [10:0] service_flow,
   input  logic [31:0] salt,
   output logic [7:0]  set,
-  output logic [14:0] tag
+  output logic [13:0] tag
 );
 
   logic [31:0] mixed;
@@ -15,6 +15,6 @@ module qps_slice_hash (
 
   // Fold into set index and tag
   assign set = mixed[7:0] ^ mixed[31:24];
-  assign tag = mixed[22:8] ^ {6'b0, mixed[31:23]};
+  assign tag = mixed[21:8] ^ {4'b0, mixed[31:22]};
 
 endmodule

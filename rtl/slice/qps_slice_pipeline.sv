@@ -37,8 +37,7 @@ module qps_slice_pipeline #(
   output logic [7:0]                      allocate_set,
   output logic [1:0]                      allocate_way,
   output logic [15:0]                     allocate_sequence,
-  output logic                            descriptor_valid,
-  output logic [1:0]                      descriptor_quadrant,
+  output logic                            low_latency_pass,
   output logic                            hold_valid,
   output logic [FENCE_CONTEXTS-1:0]       hold_context,
   output logic [60:0]                     hold_data,
@@ -75,7 +74,7 @@ module qps_slice_pipeline #(
   logic [11:0]  s1_rate;
   logic [15:0]  s1_critical;
   logic [7:0]   hash_set;
-  logic [14:0]  hash_tag;
+  logic [13:0]  hash_tag;
   logic [1:0]   s1_way;
   logic [7:0]   s1_set;
   logic         s1_table_read;
@@ -92,7 +91,7 @@ module qps_slice_pipeline #(
   logic         s2_sweep;
   logic         s2_access;
   logic [7:0]   s2_set;
-  logic [14:0]  s2_tag;
+  logic [13:0]  s2_tag;
   logic [1:0]   s2_way;
   logic [15:0]  s2_charge;
   logic         s2_delay_over;
@@ -113,7 +112,7 @@ module qps_slice_pipeline #(
   logic                            s3_sweep;
   logic                            s3_access;
   logic [7:0]                      s3_set;
-  logic [14:0]                     s3_tag;
+  logic [13:0]                     s3_tag;
   logic [1:0]                      s3_way;
   logic [15:0]                     s3_charge;
   logic                            s3_delay_over;
@@ -153,7 +152,7 @@ module qps_slice_pipeline #(
   logic                            s4_descriptor;
   logic                            s4_sweep;
   logic [7:0]                      s4_set;
-  logic [14:0]                     s4_tag;
+  logic [13:0]                     s4_tag;
   logic [15:0]                     s4_charge;
   logic                            s4_charge_exceeds;
   logic [15:0]                     s4_margin;
@@ -202,10 +201,9 @@ module qps_slice_pipeline #(
   logic                            unscored_update;
   logic                            fenced_update;
   logic [3:0]                      write_ways;
-  logic                            mark_sequence;
+  logic                            mark;
   logic [15:0]                     score_field;
   logic [15:0]                     time_field;
-  logic [15:0]                     sequence_field;
   logic [63:0]                     write_data;
   logic                            queue;
   logic [1:0]                      cause;
@@ -390,7 +388,7 @@ module qps_slice_pipeline #(
     // Compare the tag
     assign s3_valid[w] = s3_entry[w][63];
     assign s3_score[w] = s3_entry[w][47:32];
-    assign s3_hit[w] = s3_descriptor & s3_valid[w] & (s3_entry[w][62:48] == s3_tag);
+    assign s3_hit[w] = s3_descriptor & s3_valid[w] & (s3_entry[w][62:49] == s3_tag);
 
     // Multiply elapsed time by the aging rate
     qps_slice_decay_multiplier decay (
@@ -414,7 +412,7 @@ module qps_slice_pipeline #(
     end
   end
 
-  // Check the record sequence and the sweep clamp
+  // Check the recorded sequence, its mark and the sweep clamp
   assign s3_sequence_gap = s3_sequence - s3_selected[15:0];
   assign s3_sweep_elapsed = s3_now - s3_selected[31:16];
 
@@ -465,7 +463,7 @@ module qps_slice_pipeline #(
     s4_hit_fenced <= |(s3_hit & s3_fenced_now);
     s4_hold_context <= s3_hold_context;
     s4_selected <= s3_selected;
-    s4_stale <= s3_sequence_gap[15];
+    s4_stale <= s3_selected[48] | s3_sequence_gap[15];
     s4_clamp <= s3_selected[63] & s3_sweep_elapsed[15];
   end
 
@@ -539,8 +537,6 @@ module qps_slice_pipeline #(
   assign allocate_set = s4_set;
   assign allocate_way = {s4_select[3] | s4_select[2], s4_select[3] | s4_select[1]};
   assign allocate_sequence = s4_selected[15:0];
-  assign descriptor_valid = s4_descriptor & s4_low_latency;
-  assign descriptor_quadrant = s4_sequence[15:14];
 
   // Add the charge
   assign score_total = {1'b0, decayed_hit} + {1'b0, s4_charge};
@@ -564,16 +560,14 @@ module qps_slice_pipeline #(
   assign write_ways = (scored_hit | unscored_update | fenced_update | (s4_sweep & s4_clamp)) ? s4_select : (scored_miss ? victim : 4'b0000);
 
   // Build the new entry
-  // A stale sanction, a new fence or a hold writes the descriptor's sequence
-  // half the sequence space back, so that the microflow's later sanctions
-  // find it stale instead of waiting for an event that has passed or will
-  // not come. A hold leaves score and time alone. Every other write takes
-  // the descriptor's sequence as it is.
-  assign mark_sequence = (sanction & (s4_stale | context_available)) | fenced_update;
+  // A stale sanction, a new fence or a hold sets the mark, so that the
+  // microflow's later sanctions find the entry stale instead of waiting for
+  // an event that has passed or will not come. A hold leaves score and time
+  // alone. A sweep keeps the mark and the sequence.
+  assign mark = (sanction & (s4_stale | context_available)) | fenced_update;
   assign score_field = (~s4_scored | s4_hit_fenced) ? s4_selected[47:32] : (s4_hit ? new_score : s4_charge);
   assign time_field = (~s4_scored | s4_hit_fenced) ? s4_selected[31:16] : s4_now;
-  assign sequence_field = {s4_sequence[15] ^ mark_sequence, s4_sequence[14:0]};
-  assign write_data = s4_sweep ? {s4_selected[63:32], ~s4_now[15], s4_now[14:0], s4_selected[15:0]} : {1'b1, s4_tag, score_field, time_field, sequence_field};
+  assign write_data = s4_sweep ? {s4_selected[63:32], ~s4_now[15], s4_now[14:0], s4_selected[15:0]} : {1'b1, s4_tag, mark, score_field, time_field, s4_sequence};
 
   // Form the verdict
   assign queue = s4_scored ? stale_now : ~s4_low_latency;
@@ -637,6 +631,9 @@ module qps_slice_pipeline #(
   assign hold_valid = s5_hold;
   assign hold_context = s5_hold_context;
   assign hold_data = s5_data[63:3];
+
+  // Report a verdict to the low-latency queue
+  assign low_latency_pass = s5_verdict & ~s5_data[2];
 
   // Stage 6 verdict register
   always_ff @(posedge clock) begin
