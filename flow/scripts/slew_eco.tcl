@@ -28,9 +28,17 @@ proc slew_violators {} {
 }
 
 # Find the driving instance of a pin's net
+# The timer reports names without escapes, while the database escapes the
+# brackets of generated instance names, so both spellings are tried.
 proc slew_driver {pin_name} {
-  set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin_name]]
+  set block [ord::get_db_block]
+  set plain [string map {\\ {}} $pin_name]
+  set iterm [$block findITerm $plain]
+  if {$iterm == "NULL"} {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $plain]]
+  }
   if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+    puts "Slew ECO: no driver found for $pin_name"
     return ""
   }
   foreach candidate [[$iterm getNet] getITerms] {

@@ -386,6 +386,63 @@ puts "Cells sized up for setup: $setup_sizes"
 set hold_sizes [repair_paths "Hold size" min $hold_margin other_sizes -1]
 puts "Cells sized down for hold: $hold_sizes"
 
+# Size up the drivers of nets over their slew limit
+# A long net can break the limit once routed where the global route's
+# estimate met it with margin, and a faster flavor alone may not be enough.
+# The timer names pins without escapes, while the database escapes the
+# brackets of generated instance names, so both spellings are tried.
+proc slew_driver_pins {} {
+  tee -variable report {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $report \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set iterm [$::block findITerm $name]
+    if {$iterm == "NULL"} {
+      set iterm [$::block findITerm [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+      puts "Slew size: no driver found for $name"
+      continue
+    }
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set inst [$candidate getInst]
+        dict set drivers [$inst getName] [$inst getName]/[[$candidate getMTerm] getName]
+      }
+    }
+  }
+  return $drivers
+}
+
+set slew_sizes 0
+dict for {inst_name pin_name} [slew_driver_pins] {
+  set inst [get_cells $inst_name]
+  set pin [get_pins $pin_name]
+  if {[on_dont_touch [sta::sta_to_db_inst $inst]]} {
+    continue
+  }
+  set master [get_property $inst ref_name]
+  foreach target [concat [flavor_moves $master -1] [other_sizes $master 1]] {
+    set violations [limit_violations]
+    set hold_before [worst_through min $pin]
+    set setup_before [worst_through max $pin]
+    set from [swap_master $inst $target]
+    if {[limit_violations] >= $violations || [worst_through min $pin] < min($hold_before, $hold_margin)
+        || [worst_through max $pin] < min($setup_before, $setup_margin)} {
+      swap_master $inst $from
+      continue
+    }
+    puts "Slew size: $inst_name $from -> $target, pins over their limits $violations -> [limit_violations]"
+    incr slew_sizes
+    if {[limit_violations] == 0} {
+      break
+    }
+  }
+}
+puts "Drivers changed for slew: $slew_sizes"
+
 # Insert hold buffers
 log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
