@@ -78,7 +78,7 @@ $(FLOW_STAMPS)/qps_slice.cts: $(FLOW_STAMPS)/qps_slice.place flow-stamps-always
 	$(call refresh_stamp,$< $(CTS_SCRIPTS),trunk build $(QPS_TRUNK_BUILD))
 
 $(FLOW_STAMPS)/qps_slice.grt: $(FLOW_STAMPS)/qps_slice.cts flow-stamps-always
-	$(call refresh_stamp,$< $(ROUTE_SCRIPTS),slew margin $(SLICE_GRT_SLEW_MARGIN))
+	$(call refresh_stamp,$< $(ROUTE_SCRIPTS) flow/scripts/slice_grt_capacity.tcl,slew margin $(SLICE_GRT_SLEW_MARGIN))
 
 $(FLOW_STAMPS)/qps_slice.route: $(FLOW_STAMPS)/qps_slice.grt flow-stamps-always
 	$(call refresh_stamp,$< flow/scripts/timing_eco.tcl constraints/qps_slice.shift.sdc,$(SLICE_ROUTE_THREADS))
@@ -143,7 +143,7 @@ $(SLICE_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/qps_slice.cts $(SLICE_RESULTS)/3_plac
 # hand. The stages before keep the flow's default.
 SLICE_GRT_SLEW_MARGIN ?= 20
 $(SLICE_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/qps_slice.grt $(SLICE_RESULTS)/4_cts.odb
-	$(call flow_make,qps_slice) do-5_1_grt SLEW_MARGIN=$(SLICE_GRT_SLEW_MARGIN)
+	$(call flow_make,qps_slice) do-5_1_grt SLEW_MARGIN=$(SLICE_GRT_SLEW_MARGIN) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/slice_grt_capacity.tcl
 
 # Detailed routing, then the timing ECO on the routed database
 # (timing_eco.tcl), then fill
