@@ -2439,7 +2439,63 @@ module qps_slice_tb;
              STEPPED, cycle - started, released, redirected, longest_gap);
     expect_register(SLICE_STATUS, 32'h0080_0000, "every context and entry free after the step back");
     expect_register(SLICE_TIMER_DRAINS, 32'd0, "no timer drain");
+    empty_count_drain();
     finish_run();
+  endtask
+
+  // A fence whose recorded packet's event came before the sanction drains when the event of the
+  // slice's last other low-latency packet in flight empties the count. The event goes out at four
+  // offsets, so that it meets the count in every phase of the cycle.
+  task automatic empty_count_drain();
+    localparam int EPISODES = 8;
+    localparam int DRAIN_LIMIT = 100;
+    bit [10:0] flow;
+    bit [10:0] other_flow;
+    descriptor_t other;
+    descriptor_t passed;
+    descriptor_t sanctioned;
+    longint sent_cycle;
+    flow = slice_flow(41);
+    other_flow = slice_flow(42);
+    configure(flow, 1'b1, 0, 0, 100);
+    configure(other_flow, 1'b0, 0, 0, 0);
+    $display("stale_mark: fences drained by the event that empties the count");
+    for (int episode = 0; episode < EPISODES; episode++) begin
+      bit [31:0] digest;
+      digest = 32'hC0C0_0000 + episode;
+
+      // Leave one packet of another service flow in flight
+      other = make_descriptor(other_flow, 32'h0DD0_0000 + episode, 100, 10, 1'b1);
+      send(other);
+      expect_verdict(other, 1'b0, CAUSE_NOT_PROTECTED, "packet of another service flow");
+
+      // Pass the recorded packet and send its event, then sanction
+      passed = make_descriptor(flow, digest, 10, 10, 1'b1);
+      send(passed);
+      expect_verdict(passed, 1'b0, CAUSE_PASSED, "recorded packet");
+      send_dequeue(flow, passed.ll_sequence);
+      wait_quiet();
+      sanctioned = make_descriptor(flow, digest, 2000, 1000, 1'b1);
+      send(sanctioned);
+      send(make_descriptor(flow, digest, 10, 10, 1'b1));
+      wait_quiet();
+      expect_no_verdict(sanctioned, "held while another packet is in flight");
+
+      // Empty the count
+      wait_cycles(episode % 4);
+      sent_cycle = cycle;
+      send_dequeue(other_flow, other.ll_sequence);
+      while (!seen_verdicts.exists(sanctioned.buffer_pointer) && cycle - sent_cycle < DRAIN_LIMIT) begin
+        @(negedge clk_core);
+      end
+      if (!seen_verdicts.exists(sanctioned.buffer_pointer)) begin
+        fail_check($sformatf("episode %0d: fence not released within %0d cycles of the event that empties the count",
+                             episode, DRAIN_LIMIT));
+      end
+      wait_quiet();
+      expect_verdict(sanctioned, 1'b1, CAUSE_RELEASED, "released on the empty count");
+    end
+    expect_register(SLICE_STATUS, 32'h0080_0000, "every fence free after the episodes");
   endtask
 
   task automatic test_busy_set();

@@ -2765,14 +2765,16 @@ module qps_top_tb;
         passed_event_case(flow, 1'b1, 1'b0);
       end
       if (case_name == "c" || case_name == "abc") begin
-        passed_event_case(flow, 1'b0, 1'b1);
+        write_config(11'(4 * 20 + 3), 1'b1, 10, 0, 10000);
+        reg_write_word(slice_address(3, 12'h802), 32'd100);
+        passed_event_case(11'(4 * 20 + 3), 1'b0, 1'b1);
       end
       final_checks(1'b0, 1'b0);
     endtask
 
     // Case a sanctions s + 1 after the event of s, case b sanctions again after a fence on s + 1
-    // has freed, and case c is case a with a low-latency packet of another service flow of the
-    // slice passed and dequeued between the event of s and the sanction
+    // has freed, and case c is case a in slice 3 with a low-latency packet of another service flow
+    // of the slice passed and dequeued between the event of s and the sanction
     task automatic passed_event_case(bit [10:0] flow, bit refenced, bit interleaved);
       localparam int READY_LOW_LIMIT = 64;
       localparam int OTHER_LATENCY_LIMIT = 100;
@@ -2805,7 +2807,7 @@ module qps_top_tb;
       microflow = new_microflow(flow, base_set);
       other = new_microflow(flow, base_set + 1);
       for (int i = 0; i < 3; i++) begin
-        bystanders[i] = new_microflow(11'(4 * 20 + ((i == 0) ? 0 : i + 1)), base_set + 2);
+        bystanders[i] = new_microflow(11'(4 * 20 + ((i < int'(flow[1:0])) ? i : i + 1)), base_set + 2);
       end
 
       // Pass s and wait for its dequeue event
@@ -2830,7 +2832,7 @@ module qps_top_tb;
 
       // Pass a packet of another service flow of the slice and wait for its event
       if (interleaved) begin
-        other_flow = 11'(4 * 21 + 1);
+        other_flow = 11'(4 * 21 + int'(flow[1:0]));
         write_config(other_flow, 1'b0, 0, 0, 0);
         between = make_descriptor(new_microflow(other_flow, base_set + 3), 1, 100, 10);
         send(between);
@@ -2850,7 +2852,7 @@ module qps_top_tb;
       if (refenced) begin
         // Drain the fence of s + 1 with the event and check that it frees
         wait_quiet(2000);
-        expect_slice_status(1, 0, BUFFER_ENTRIES, 1'b0, "fence freed after the release of s + 1");
+        expect_slice_status(int'(flow[1:0]), 0, BUFFER_ENTRIES, 1'b0, "fence freed after the release of s + 1");
 
         // Sanction s + 2 after the freed fence
         resanctioned = make_descriptor(microflow, 1, 10, 100);
@@ -2890,9 +2892,9 @@ module qps_top_tb;
           longest_low = low_run;
         end
         if (low_run > READY_LOW_LIMIT) begin
-          reg_read_word(slice_address(1, 12'h800), data);
-          fail($sformatf("in_ready low for more than %0d cycles with a descriptor offered (slice 1 STATUS 0x%08h)",
-                         READY_LOW_LIMIT, data));
+          reg_read_word(slice_address(int'(flow[1:0]), 12'h800), data);
+          fail($sformatf("in_ready low for more than %0d cycles with a descriptor offered (slice %0d STATUS 0x%08h)",
+                         READY_LOW_LIMIT, flow[1:0], data));
           finish_bench();
         end
         foreach (queued_edge[p]) begin
@@ -2963,8 +2965,8 @@ module qps_top_tb;
 
       // Check that the fence has freed
       wait_quiet(2000);
-      expect_slice_status(1, 0, BUFFER_ENTRIES, 1'b0, "no context busy after the burst");
-      expect_model_register(slice_address(1, 12'h805), "STALE_REDIRECTS after the burst");
+      expect_slice_status(int'(flow[1:0]), 0, BUFFER_ENTRIES, 1'b0, "no context busy after the burst");
+      expect_model_register(slice_address(int'(flow[1:0]), 12'h805), "STALE_REDIRECTS after the burst");
     endtask
 
     // A service flow numbers afresh from 0 while its packet 0 is still queued. The events of its
