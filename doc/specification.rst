@@ -615,9 +615,10 @@ At the top, the four slices' clock pins are taken off the clock before the tree 
 by an H-tree of their own: a BUFx24 beside the clock port, a trunk down the spine to the height
 midway between the two rows of slice clock pins, a split east and west to the two columns, a split
 north and south, and a BUFx24 beside each pin. Every branch has four buffers at mirrored places on
-M6 and M7, so the four pins are clocked within 10 ps of each other at both corners (8.4 ps at the
-slow corner and 7.0 ps at the fast in the routed top of run record Route 10, where the global
-router took the east column line 8.5 um off its course; 4.4 ps in run record Route 9). The column
+M6 and M7, so the four pins are clocked close together. The aim is 10 ps at both corners. The
+routed top of run record Route 12 reaches 10.6 ps at the slow corner, and those of Route 11 and
+Route 10 reached 4.3 and 8.4 ps (7.0 ps at the fast corner in Route 10, where the global router
+took the east column line 8.5 um off its course). The column
 lines stand clear of the M7 strap groups, because the global router drops a clock run below its
 layer range where a strap group leaves no free track. The top's own tree, with its clock gates on
 the builder's macro tree and the free registers on its register tree, is then delayed as a whole by
@@ -719,21 +720,21 @@ output, so a chain inverts once for each flip-flop on it.
      - Top segment
      - Whole top chain
    * - 0
-     - 1,129
-     - 1,119
-     - 5,635
+     - 1,133
+     - 1,120
+     - 5,652
    * - 1
-     - 1,129
-     - 1,119
-     - 5,635
+     - 1,133
+     - 1,120
+     - 5,652
    * - 2
-     - 1,129
-     - 1,119
-     - 5,635
+     - 1,133
+     - 1,120
+     - 5,652
    * - 3
-     - 1,128
-     - 1,122 (89 ``clk_reg`` flip-flops, the lockup latch, then ``clk_core``)
-     - 5,634
+     - 1,133
+     - 1,119 (89 ``clk_reg`` flip-flops, the lockup latch, then ``clk_core``)
+     - 5,651
 
 A chain never ends on a synchronizer's first stage. The tester holds ``scan_en`` and ``test_mode``
 at 1 for the whole shift, with both clocks at 10 ns.

@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for both levels in
-``route-11``; the tool writes it.
+``route-12``; the tool writes it.
 
 .. list-table::
    :header-rows: 1
@@ -367,4 +367,17 @@ Runs
      - 0 (global route)
      - 0 after iterations 7 (slice) and 5 (top); sign-off's rule check 0
      - slice 4,492 um2 of cells in a 12,830 um2 core, top 3,635 um2 of cells and the macros
+       in a 118,144 um2 core
+   * - ``route-12``
+     - 5377409 (attempts at 0698653's first hash, the 21-bit count and 90fee17 in the same build
+       folder); ``make signoff SIGNOFF_FLAGS=--record``
+     - both levels to GDS with the timing and slew ECOs, views, sign-off runs with ``--record``,
+       routed checks, hand-off views with the SDC check: SIGNOFF PASS qps_slice and qps_top; rule report fails on trunk
+       wire alone (slice 615.03 um, top 373.88 um)
+     - slice +2.4 ps, top +71.5 ps (sign-off, func, SS)
+     - 0
+     - slice +2.2 ps, top +2.1 ps (sign-off, FF)
+     - 0 (global route; the slice's M4 to M6 derated by 15%)
+     - 0 after iterations 8 (slice) and 5 (top); sign-off's rule check 0
+     - slice 4,575 um2 of cells in a 12,830 um2 core, top 3,613 um2 of cells and the macros
        in a 118,144 um2 core
