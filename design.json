@@ -14,7 +14,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency +then=unscored", "+test=fence", "+test=reserve", "+test=fill", "+test=backpressure", "+test=core_reset", "+test=reg_reset", "+test=registers", "+test=aging", "+test=storm", "+test=passed_event +then=renumber"]
+    "plusargs": ["+test=workload", "+test=latency +then=unscored", "+test=fence", "+test=reserve", "+test=fill", "+test=backpressure", "+test=core_reset +then=reset_events", "+test=reg_reset", "+test=registers", "+test=aging", "+test=storm", "+test=passed_event +then=renumber"]
   },
   "spec": "doc/specification.rst",
   "model": "model/qps_model_pkg.sv",

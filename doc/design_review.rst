@@ -337,7 +337,8 @@ slice's ports in simulation.
      - Left. Knowing the latest event of each of the slice's 512 service flows takes 8,192 bits. The
        slice's five SRAMs are full, the requirements fix the engine at 22 SRAMs, and in flip-flops
        the table would take the slice past its cell limit and its utilization target. A stop now
-       ends when the slice's packets in flight have left, instead of at the hold timer.
+       ends when the slice's packets in flight have left, instead of at the hold timer, except
+       after a reset, when the count drains nothing for a while (row D3).
      - None at the ports. Top ``test=passed_event`` (case c, another service flow's packet passed
        and dequeued between the event and the sanction) covers the report's input.
    * - C2
@@ -361,12 +362,18 @@ slice's ports in simulation.
        context's timer starts after its recorded packet's verdict has left S5.
      - Fence message model check.
    * - C4
-     - After a core reset, events of verdicts taken before it bring the new count to zero early.
+     - After a core reset alone, the queue manager's events of verdicts taken before it brought
+       the new count to zero, and a fence opened after the reset released its held descriptors
+       about 15 cycles after the first such event while its recorded packet was still queued.
      - serious
-     - Left to the system: the integration notes (Resets) and the ``qm_dequeue_valid`` row ask
-       that the queue manager's low-latency queues are reset with the core, or that those events
-       are dropped. No port tells the queue manager of the reset.
-     - None.
+     - The older part of the count starts saturated at every reset, so no event is taken from the
+       count and no context drains on it until the first epoch ends. The first traffic condition,
+       which must hold across the reset, brings every such event in by then, and a write of
+       ``HOLD_LIMIT`` restarts the epoch (row D2). The count then stands above the packets in
+       flight by the first epoch's events until an epoch passes without a low-latency verdict
+       (row D3).
+     - Top ``test=core_reset,then=reset_events``, first round. Fence message model check (one
+       core reset) and its broken copy with a count cleared by the reset.
    * - C5
      - With events lost, a count of 21 bits wraps after 2^21 verdicts and drains every context.
      - serious
@@ -403,6 +410,82 @@ slice's ports in simulation.
      - minor
      - Accepted. A shared entry merges the two microflows' scores, as it did before at half the
        rate.
+     - None needed.
+
+Count after reset review
+------------------------
+
+The change that starts the older part of the count saturated at every reset (Redirect fence, the
+paragraphs after step 7, and the ``qm_dequeue_valid`` row) was read against the requirements, and
+cases were worked through it at the slice's and the top's ports in simulation, with the queue
+manager keeping its queues through a core reset. Row D2 added the restart of the epoch at a write of
+``HOLD_LIMIT``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - D1
+     - Both benches failed with the change. Top ``test=passed_event,then=renumber`` and slice
+       ``test=busy_set,then=stale_mark`` waited for their timers, because every run starts from a
+       reset and the count drains nothing in the first epoch. The reference model still cleared
+       the count at a reset, and the bench's queue manager emptied its queues at a core reset.
+     - serious
+     - The runs that test drains by the count (top ``test=passed_event``, slice ``test=reserve`` and
+       ``test=busy_set,then=stale_mark``) end the first epoch early before their traffic, as the
+       specification describes for a reset of the whole pipe. The model starts the count
+       saturated, and the bench's queue manager can keep its queues through a core reset.
+     - Both benches.
+   * - D2
+     - Before a core reset the system ran ``PRESCALE`` 9,000 and ``HOLD_LIMIT`` 10, so events came
+       within 81,000 cycles. Both were written back 12,000 cycles after the reset, and the lowered
+       limit ended the first epoch at the next time unit of 900 cycles. The events of verdicts
+       taken before the reset came 30,000 cycles after it, and a fence's held descriptors left 13,
+       15 and 17 cycles after the first of them while its recorded packet was queued. A raised
+       ``PRESCALE`` followed by a lowered ``HOLD_LIMIT`` cut an epoch short in the same way without
+       a reset.
+     - serious
+     - Each write of ``HOLD_LIMIT`` restarts the epoch, so an epoch lasts at least the written
+       number of units after the last write. The first traffic condition must hold at every
+       moment, so the write that lengthens the limit in cycles goes first.
+     - Top ``test=core_reset,then=reset_events``, second round (the settings written back after
+       the reset). Slice ``test=busy_set,then=stale_mark`` (a lost event's place dropped
+       ``HOLD_LIMIT`` units after a write, not at the end of the epoch before it).
+   * - D3
+     - After a reset, row C1's case with 160 descriptors of the microflow held stopped the engine
+       until the hold timer: ``in_ready`` was low for 10,191 cycles after power-on and 10,190 after
+       a core reset at ``PRESCALE`` 100 and ``HOLD_LIMIT`` 100, and still 9,690 three epochs after
+       a core reset under steady low-latency traffic, where the RTL before the change never
+       stopped. With 65,535 or more low-latency verdicts of one slice in an epoch both parts stay
+       saturated.
+     - serious
+     - Left. An event carries no epoch, so the places of the first epoch's events move on as a
+       lost event's do (row C2), and no count can tell them apart. The specification states how
+       long a context waits then, and after a reset of the whole pipe you end the first epoch
+       early before traffic, which the benches do.
+     - None at the ports beyond the bench runs above.
+   * - D4
+     - Row C4 still left the fault to the system, against the new ``qm_dequeue_valid`` row. The
+       README's weaknesses, the model section and the sentence naming what saturates a part of the
+       count were unchanged, and the change had no review rows.
+     - minor
+     - Restated.
+     - None needed.
+   * - D5
+     - The rule stood in four places, and the integration notes bounded the wait by the first
+       ``HOLD_LIMIT`` time units, which a write shortens and the surplus of row D3 lengthens. The
+       early end did not say that traffic waits for the final limit, although every timer expires
+       at every time unit while the limit is 1. Timer drains after a reset count as if an event
+       were lost.
+     - minor
+     - The rule stands once, in the specification's Redirect fence section, and the other
+       documents point to it. The early end sends the first descriptor only after the final limit
+       is written, and the timer drains after a reset are stated.
      - None needed.
 
 Clock trunk review

@@ -298,13 +298,14 @@ In ``test_mode`` the reset ports drive the synchronous resets directly.
    * - ``rst_core_n``
      - Clears all core state and runs initialization again. Descriptors, verdicts, held
        descriptors and counter events in flight are lost. ``in_ready`` and ``qm_verdict_valid``
-       are low until initialization ends, and dequeue events are dropped. A register request still
-       high at the end is then carried out. The staging register of ``CONFIG_A`` is cleared too, so
-       a ``CONFIG_B`` write carried out this way commits aging rate 0 and critical score 0. Write
-       both halves again after a core reset. Reset the queue manager's low-latency queues of this pipe with
-       the core, or drop the dequeue events of verdicts taken before the reset, because the
-       slices' count of low-latency verdicts in flight starts at zero and an older event would
-       bring it to zero early.
+       are low until initialization ends, and dequeue events are dropped until then. A register
+       request still high at the end is then carried out. The staging register of ``CONFIG_A`` is
+       cleared too, so a ``CONFIG_B`` write carried out this way commits aging rate 0 and critical
+       score 0. Write both halves again after a core reset. The queue manager can keep its
+       low-latency queues and send the events of verdicts taken before the reset. Fences then
+       drain on their own events or hold timers for a while after initialization. When the queue
+       manager's queues were reset too, end the count's first epoch early before traffic starts
+       (Tavistock-QPS specification, Redirect fence).
    * - ``rst_reg_n``
      - Returns the register side of the handshake to idle and lowers ``reg_acknowledge``. An access
        that the core has already taken finishes there and its result is discarded. The core and

@@ -62,10 +62,10 @@ Top ports
      - east
      - ``clk_core``
      - a low-latency packet left the queue manager; no ready, one per cycle at most; one for each
-       verdict to the low-latency queue taken since the last core reset, and none for a classic
-       dequeue or for a verdict taken before that reset; it arrives within ``HOLD_LIMIT`` - 1 time
-       units of the verdict's S5 cycle, any wait on ``qm_verdict_ready`` included, or is lost, which
-       only delays releases (Tavistock-QPS specification, Redirect fence)
+       verdict to the low-latency queue, also for one taken before a core reset, and none for a
+       classic dequeue; it arrives within ``HOLD_LIMIT`` - 1 time units of the verdict's S5 cycle,
+       any wait on ``qm_verdict_ready`` included, or is lost, which only delays releases
+       (Tavistock-QPS specification, Redirect fence)
    * - ``qm_dequeue_flow[10:0]``
      - in
      - east
@@ -293,7 +293,8 @@ Where requests meet
        with the count at zero.
    * - Dequeue event and a verdict to the low-latency queue in the same cycle
      - The count of low-latency verdicts in flight takes both, so it is unchanged. An event that
-       finds the count at zero is dropped from it, even when a verdict adds one in the same cycle.
+       finds the count at zero, or the part that it would be taken from saturated, is dropped from
+       it, even when a verdict adds one in the same cycle.
    * - Dequeue event and release of the last held descriptor
      - A context that is already drained ignores further events. It frees when its list is empty
        and no hold is in flight.

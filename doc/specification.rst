@@ -79,7 +79,9 @@ Reset of one domain alone
      - All core state is cleared and initialization runs again. Descriptors, verdicts, held
        descriptors and counter events in flight are lost. ``in_ready`` and ``qm_verdict_valid`` fall
        at the fourth core edge after ``rst_core_n`` falls and stay low until initialization ends, and dequeue events are
-       dropped. A register request that is still high when initialization ends is then carried out
+       dropped until then. The queue manager can keep its low-latency queues, so dequeue events of
+       verdicts taken before the reset can still arrive after it, and the count of section Redirect
+       fence takes no event until its first epoch ends. A register request that is still high when initialization ends is then carried out
        and acknowledged. The staging register of ``CONFIG_A`` is cleared too, so a ``CONFIG_B``
        write carried out this way commits aging rate 0 and critical score 0. Write both halves
        again after a core reset.
@@ -340,14 +342,26 @@ event of its own service flow, or the events of the slice's other low-latency pa
 
 The count is kept in two parts, one for each of the two latest epochs of ``HOLD_LIMIT`` time units.
 A verdict adds to the newer part, and an event takes one from the older part while it is above
-zero, else from the newer part. An epoch ends at every ``HOLD_LIMIT``-th time-unit increment (its
-timer restarts at each end, and a timer at or above a lowered ``HOLD_LIMIT`` ends the epoch at the
-next increment). At the end of each epoch, every packet that was counted in the older part has had
+zero, else from the newer part. An epoch ends at every ``HOLD_LIMIT``-th time-unit increment. Its
+timer restarts at each end and at each write of ``HOLD_LIMIT``, because the units counted before a
+write can be shorter than the units that the new limit is meant for, when ``PRESCALE`` has just
+been raised, and an epoch cut short would drop places of packets still in flight. At the end of each epoch, every packet that was counted in the older part has had
 its event under the first condition below, so whatever remains there stands for lost events and is
 dropped, and the newer part becomes the older. Each part has 16 bits. A part that reaches 2^16 - 1, which
-only lost events or more than 65,534 low-latency packets of one slice in flight can cause, takes
+only a reset, lost events or more than 65,534 low-latency packets of one slice in flight can cause, takes
 neither verdicts nor events until it is dropped, because one taken from a saturated count could
-reach zero while packets are still in flight.
+reach zero while packets are still in flight. While the older part is above zero no event is taken
+from the newer one.
+
+The older part starts saturated at every reset. After a reset of the core alone the queue manager
+can still hold packets of verdicts taken before it, and their events, which arrive within the first
+epoch under the first condition below, would take the places of later verdicts. Until the first
+epoch ends, at the ``HOLD_LIMIT``-th increment of ``TIME`` after initialization or after the last
+write of ``HOLD_LIMIT``, no context drains on the count and no event is taken from it. The newer
+part then holds every verdict to the low-latency queue of that epoch, so the count stands above the
+packets in flight by the events of that epoch, and those places behave as the places of lost events
+do (next paragraph). With 65,535 or more such verdicts the newer part saturates too, and the count
+takes no event until the end of the first epoch in which the slice sends fewer.
 
 An event carries no epoch, so the events of newer packets can take the places that lost events
 left in the older part, and those places then move on into the newer part. A lost event is
@@ -355,13 +369,28 @@ therefore dropped only at the end of the first epoch in which the slice sends no
 low-latency queue. Under steady low-latency traffic it holds the count above zero, and contexts
 then drain by their own events and timers only.
 
+A context that the count does not drain waits for an event of its own service flow at or after its
+recorded sequence, or for its hold timer, between ``HOLD_LIMIT`` - 1 and ``HOLD_LIMIT`` time units
+after the sanction. After a reset this applies from initialization until the first epoch ends, and
+after that, if the slice sent verdicts to the low-latency queue whose events arrived in the first
+epoch, until the end of the first epoch in which it sends none. Drains by the timer in that time set
+``TIMER`` and count in ``TIMER_DRAINS`` although no event was lost, and a stop at the reserve of
+step 7 can last until the timer expires.
+
+When the queue manager holds no packet of the engine, after a reset of the whole pipe for example,
+end the first epoch early so that the count drains contexts from the start. Write ``HOLD_LIMIT`` 1
+to each slice, wait for the next increment of ``TIME``, write the limit that you want, and only then
+send the first descriptor. No low-latency packet is in flight meanwhile, so the first condition
+below holds, and no timer runs.
+
 Step 7 replaces a forced drain of the plan, which released a flow as soon as the buffer reached its
 reserve even though its low-latency packets had not yet left. Requirements allow a release only
 after the dequeue events show the drain, so the slice waits instead. While descriptor issue is
 stopped the slice sends nothing new to the low-latency queue, so the count reaches zero once the
 low-latency packets already sent have left, and every context drains then. A stop therefore lasts
-at most as long as those packets take to leave the queue manager, or, when an event is lost, until
-the end of the first whole epoch after the stop began or until the hold timer expires. While it
+at most as long as those packets take to leave the queue manager, or, when an event is lost or
+the count still stands above the packets in flight after a reset, until the end of the first whole
+epoch after the stop began or until the hold timer expires. While it
 lasts, descriptors for this slice wait at the dispatch bus and descriptors for the other slices
 wait behind them.
 
@@ -373,13 +402,16 @@ must meet.
   for ``qm_verdict_ready`` at the top as well as the wait in the queue. A timer that expires while
   a held microflow's packet is still on its way would release its later packets ahead of it, and
   an epoch that ends then would take that packet out of the count, so a lost dequeue event only
-  delays the release when this holds.
+  delays the release when this holds. It must hold at every moment, also between writes of
+  ``PRESCALE`` and ``HOLD_LIMIT`` (write first the one that lengthens the limit in core cycles),
+  and across a reset of the core alone for the verdicts taken before it, with the reset values
+  until they are written, so that their events arrive within the first epoch after it.
 - A service flow numbers fewer than 2^15 low-latency descriptors while one of its low-latency
   packets or dequeue events is still in flight (about 1.6 ms at 20 million packets per second).
   The stale-sequence rule and the event match read sequences in that window. A service flow also
   numbers afresh only while none of its low-latency packets or dequeue events is in flight.
 - Dequeue events report low-latency dequeues only, one for each verdict to the low-latency queue
-  that the engine has sent since its reset. An event for a classic dequeue, or a second event for
+  that the engine has sent, before or after a reset of the core alone. An event for a classic dequeue, or a second event for
   one packet, would drain a context early, through the event match or through the count.
 
 The fence orders a microflow's step into the classic queue, not its return. A microflow whose fence
@@ -743,7 +775,7 @@ Model checks
 ------------
 
 Two Murphi models check the fence before and alongside the RTL. ``make model`` runs them with
-Rumur, outside CI, and also runs 31 broken copies of them, each of which must fail with its own
+Rumur, outside CI, and also runs 32 broken copies of them, each of which must fail with its own
 error.
 
 .. list-table::
@@ -755,14 +787,15 @@ error.
    * - fence and queue manager (``fence_messages.m``)
      - one service flow, three microflows, six descriptors, two contexts, four buffer entries with a
        reserve of three, sequences modulo 8 (half the space is 4), two dequeue events in flight,
-       the two parts of the count of low-latency verdicts in flight, and one low-latency packet of
-       another service flow
+       the two parts of the count of low-latency verdicts in flight, one low-latency packet of
+       another service flow, and one reset of the core alone
      - ownership of every buffer entry and held descriptor, released data, the order in which
        packets leave the queue manager, that every descriptor is eventually sent and every
-       context freed, that the count equals the packets in flight and the lost places not yet
-       dropped, that no context waits for an event compared in or after the cycle of its
-       reservation, that no context waits while nothing is in flight and no place is lost, and that
-       no fence opens for a microflow whose last fence has drained with no low-latency packet since
+       context freed, that the count equals the packets in flight since the reset and the places
+       not yet dropped (the newer part alone while the older part is saturated), that no context
+       waits for an event compared in or after the cycle of its reservation, that no context waits
+       while nothing is in flight and no place is lost once the first epoch after the reset has
+       ended, and that no fence opens for a microflow whose last fence has drained with no low-latency packet since
    * - slice pipeline (``slice_pipeline.m``)
      - one set of two ways, three microflows, two contexts, five buffer entries with a reserve of
        three, output FIFO of four
@@ -782,28 +815,36 @@ error.
      - Rules fired
      - Run time, two threads
    * - fence and queue manager
-     - 4,926,779
-     - 21,301,668
-     - 197 s
+     - 5,541,714
+     - 23,752,879
+     - 212 s
    * - slice pipeline
      - 427,165
      - 2,133,972
-     - 59 s
+     - 58 s
 
 The broken copies run on one thread, so that each reports the same error on every run. They take
-about eight more minutes, so the whole of ``make model`` takes about twelve.
+about eight more minutes, so the whole of ``make model`` takes about thirteen.
 
 The message model abstracts scoring into a free choice of sanction and keeps scored descriptors
 only. Another service flow appears only as one low-latency packet in flight at a time, which moves
 the count and whose event is compared as it leaves. A verdict to the low-latency queue joins the
 count when it is decided, because its S5 cycle comes before the S4 of the next operation. A
 reservation can meet a dequeue event in its own cycle. At most one lost event is counted at a time.
-Epochs end only while no low-latency packet is in flight, so the model does not check that an epoch
-end drops no place of a packet still in flight. That rests on the first condition on the traffic.
+Epochs end only while no low-latency packet is in flight, packets of verdicts taken before a reset
+included, so the model does not check that an epoch end drops no place of a packet still in flight.
+That rests on the first condition on the traffic. The core is reset once, after the third
+descriptor and with two or three still to come. Descriptors, held descriptors and dequeue events
+inside the engine are lost, and the table, the contexts, the buffer and the count start again with
+the older part saturated. The queue manager keeps its packets and later sends the events of the
+low-latency ones, and the service flow numbers on. While the older part is saturated, each event of
+a packet counted since the reset leaves a place on the newer part, which is checked together with
+the lost places. The other service flow sends no new verdict while such a place stands, which keeps
+the count bounded.
 The service flow numbers afresh at most once, when nothing of it is left but its table entries and
 at most two descriptors are still to come. Only differences of sequences are read, so the model
-shifts every stored sequence instead. Numbering afresh at any time, or epochs that end at any time,
-made the model run past five minutes. The pipeline model leaves out sweep steps and table reads,
+shifts every stored sequence instead. Numbering afresh at any time, epochs that end at any time, or
+a reset after the first descriptor (11.7 million states) made the model run past five minutes. The pipeline model leaves out sweep steps and table reads,
 has a one-entry input FIFO, and reduces scores, sequences, marks, events, the count and timers to
 free choices of sanction, victim, drain and a drained start. The marks are therefore checked in the
 message model only.
@@ -815,10 +856,12 @@ queued, and fails on order. The mark that a held descriptor sets changes nothing
 because the sanction has already marked the entry and nothing clears the mark while the fence is
 busy.
 
-Seven broken copies cover the count and the numbering. A count that events do not decrement, one
+Eight broken copies cover the count and the numbering. A count that events do not decrement, one
 that takes a verdict only when the verdict reaches the queue manager, and an epoch that ends with a
 packet still queued each make the count differ from the packets in flight. An event for a classic
-dequeue does the same. Without the drain of busy contexts on an empty count, or without the drained
+dequeue does the same, and so does a count that starts at zero after a reset of the core alone,
+because it takes the event of a packet queued before the reset in place of a later verdict. Without
+the drain of busy contexts on an empty count, or without the drained
 start of a context reserved then, a context waits although nothing is in flight. Without the compare
 of the reservation's own cycle, a context waits for an event that it was shown. A service flow that
 numbers afresh while one of its packets is still queued has that packet's sequence read as stale,

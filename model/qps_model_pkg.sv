@@ -15,6 +15,7 @@ package qps_model_pkg;
   localparam int SWEEP_INTERVAL = 16;
   localparam longint HALF_SEQUENCE = 32768;
   localparam longint FOREVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int COUNT_SATURATED = 1 << 20;
 
   // Verdict causes
   localparam bit [1:0] CAUSE_PASSED = 2'd0;
@@ -275,7 +276,8 @@ package qps_model_pkg;
   // The count is followed as a lower and an upper bound at the start of each period, from windows
   // of the periods from which the slice reflects each verdict, event and time unit. A verdict placed
   // later, or an event placed earlier, can only raise the count, so each bound places every change
-  // at the matching end of its window.
+  // at the matching end of its window. From reset until the first epoch end the older part is
+  // saturated, so both bounds take verdicts alone and report the count as saturated.
   class qps_slice_model;
     // Settings
     int          context_count;
@@ -366,6 +368,7 @@ package qps_model_pkg;
     bit          epoch_origin_valid;
     int          epoch_ticks;
     longint      count_base;
+    bit          base_saturated;
     int          base_low;
     int          base_high;
     bit          base_pass_valid;
@@ -448,6 +451,7 @@ package qps_model_pkg;
       epoch_origin_valid = 1;
       epoch_ticks = 0;
       count_base = cycle_now;
+      base_saturated = 1;
       base_low = 0;
       base_high = 0;
       base_pass_valid = 0;
@@ -505,6 +509,7 @@ package qps_model_pkg;
       duplicate.epoch_origin_valid = epoch_origin_valid;
       duplicate.epoch_ticks = epoch_ticks;
       duplicate.count_base = count_base;
+      duplicate.base_saturated = base_saturated;
       duplicate.base_low = base_low;
       duplicate.base_high = base_high;
       duplicate.base_pass_valid = base_pass_valid;
@@ -766,7 +771,7 @@ package qps_model_pkg;
 
       // Take an empty count from the reservation on
       for (longint period = context_state.reservation_first; period <= low_until; period++) begin
-        if (period <= count_base || count_low(period, 0, context_state.passes_before) == 0) begin
+        if ((period <= count_base && !base_saturated) || count_low(period, 0, context_state.passes_before) == 0) begin
           count_possible(context_state, period);
           break;
         end
@@ -817,7 +822,8 @@ package qps_model_pkg;
       return ((unresolved_since >= 0) ? unresolved_since : cycle_now) + pass_first_lag - 1;
     endfunction
 
-    // End an epoch of the count at every HOLD_LIMIT-th time unit, as the slice's epoch timer does
+    // End an epoch of the count at every HOLD_LIMIT-th time unit since the last end or write of
+    // HOLD_LIMIT, as the slice's epoch timer does
     function void end_epoch();
       if (epoch_ticks + 1 >= ((hold_limit == 0) ? 1 : int'(hold_limit))) begin
         epoch_ticks = 0;
@@ -828,19 +834,15 @@ package qps_model_pkg;
       end
     endfunction
 
-    // Periods from which an epoch end may have dropped part of the count. An event carries no
-    // epoch, so the model cannot tell how much of the older part stands for lost events. The upper
-    // bound takes no drop at all, and the lower bound keeps only what the newer part surely holds.
-    function void clears_for(longint period, bit upper, ref longint clears [$]);
-      clears.delete();
-      if (upper) begin
-        return;
+    // Period from which an epoch end is reflected, the earliest for the lower bound and the latest
+    // for the upper one, or FOREVER past the period judged
+    function longint clear_period(int index, bit upper, longint period);
+      longint at;
+      if (index >= epoch_ends.size()) begin
+        return FOREVER;
       end
-      foreach (epoch_ends[position]) begin
-        if (epoch_ends[position] > count_base && epoch_ends[position] <= period) begin
-          clears.push_back(epoch_ends[position]);
-        end
-      end
+      at = upper ? epoch_ends_last[index] : epoch_ends[index];
+      return (at <= period) ? at : FOREVER;
     endfunction
 
     // Least count that the newer part keeps at the given epoch end: verdicts surely placed inside
@@ -888,21 +890,44 @@ package qps_model_pkg;
       return (passes > events) ? passes - events : 0;
     endfunction
 
+    // Most that the count can hold after the given epoch end: every verdict that may lie in the
+    // epoch that ends, or -1 once a rebase has folded verdicts of that epoch
+    function int epoch_most(int index);
+      longint start_first;
+      int passes;
+      if (index > 0) begin
+        start_first = epoch_ends[index - 1];
+      end else if (epoch_origin_valid) begin
+        start_first = count_base;
+      end else begin
+        return -1;
+      end
+      passes = (index == 0) ? base_high : 0;
+      foreach (flight_passes[pass]) begin
+        if (flight_passes[pass].last >= start_first && flight_passes[pass].first <= epoch_ends_last[index]) begin
+          passes++;
+        end
+      end
+      return passes;
+    endfunction
+
     // Lower bound of the count at the start of a period. Verdicts are placed as early and events as
     // late as their windows allow, and a verdict counts only once it has surely been sent, or when
     // it comes ahead of a context's reservation in issue order (serial below sure_before). At a
-    // rebase, events that may come after the cut are left for later.
-    function int count_low(longint period, bit cut = 0, longint sure_before = 0);
+    // rebase, events that may come after the cut are left for later. An event carries no epoch, so
+    // the model cannot tell how much of the older part stands for lost events, and an epoch end
+    // keeps only what the newer part surely holds. The first end after reset drops the saturated
+    // part and keeps every verdict, and an event that may come before it is not taken.
+    function int low_walk(longint period, bit cut, longint sure_before, output bit saturated);
       int value;
       int pass_index;
       int event_index;
       int clear_index;
-      longint clears [$];
       value = base_low;
+      saturated = base_saturated;
       pass_index = 0;
       event_index = 0;
       clear_index = 0;
-      clears_for(period, 0, clears);
       forever begin
         longint pass_at;
         longint event_at;
@@ -926,20 +951,24 @@ package qps_model_pkg;
           end
           event_index++;
         end
-        clear_at = (clear_index < clears.size()) ? clears[clear_index] : FOREVER;
+        clear_at = clear_period(clear_index, 0, period);
         if (pass_at == FOREVER && event_at == FOREVER && clear_at == FOREVER) begin
           break;
         end
         if (clear_at < pass_at && clear_at < event_at) begin
-          int kept;
-          kept = epoch_kept(clear_index);
-          value = (kept < value) ? kept : value;
+          if (saturated) begin
+            saturated = 0;
+          end else begin
+            int kept;
+            kept = epoch_kept(clear_index);
+            value = (kept < value) ? kept : value;
+          end
           clear_index++;
         end else if (pass_at <= event_at) begin
           value++;
           pass_index++;
         end else begin
-          if (value > 0) begin
+          if (value > 0 && !saturated) begin
             value--;
           end
           event_index++;
@@ -948,20 +977,28 @@ package qps_model_pkg;
       return value;
     endfunction
 
+    function int count_low(longint period, bit cut = 0, longint sure_before = 0);
+      int value;
+      bit saturated;
+      value = low_walk(period, cut, sure_before, saturated);
+      return saturated ? COUNT_SATURATED : value;
+    endfunction
+
     // Upper bound of the count at the start of a period. Verdicts are placed as late and events as
     // early as their windows allow, and an event counts only once it has surely been compared. At a
-    // rebase, verdicts that may come after the cut are left for later.
-    function int count_high(longint period, bit cut = 0);
+    // rebase, verdicts that may come after the cut are left for later. An epoch end leaves at most
+    // the verdicts that may lie in its epoch, and an event that may come before the first end after
+    // reset is not taken.
+    function int high_walk(longint period, bit cut, output bit saturated);
       int value;
       int pass_index;
       int event_index;
       int clear_index;
-      longint clears [$];
       value = base_high;
+      saturated = base_saturated;
       pass_index = 0;
       event_index = 0;
       clear_index = 0;
-      clears_for(period, 1, clears);
       forever begin
         longint pass_at;
         longint event_at;
@@ -985,15 +1022,20 @@ package qps_model_pkg;
           end
           event_index++;
         end
-        clear_at = (clear_index < clears.size()) ? clears[clear_index] : FOREVER;
+        clear_at = clear_period(clear_index, 1, period);
         if (pass_at == FOREVER && event_at == FOREVER && clear_at == FOREVER) begin
           break;
         end
         if (clear_at < pass_at && clear_at < event_at) begin
-          value = 0;
+          int most;
+          most = epoch_most(clear_index);
+          if (most >= 0 && most < value) begin
+            value = most;
+          end
+          saturated = 0;
           clear_index++;
         end else if (event_at <= pass_at) begin
-          if (value > 0) begin
+          if (value > 0 && !saturated) begin
             value--;
           end
           event_index++;
@@ -1003,6 +1045,13 @@ package qps_model_pkg;
         end
       end
       return value;
+    endfunction
+
+    function int count_high(longint period, bit cut = 0);
+      int value;
+      bit saturated;
+      value = high_walk(period, cut, saturated);
+      return saturated ? COUNT_SATURATED : value;
     endfunction
 
     // An empty count may have drained the context from this period
@@ -1082,12 +1131,26 @@ package qps_model_pkg;
       end
     endfunction
 
-    // Fold every change placed at or before a period into the base
+    // Fold every change placed at or before a period into the base. The cut moves below any epoch
+    // end whose window it would split, so that both bounds see each end on the same side.
     function void rebase(longint period);
       int low_value;
       int high_value;
-      low_value = count_low(period, 1);
-      high_value = count_high(period, 1);
+      bit low_saturated;
+      bit high_saturated;
+      for (int position = epoch_ends.size() - 1; position >= 0; position--) begin
+        if (epoch_ends[position] <= period && epoch_ends_last[position] > period) begin
+          period = epoch_ends[position] - 1;
+        end
+      end
+      if (period <= count_base) begin
+        return;
+      end
+      low_value = low_walk(period, 1, 0, low_saturated);
+      high_value = high_walk(period, 1, high_saturated);
+      if (low_saturated != high_saturated) begin
+        fail("model error: the bounds of the count disagree on the first epoch end at a rebase");
+      end
       while (flight_passes.size() > 0 && flight_passes[0].last <= period) begin
         base_pass_valid = 1;
         base_pass_first = flight_passes[0].first;
@@ -1108,6 +1171,7 @@ package qps_model_pkg;
         end
       end
       count_base = period;
+      base_saturated = low_saturated;
       base_low = low_value;
       base_high = high_value;
 
@@ -1641,7 +1705,10 @@ package qps_model_pkg;
           end
         end
         SLICE_SALT: salt = data;
-        SLICE_HOLD_LIMIT: hold_limit = data[15:0];
+        SLICE_HOLD_LIMIT: begin
+          hold_limit = data[15:0];
+          epoch_ticks = 0;
+        end
         default: ;
       endcase
     endfunction

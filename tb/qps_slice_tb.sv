@@ -602,6 +602,18 @@ module qps_slice_tb;
     end
   endtask
 
+  // End the first epoch of the in-flight count at the next time unit, with nothing in flight, so
+  // that the count can drain contexts from then on
+  task automatic end_first_epoch(int limit = 10000);
+    if (time_step != 0) begin
+      fail_now("bench error: the first epoch is ended early while time runs on its own");
+    end
+    write_register(SLICE_HOLD_LIMIT, 32'd1);
+    tick_time();
+    wait_cycles(8);
+    write_register(SLICE_HOLD_LIMIT, 32'(limit));
+  endtask
+
   // Reset the slice and the bench's view of it
   task automatic reset_slice(int cycles_low = 8);
     @(negedge clk_core);
@@ -1822,6 +1834,7 @@ module qps_slice_tb;
     other_flow = slice_flow(12);
     configure(flow, 1'b1, 100, 0, 1000);
     configure(other_flow, 1'b1, 100, 0, 60000);
+    end_first_epoch();
     expect_register(SLICE_RESERVE_STALLS, 32'd0, "no reserve stall yet");
 
     // Hold 135 descriptors behind one fence, with another flow behind them
@@ -2360,6 +2373,7 @@ module qps_slice_tb;
     digest = 32'h5EA1_0C04;
     configure(flow, 1'b1, 0, 0, 100);
     time_step = 0;
+    end_first_epoch();
 
     // Pass sequence 5 and send its event
     $display("stale_mark: sequence 5 passes and its event is sent");
@@ -2440,14 +2454,18 @@ module qps_slice_tb;
     expect_register(SLICE_STATUS, 32'h0080_0000, "every context and entry free after the step back");
     expect_register(SLICE_TIMER_DRAINS, 32'd0, "no timer drain");
     empty_count_drain();
+    epoch_restart();
     finish_run();
   endtask
 
   // A fence whose recorded packet's event came before the sanction drains when the event of the
   // slice's last other low-latency packet in flight empties the count. The event goes out at four
-  // offsets, so that it meets the count in every phase of the cycle.
+  // offsets, so that it meets the count in every phase of the cycle. Later episodes end an epoch
+  // one to twelve cycles after the other packet's dispatch, so that one end falls in the cycle in
+  // which the count takes that packet's verdict.
   task automatic empty_count_drain();
     localparam int EPISODES = 8;
+    localparam int EPOCH_OFFSETS = 12;
     localparam int DRAIN_LIMIT = 100;
     bit [10:0] flow;
     bit [10:0] other_flow;
@@ -2460,13 +2478,26 @@ module qps_slice_tb;
     configure(flow, 1'b1, 0, 0, 100);
     configure(other_flow, 1'b0, 0, 0, 0);
     $display("stale_mark: fences drained by the event that empties the count");
-    for (int episode = 0; episode < EPISODES; episode++) begin
+    for (int episode = 0; episode < EPISODES + EPOCH_OFFSETS; episode++) begin
       bit [31:0] digest;
       digest = 32'hC0C0_0000 + episode;
+      if (episode == EPISODES) begin
+        $display("stale_mark: the same with an epoch end near the other packet's verdict");
+        write_register(SLICE_HOLD_LIMIT, 32'd1);
+      end
 
       // Leave one packet of another service flow in flight
       other = make_descriptor(other_flow, 32'h0DD0_0000 + episode, 100, 10, 1'b1);
       send(other);
+      if (episode >= EPISODES) begin
+        longint dispatched_before;
+        dispatched_before = dispatched;
+        while (dispatched == dispatched_before) begin
+          @(negedge clk_core);
+        end
+        wait_cycles(episode - EPISODES);
+        tick_time();
+      end
       expect_verdict(other, 1'b0, CAUSE_NOT_PROTECTED, "packet of another service flow");
 
       // Pass the recorded packet and send its event, then sanction
@@ -2495,7 +2526,77 @@ module qps_slice_tb;
       wait_quiet();
       expect_verdict(sanctioned, 1'b1, CAUSE_RELEASED, "released on the empty count");
     end
+    write_register(SLICE_HOLD_LIMIT, 32'd10000);
     expect_register(SLICE_STATUS, 32'h0080_0000, "every fence free after the episodes");
+  endtask
+
+  // A write of HOLD_LIMIT restarts the epoch. The place of a lost event is dropped at the second
+  // epoch end after its verdict, so a fence opened between the two ends drains on the count at
+  // the second end, 8 units after a write of HOLD_LIMIT 4. Without the restart, the 2 units
+  // counted before the write would bring that end to 6 units.
+  task automatic epoch_restart();
+    localparam int DRAIN_LIMIT = 100;
+    bit [10:0] flow;
+    bit [10:0] other_flow;
+    bit [31:0] digest;
+    descriptor_t passed;
+    descriptor_t lost;
+    descriptor_t sanctioned;
+    int units;
+    flow = slice_flow(43);
+    other_flow = slice_flow(44);
+    digest = 32'hE90C_0001;
+    configure(flow, 1'b1, 0, 0, 100);
+    configure(other_flow, 1'b0, 0, 0, 0);
+    $display("stale_mark: a write of HOLD_LIMIT restarts the epoch");
+
+    // Pass the recorded packet and send its event, then a packet whose event is lost
+    write_register(SLICE_HOLD_LIMIT, 32'd10000);
+    passed = make_descriptor(flow, digest, 10, 10, 1'b1);
+    send(passed);
+    expect_verdict(passed, 1'b0, CAUSE_PASSED, "recorded packet");
+    send_dequeue(flow, passed.ll_sequence);
+    lost = make_descriptor(other_flow, 32'h0DD1_0000, 100, 10, 1'b1);
+    send(lost);
+    expect_verdict(lost, 1'b0, CAUSE_NOT_PROTECTED, "packet whose event is lost");
+    wait_quiet();
+
+    // Count two units, write HOLD_LIMIT 4 and count five more
+    repeat (2) begin
+      tick_time();
+      wait_cycles(8);
+    end
+    write_register(SLICE_HOLD_LIMIT, 32'd4);
+    for (units = 1; units <= 5; units++) begin
+      tick_time();
+      wait_cycles(8);
+    end
+
+    // Fence a microflow whose recorded packet has left
+    sanctioned = make_descriptor(flow, digest, 2000, 1000, 1'b1);
+    send(sanctioned);
+    send(make_descriptor(flow, digest, 10, 10, 1'b1));
+    wait_quiet();
+    expect_no_verdict(sanctioned, "held on the place of a lost event");
+
+    // Hold through units 6 and 7, drain at unit 8
+    for (; units <= 7; units++) begin
+      tick_time();
+      expect_no_release(DRAIN_LIMIT, $sformatf("unit %0d after the write of HOLD_LIMIT 4", units));
+    end
+    tick_time();
+    for (int waited = 0; waited < DRAIN_LIMIT && !seen_verdicts.exists(sanctioned.buffer_pointer); waited++) begin
+      @(negedge clk_core);
+    end
+    if (!seen_verdicts.exists(sanctioned.buffer_pointer)) begin
+      fail_check($sformatf("fence not released within %0d cycles of the epoch end 8 units after the write of HOLD_LIMIT 4",
+                           DRAIN_LIMIT));
+    end
+    wait_quiet();
+    expect_verdict(sanctioned, 1'b1, CAUSE_RELEASED, "released when the place of the lost event is dropped");
+    write_register(SLICE_HOLD_LIMIT, 32'd10000);
+    expect_register(SLICE_STATUS, 32'h0080_0000, "fence free after the epoch end");
+    expect_register(SLICE_TIMER_DRAINS, 32'd0, "no timer drain across the epoch ends");
   endtask
 
   task automatic test_busy_set();

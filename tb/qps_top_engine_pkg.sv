@@ -146,6 +146,9 @@ package qps_top_engine_pkg;
   bit        flow_withheld[SERVICE_FLOWS];
   bit        flow_wild[SERVICE_FLOWS];
 
+  // The queue manager keeps its low-latency queues through a core reset when set
+  bit        queues_kept = 1'b0;
+
   function automatic longint time_at(longint at_cycle);
     return time_anchor_value + (at_cycle - time_anchor_cycle) / longint'(time_prescale);
   endfunction
@@ -193,7 +196,9 @@ package qps_top_engine_pkg;
       total_collision[f] = 0;
       flow_counted[f] = 1'b0;
       last_allocation[f] = -1000;
-      ll_listed[f] = 1'b0;
+      if (!queues_kept) begin
+        ll_listed[f] = 1'b0;
+      end
     end
     for (int s = 0; s < SLICES; s++) begin
       for (int set = 0; set < SETS; set++) begin
@@ -215,9 +220,11 @@ package qps_top_engine_pkg;
     end
     event_log.delete();
     microflow_order.delete();
-    ll_sequence.delete();
-    ll_ready.delete();
-    ll_active.delete();
+    if (!queues_kept) begin
+      ll_sequence.delete();
+      ll_ready.delete();
+      ll_active.delete();
+    end
     time_known = 1'b0;
     time_prescale = 900;
     foreach (pending[p]) begin

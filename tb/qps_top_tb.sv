@@ -784,6 +784,42 @@ module qps_top_tb;
       end
     endtask
 
+    // Wait for the next time unit, and a few cycles more so that every slice has seen it
+    task automatic wait_time_unit();
+      longint unit;
+      unit = time_at(edge_count);
+      while (time_at(edge_count) == unit && !finished) begin
+        @(posedge clk_core);
+      end
+      wait_cycles(8);
+    endtask
+
+    // End the first epoch of the in-flight count early, with no low-latency packet of these slices
+    // queued: HOLD_LIMIT 1 for the given number of time units, then the limit wanted. Each group of
+    // writes lands between two increments, so the slices and the model see the same limit at each.
+    task automatic shorten_epochs(int first_slice, int last_slice, int units, bit [15:0] limit);
+      longint start;
+      wait_time_unit();
+      start = time_at(edge_count);
+      for (int s = first_slice; s <= last_slice; s++) begin
+        reg_write_word(slice_address(s, 12'h802), 32'd1);
+      end
+      if (time_at(edge_count) != start) begin
+        fail("bench error: the writes of HOLD_LIMIT 1 met a time unit");
+      end
+      repeat (units) begin
+        wait_time_unit();
+      end
+      for (int s = first_slice; s <= last_slice; s++) begin
+        reg_write_word(slice_address(s, 12'h802), 32'(limit));
+      end
+      if (time_at(edge_count) != start + units) begin
+        fail("bench error: the writes of HOLD_LIMIT met a time unit");
+      end
+      $display("cycle %0d: slices %0d to %0d ended %0d epochs early, HOLD_LIMIT %0d", edge_count, first_slice,
+               last_slice, units, limit);
+    endtask
+
     // Resets
     task automatic wait_core_ready();
       int waited;
@@ -2746,6 +2782,9 @@ module qps_top_tb;
       bit [10:0] flow;
       string case_name;
       flow = 11'(4 * 20 + 1);
+
+      // Let the count drain from the start, as these cases need
+      shorten_epochs(0, SLICES - 1, 1, 16'd10000);
       write_config(flow, 1'b1, 10, 0, 10000);
       reg_write_word(slice_address(1, 12'h802), 32'd100);
       reg_write_word(16'h3001, 32'd900);
@@ -3073,6 +3112,250 @@ module qps_top_tb;
       final_checks(1'b0, 1'b0);
     endtask
 
+    // Wait until a dequeue event of a flow and sequence has been sent
+    task automatic wait_event_sent(bit [10:0] flow, bit [15:0] sequence_number, int limit);
+      int waited;
+      waited = 0;
+      while (!(last_event_flow == flow && last_event_sequence == sequence_number) && !finished) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("the dequeue event (%0d, %0d) was never sent", flow, sequence_number));
+          finish_bench();
+        end
+      end
+    endtask
+
+    // Check that held descriptors left as releases, in order, after a given cycle
+    task automatic expect_released_after(stimulus_t held[3], longint after_edge, string what);
+      longint previous;
+      previous = after_edge;
+      foreach (held[i]) begin
+        int p;
+        p = int'(held[i].fields.buffer_pointer);
+        if (!verdict_of.exists(p)) begin
+          fail($sformatf("sequence %0d never left after %s", held[i].fields.ll_sequence, what));
+        end else if (verdict_of[p][2:0] != {1'b1, CAUSE_RELEASED} || verdict_edge[p] <= previous) begin
+          fail($sformatf("sequence %0d left as %s at cycle %0d, expected released in order after %s at cycle %0d",
+                         held[i].fields.ll_sequence, word_text(verdict_of[p]), verdict_edge[p], what, after_edge));
+        end else begin
+          previous = verdict_edge[p];
+        end
+      end
+    endtask
+
+    // Run: events of packets queued before a core reset alone. The queue manager keeps B's four
+    // low-latency packets through the reset, and their events must not drain the fence of A in the
+    // same slice, which waits for its packet s. Round 0 keeps the reset values of PRESCALE and
+    // HOLD_LIMIT, and the count drains again after the first epoch. Round 1 runs PRESCALE 9,000 and
+    // HOLD_LIMIT 10 before the reset and writes them back 12,000 cycles after it, and B's events
+    // come 30,000 cycles after the reset, when the first epoch counts from the last write.
+    task automatic test_reset_events();
+      localparam int SLICE = 2;
+      localparam int HELD_CYCLES = 300;
+      localparam int EVENT_LIMIT = 2000;
+      localparam int DRAIN_LIMIT = 100;
+      localparam int WRITE_DELAY = 12000;
+      int event_delay[2] = '{2500, 30000};
+      bit [10:0] flow_a;
+      bit [10:0] flow_b;
+      int sender;
+      int microflow;
+      int waited;
+      longint release_edge;
+      longint events_edge;
+      longint event_edge;
+      stimulus_t b_packets[4];
+      stimulus_t first_packet;
+      stimulus_t queued;
+      stimulus_t passed;
+      stimulus_t held[3];
+      flow_b = 11'(4 * 60 + SLICE);
+      flow_a = 11'(4 * 61 + SLICE);
+      $display("cycle %0d: reset events", edge_count);
+      keep_verdicts = 1'b1;
+      auto_dequeue = 1'b1;
+      queues_kept = 1'b1;
+
+      // Run traffic in the other slices, so that each reset falls in mid-traffic
+      for (int s = 0; s < SLICES; s++) begin
+        producer_pool[s].delete();
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (s != SLICE) begin
+          for (int i = 0; i < 4; i++) begin
+            producer_pool[s].push_back(new_microflow(11'(4 * (62 + i) + s), 10 + i));
+          end
+        end
+      end
+      flow_sequence[flow_b] = 16'd100;
+      flow_sequence[flow_a] = 16'd0;
+
+      for (int round = 0; round < 2 && !finished; round++) begin
+        $display("cycle %0d: round %0d", edge_count, round);
+        dequeue_delay_low = 200;
+        dequeue_delay_high = 400;
+        if (round == 1) begin
+          time_known = 1'b0;
+          reg_write_word(16'h3001, 32'd9000);
+          reg_write_word(slice_address(SLICE, 12'h802), 32'd10);
+        end
+
+        // Pass four packets of B and keep them at the queue manager
+        write_config(flow_b, 1'b0, 0, 0, 0);
+        flow_withheld[flow_b] = 1'b1;
+        sender = new_microflow(flow_b, 150 + round);
+        foreach (b_packets[i]) begin
+          b_packets[i] = make_descriptor(sender, 1, 100, 10);
+          send(b_packets[i]);
+        end
+        producer_on = 1'b1;
+        waited = 0;
+        while (!verdict_of.exists(int'(b_packets[3].fields.buffer_pointer)) && !finished) begin
+          @(posedge clk_core);
+          waited++;
+          if (waited > EVENT_LIMIT) begin
+            fail("B's packets got no verdicts");
+            finish_bench();
+          end
+        end
+        foreach (b_packets[i]) begin
+          if (verdict_of[int'(b_packets[i].fields.buffer_pointer)][2:0] != {1'b0, CAUSE_NOT_PROTECTED}) begin
+            fail($sformatf("B's sequence %0d left as %s, expected the low-latency queue, not protected",
+                           b_packets[i].fields.ll_sequence, word_text(verdict_of[int'(b_packets[i].fields.buffer_pointer)])));
+          end
+        end
+        wait_cycles(100);
+
+        // Reset the core alone for 6 cycles; the queue manager keeps its queues
+        $display("cycle %0d: B's sequences %0d to %0d queued, rst_core_n low for 6 cycles in mid-traffic", edge_count,
+                 b_packets[0].fields.ll_sequence, b_packets[3].fields.ll_sequence);
+        pulse_core_reset(6.0 * core_period);
+        producer_on = 1'b0;
+        wait_core_ready();
+        release_edge = last_release_edge;
+        dequeue_delay_low = 1;
+        dequeue_delay_high = 1;
+
+        // Write the settings back, the one that lengthens the limit in cycles first
+        if (round == 1) begin
+          while (edge_count < release_edge + WRITE_DELAY && !finished) begin
+            @(posedge clk_core);
+          end
+          time_known = 1'b0;
+          reg_write_word(16'h3001, 32'd9000);
+          reg_write_word(slice_address(SLICE, 12'h802), 32'd10);
+          $display("cycle %0d: PRESCALE 9000 and HOLD_LIMIT 10 written back", edge_count);
+        end
+
+        // Fence a microflow of A on its packet s, which stays queued
+        write_config(flow_a, 1'b1, 10, 0, 10000);
+        flow_withheld[flow_a] = 1'b1;
+        microflow = new_microflow(flow_a, 160 + round);
+        first_packet = make_descriptor(microflow, 1, 100, 1000);
+        send(first_packet);
+        held[0] = make_descriptor(microflow, 1, 16000, 1000);
+        held[1] = make_descriptor(microflow, 1, 10, 10);
+        held[2] = make_descriptor(microflow, 1, 10, 10);
+        foreach (held[i]) begin
+          send(held[i]);
+        end
+        wait_sent();
+
+        // Dequeue B's packets
+        while (edge_count < release_edge + event_delay[round] && !finished) begin
+          @(posedge clk_core);
+        end
+        if (!verdict_of.exists(int'(first_packet.fields.buffer_pointer)) ||
+            verdict_of[int'(first_packet.fields.buffer_pointer)][2:0] != {1'b0, CAUSE_PASSED}) begin
+          fail($sformatf("sequence %0d of A has no verdict or did not pass", first_packet.fields.ll_sequence));
+        end
+        flow_withheld[flow_b] = 1'b0;
+        wait_event_sent(flow_b, b_packets[3].fields.ll_sequence, EVENT_LIMIT);
+        events_edge = last_event_edge;
+        $display("cycle %0d: dequeue events (%0d, %0d) to (%0d, %0d) sent, %0d cycles after the reset", edge_count,
+                 flow_b, b_packets[0].fields.ll_sequence, flow_b, b_packets[3].fields.ll_sequence,
+                 events_edge - release_edge);
+
+        // Hold s + 1 to s + 3 while s is queued
+        expect_slice_status(SLICE, 1, BUFFER_ENTRIES - 3, 1'b0, "one fence holds s + 1 to s + 3 after B's events");
+        while (edge_count < events_edge + HELD_CYCLES && !finished) begin
+          @(posedge clk_core);
+        end
+        foreach (held[i]) begin
+          int p;
+          p = int'(held[i].fields.buffer_pointer);
+          if (verdict_of.exists(p)) begin
+            fail($sformatf("sequence %0d left as %s at cycle %0d, after the dequeue events of flow %0d at cycle %0d, while sequence %0d was still queued",
+                           held[i].fields.ll_sequence, word_text(verdict_of[p]), verdict_edge[p], flow_b, events_edge,
+                           first_packet.fields.ll_sequence));
+          end
+        end
+
+        // Dequeue s and check that the release follows its event
+        flow_withheld[flow_a] = 1'b0;
+        wait_event_sent(flow_a, first_packet.fields.ll_sequence, EVENT_LIMIT);
+        event_edge = last_event_edge;
+        $display("cycle %0d: dequeue event (%0d, %0d) sent", edge_count, flow_a, first_packet.fields.ll_sequence);
+        wait_quiet(EVENT_LIMIT);
+        expect_released_after(held, event_edge, "the event of s");
+        expect_slice_status(SLICE, 0, BUFFER_ENTRIES, 1'b0, "fence free after the event of s");
+        $display("cycle %0d: s + 1 to s + 3 released after the event of s", edge_count);
+        if (round == 1) begin
+          break;
+        end
+
+        // End the first epoch, then one with no low-latency verdict, which drops the place that the
+        // event of s left in the count
+        shorten_epochs(SLICE, SLICE, 2, 16'd10000);
+
+        // Fence a new microflow of A after its recorded packet has left, while a packet of B is queued
+        flow_withheld[flow_b] = 1'b1;
+        queued = make_descriptor(sender, 1, 100, 10);
+        send(queued);
+        microflow = new_microflow(flow_a, 162);
+        passed = make_descriptor(microflow, 1, 100, 1000);
+        send(passed);
+        wait_event_sent(flow_a, passed.fields.ll_sequence, EVENT_LIMIT);
+        wait_cycles(40);
+        held[0] = make_descriptor(microflow, 1, 16000, 1000);
+        held[1] = make_descriptor(microflow, 1, 10, 10);
+        held[2] = make_descriptor(microflow, 1, 10, 10);
+        foreach (held[i]) begin
+          send(held[i]);
+        end
+        wait_sent();
+        wait_cycles(200);
+        foreach (held[i]) begin
+          if (verdict_of.exists(int'(held[i].fields.buffer_pointer))) begin
+            fail($sformatf("sequence %0d of A left as %s while B's sequence %0d was still queued",
+                           held[i].fields.ll_sequence, word_text(verdict_of[int'(held[i].fields.buffer_pointer)]),
+                           queued.fields.ll_sequence));
+          end
+        end
+        expect_slice_status(SLICE, 1, BUFFER_ENTRIES - 3, 1'b0, "fence held while B's packet is queued");
+
+        // The event of B's packet empties the count and drains the fence
+        flow_withheld[flow_b] = 1'b0;
+        wait_event_sent(flow_b, queued.fields.ll_sequence, EVENT_LIMIT);
+        event_edge = last_event_edge;
+        waited = 0;
+        while (!verdict_of.exists(int'(held[0].fields.buffer_pointer)) && waited < DRAIN_LIMIT && !finished) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        if (!verdict_of.exists(int'(held[0].fields.buffer_pointer))) begin
+          fail($sformatf("fence not released within %0d cycles of the event that empties the count after the first epoch",
+                         DRAIN_LIMIT));
+        end
+        wait_quiet(EVENT_LIMIT);
+        expect_released_after(held, event_edge, "the event that empties the count");
+        expect_slice_status(SLICE, 0, BUFFER_ENTRIES, 1'b0, "fence free after the count drained it");
+        $display("cycle %0d: fence drained by the count after the first epoch", edge_count);
+      end
+      final_checks(1'b0, 1'b0);
+    endtask
+
   endclass
 
   bench_procedures procedures;
@@ -3107,6 +3390,7 @@ module qps_top_tb;
       "storm": procedures.test_storm();
       "unscored": procedures.test_unscored();
       "passed_event": procedures.test_passed_event();
+      "reset_events": procedures.test_reset_events();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3117,6 +3401,7 @@ module qps_top_tb;
       case (then_name)
         "unscored": procedures.test_unscored();
         "renumber": procedures.test_renumber();
+        "reset_events": procedures.test_reset_events();
         default: fail($sformatf("unknown test %s", then_name));
       endcase
     end

@@ -12,6 +12,7 @@ const
   EVENTS: 2;
   OTHERS: 1;
   COUNT_LIMIT: DESCRIPTORS + OTHERS;
+  FULL: COUNT_LIMIT + 1;
 
 type
   descriptor_id: 0..DESCRIPTORS - 1;
@@ -26,6 +27,7 @@ type
   event_count: 0..EVENTS;
   other_count: 0..OTHERS;
   verdict_count: 0..COUNT_LIMIT;
+  count_part: 0..FULL;
 
   place: enum { Unborn, Looking, Verdict, Holding, Held, LowLatency, Classic, Departed };
 
@@ -72,10 +74,12 @@ var
   events: array [event_index] of descriptor_id;
   event_total: event_count;
   other_queued: other_count;
-  older: verdict_count;
+  other_before_reset: other_count;
+  older: count_part;
   newer: verdict_count;
-  excess: 0..1;
+  excess: verdict_count;
   afresh: boolean;
+  counted_from: descriptor_count;
   known_gone: array [microflow_id] of boolean;
 
 -- Sequence arithmetic
@@ -163,9 +167,34 @@ function packets_in_flight(): 0..COUNT_LIMIT;
 var
   count: 0..COUNT_LIMIT;
 begin
-  count := other_queued + event_total;
+  count := other_queued + other_before_reset + event_total;
   for d: descriptor_id do
     if desc[d].place = LowLatency | (desc[d].place = Verdict & !desc[d].classic) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- The engine counts verdicts from its last reset on. Before the core reset
+-- counted_from is 0.
+function counted(d: descriptor_id): boolean;
+begin
+  return d >= counted_from;
+end;
+
+function counted_in_flight(): 0..COUNT_LIMIT;
+var
+  count: 0..COUNT_LIMIT;
+begin
+  count := other_queued;
+  for i: event_index do
+    if i < event_total & counted(events[i]) then
+      count := count + 1;
+    end;
+  end;
+  for d: descriptor_id do
+    if counted(d) & (desc[d].place = LowLatency | (desc[d].place = Verdict & !desc[d].classic)) then
       count := count + 1;
     end;
   end;
@@ -254,7 +283,8 @@ end;
 -- Epochs end here only while no low-latency packet is in flight, so the
 -- count holds nothing but lost places then. That an end drops no place of a
 -- packet still in flight rests on the first condition on the traffic and is
--- not checked.
+-- not checked. Packets of verdicts taken before the core reset count here
+-- too, because that condition also holds for them.
 function epoch_may_end(): boolean;
 begin
   return packets_in_flight() = 0 & older + newer > 0;
@@ -294,6 +324,7 @@ begin
   cover "context starts drained on the event of its cycle" why = StartByEvent;
   cover "context starts drained on an empty count" why = StartByCount;
   cover "context drained when the count reaches zero" why = ByCount;
+  cover "context drained when the count reaches zero after the core reset" why = ByCount & counted_from > 0;
 end;
 
 procedure allocate(c: context_id; m: microflow_id; d: descriptor_id; together: boolean);
@@ -392,14 +423,22 @@ begin
   end;
 end;
 
-procedure take_from_count();
+-- A full older part takes no event. Then the place of a counted packet
+-- stays on the count with no packet behind it, as a lost event's does.
+procedure take_from_count(counted_packet: boolean);
 begin
-  if older > 0 then
+  if older = FULL then
+    if counted_packet then
+      excess := excess + 1;
+    end;
+  elsif older > 0 then
     older := older - 1;
   elsif newer > 0 then
     newer := newer - 1;
   end;
   drain_on_empty_count();
+
+  cover "a context waits through an event of a verdict taken before the core reset" !counted_packet & exists c: context_id do fence[c].state = Fenced end;
 end;
 
 -- Compare the oldest dequeue event with every busy context. A context
@@ -408,8 +447,10 @@ end;
 procedure compare_event(fresh: 0..CONTEXTS);
 var
   s: sequence;
+  counted_packet: boolean;
 begin
   s := sequence_of(events[0]);
+  counted_packet := counted(events[0]);
   for c: context_id do
     if fence[c].state = Fenced & at_or_after(s, fence[c].recorded) then
       fence[c].shown := true;
@@ -418,7 +459,7 @@ begin
       match_event(c, s);
     end;
   end;
-  take_from_count();
+  take_from_count(counted_packet);
 
   for i: event_index do
     if i + 1 < event_total then
@@ -566,10 +607,12 @@ begin
   undefine events;
   event_total := 0;
   other_queued := 0;
+  other_before_reset := 0;
   older := 0;
   newer := 0;
   excess := 0;
   afresh := false;
+  counted_from := 0;
 end;
 
 -- Issue a descriptor
@@ -687,7 +730,9 @@ ruleset lost: boolean do
     d := oldest_in(LowLatency);
     depart(d);
     if lost then
-      excess := 1;
+      if counted(d) then
+        excess := 1;
+      end;
     else
       events[event_total] := d;
       event_total := event_total + 1;
@@ -716,19 +761,28 @@ end;
 
 -- Its low-latency packets only move the count, so one in flight at a time
 -- keeps the count from being trivially zero. Its event drains none of the
--- modelled contexts and is compared as its packet leaves.
+-- modelled contexts and is compared as its packet leaves. While the older
+-- part is full each of its events leaves a place on the count, so it sends
+-- only while no such place stands, to keep the count bounded.
 rule "verdict of another service flow"
-  other_queued < OTHERS
+  other_queued + other_before_reset < OTHERS
+  & (older != FULL | excess = 0)
 ==>
   other_queued := other_queued + 1;
   newer := newer + 1;
 end;
 
-rule "dequeue another service flow"
-  other_queued > 0
-==>
-  other_queued := other_queued - 1;
-  take_from_count();
+ruleset before_reset: boolean do
+  rule "dequeue another service flow"
+    before_reset ? other_before_reset > 0 : other_queued > 0
+  ==>
+    if before_reset then
+      other_before_reset := other_before_reset - 1;
+    else
+      other_queued := other_queued - 1;
+    end;
+    take_from_count(!before_reset);
+  end;
 end;
 
 -- Dequeue events reach the fence
@@ -743,8 +797,12 @@ end;
 rule "end of an epoch"
   epoch_may_end()
 ==>
-  cover "a lost place dropped at the end of an epoch" older > 0;
-  if older > excess then
+  cover "a lost place dropped at the end of an epoch" older > 0 & older != FULL;
+
+  -- Drop the older part. A full part holds no place of a counted packet.
+  if older = FULL then
+    cover "the first epoch after the core reset ends above the packets in flight" newer > 0;
+  elsif older > excess then
     excess := 0;
   else
     excess := excess - older;
@@ -775,6 +833,61 @@ ruleset shift: 1..SEQUENCES - 1 do
     end;
     afresh := true;
   end;
+end;
+
+-- Core reset
+
+-- The engine alone is reset, once, after the third descriptor and with at
+-- least two still to come. Its own state returns to the start state and
+-- whatever is in flight inside it is lost, dequeue events included. A lost
+-- descriptor is taken as departed, because nothing waits for it. The queue
+-- manager keeps its queues and sends the events of its low-latency packets
+-- later, and the service flow numbers on.
+rule "reset the core"
+  counted_from = 0
+  & arrived >= 3
+  & arrived <= DESCRIPTORS - 2
+==>
+  for d: descriptor_id do
+    if desc[d].place = Looking | desc[d].place = Verdict | desc[d].place = Holding | desc[d].place = Held then
+      desc[d].place := Departed;
+      undefine desc[d].microflow;
+      undefine desc[d].classic;
+      undefine desc[d].context;
+    end;
+  end;
+
+  -- Clear table, contexts and buffer
+  for m: microflow_id do
+    table[m].valid := false;
+    undefine table[m].marked;
+    undefine table[m].sequence;
+    known_gone[m] := false;
+  end;
+  for c: context_id do
+    fence[c].state := Free;
+    undefine fence[c].microflow;
+    undefine fence[c].recorded;
+    undefine fence[c].head;
+    undefine fence[c].tail;
+    undefine fence[c].pending;
+    undefine fence[c].shown;
+  end;
+  for e: entry_id do
+    buffer[e].free := true;
+    undefine buffer[e].data;
+    undefine buffer[e].next;
+  end;
+  undefine events;
+  event_total := 0;
+
+  -- Start the count with its older part full
+  older := FULL;
+  newer := 0;
+  excess := 0;
+  other_before_reset := other_queued;
+  other_queued := 0;
+  counted_from := arrived;
 end;
 
 -- Hold timer
@@ -872,17 +985,21 @@ invariant "holds in flight match the pipeline"
 
 -- Count and waits
 
+-- A full older part stands for verdicts taken before the core reset, which
+-- the engine no longer knows, so only the newer part is compared then.
 invariant "the count equals the packets in flight and the lost places not yet dropped"
-  older + newer = packets_in_flight() + excess;
+  (older = FULL ? newer : older + newer) = counted_in_flight() + excess;
 
 invariant "no context waits for an event that it was shown"
   forall c: context_id do
     fence[c].state = Fenced -> !fence[c].shown
   end;
 
+-- Until the first epoch after the core reset ends, no context drains on the
+-- count, and one can wait with nothing in flight.
 invariant "no context waits while nothing is in flight"
   forall c: context_id do
-    fence[c].state = Fenced -> (packets_in_flight() > 0 | excess > 0)
+    fence[c].state = Fenced -> (packets_in_flight() > 0 | excess > 0 | older = FULL)
   end;
 
 -- Progress

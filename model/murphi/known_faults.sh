@@ -97,6 +97,9 @@ fault fence_messages count-taken-late "the count equals the packets in flight an
 fault fence_messages epoch-ends-with-packet-queued "the count equals the packets in flight and the lost places not yet dropped" \
   '/^function epoch_may_end/,/^end;/ s/^  return packets_in_flight() = 0 & older + newer > 0;$/  return event_total = 0 \& older + newer > 0;/'
 
+fault fence_messages count-cleared-by-core-reset "the count equals the packets in flight and the lost places not yet dropped" \
+  '/^rule "reset the core"/,/^end;/ s/^  older := FULL;$/  older := 0;/'
+
 fault fence_messages afresh-with-packet-queued "a packet left the queue manager before an earlier one of its microflow" \
   '/^function flow_gone/,/^end;/ s/^    if desc\[d\]\.place != Unborn & desc\[d\]\.place != Departed then$/    if desc[d].place != Unborn \& desc[d].place != Departed \& desc[d].place != LowLatency then/'
 

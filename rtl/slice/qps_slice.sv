@@ -74,6 +74,7 @@ module qps_slice #(
   logic [11:0]  held_address;
   logic [31:0]  salt;
   logic [15:0]  hold_limit;
+  logic         hold_limit_written;
 
   // Pipeline
   logic                            s1_access;
@@ -275,6 +276,7 @@ module qps_slice #(
     .dequeue_sequence  (dequeue_sequence_port),
     .tick              (tick),
     .hold_limit        (hold_limit),
+    .hold_limit_written (hold_limit_written),
     .timer_drains      (timer_drains),
     .release_request   (release_request),
     .release_grant     (release_grant),
@@ -328,7 +330,8 @@ module qps_slice #(
     .timer_drains       (timer_drains),
     .reserve_wait       (reserve_wait),
     .salt               (salt),
-    .hold_limit         (hold_limit)
+    .hold_limit         (hold_limit),
+    .hold_limit_written (hold_limit_written)
   );
 
   // Send verdicts to the top

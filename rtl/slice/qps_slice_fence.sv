@@ -30,6 +30,7 @@ module qps_slice_fence #(
   input  logic [15:0]                     dequeue_sequence,
   input  logic                            tick,
   input  logic [15:0]                     hold_limit,
+  input  logic                            hold_limit_written,
   output logic [4:0]                      timer_drains,
   output logic                            release_request,
   input  logic                            release_grant,
@@ -200,7 +201,15 @@ module qps_slice_fence #(
   // so what remains of its count stands for lost events and is dropped. A
   // full count takes nothing more until its epoch is dropped, because one
   // taken from a saturated count could reach zero early.
-  assign epoch_end = tick & ({1'b0, epoch_timer} + 17'd1 >= {1'b0, hold_limit});
+  //
+  // The older part starts full after reset. The queue manager can still hold
+  // packets of verdicts from before the reset, and their events, which come
+  // within the first epoch, would take the places of later verdicts.
+  //
+  // A new hold limit restarts the epoch. Time units counted before it can be
+  // shorter than the units that the new limit is meant for, and an epoch cut
+  // short would drop places of packets still in flight.
+  assign epoch_end = tick & ~hold_limit_written & ({1'b0, epoch_timer} + 17'd1 >= {1'b0, hold_limit});
   assign older_full = older_count == '1;
   assign newer_full = newer_count == '1;
   assign older_decrement = dequeue_valid & (older_count != '0) & ~older_full;
@@ -220,13 +229,13 @@ module qps_slice_fence #(
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      older_count <= '0;
+      older_count <= '1;
       newer_count <= '0;
       epoch_timer <= '0;
     end else begin
       older_count <= older_next;
       newer_count <= newer_next;
-      if (epoch_end) epoch_timer <= '0;
+      if (epoch_end | hold_limit_written) epoch_timer <= '0;
       else if (tick) epoch_timer <= epoch_timer + 16'd1;
     end
   end

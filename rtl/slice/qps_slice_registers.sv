@@ -24,7 +24,8 @@ module qps_slice_registers (
   input  logic [4:0]  timer_drains,
   input  logic        reserve_wait,
   output logic [31:0] salt,
-  output logic [15:0] hold_limit
+  output logic [15:0] hold_limit,
+  output logic        hold_limit_written
 );
 
   localparam logic [11:0] STATUS = 12'h800;
@@ -91,6 +92,16 @@ module qps_slice_registers (
     end else begin
       if (access_address == SALT) salt <= access_write_data;
       if (access_address == HOLD_LIMIT) hold_limit <= access_write_data[15:0];
+    end
+  end
+
+  // Flag a new hold limit
+  // The flag is high in the first cycle that shows the new value.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      hold_limit_written <= 1'b0;
+    end else begin
+      hold_limit_written <= register_write & (access_address == HOLD_LIMIT);
     end
   end
 

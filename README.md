@@ -102,8 +102,11 @@ Each open item has its row in `signoff/pending` with its figure and run.
   packet, a second sanction after a freed fence, and another service flow's packet passed and
   dequeued between the event and the sanction), top `test=passed_event,then=renumber` (a service
   flow that numbers afresh while its packet 0 is still queued), slice `test=busy_set` (a drained
-  context freeing while another flow looks up its set in every issue slot) and slice
-  `test=busy_set,then=stale_mark` (a microflow that steps back after its stale redirects).
+  context freeing while another flow looks up its set in every issue slot), slice
+  `test=busy_set,then=stale_mark` (a microflow that steps back after its stale redirects, and an
+  epoch restarted by a write of `HOLD_LIMIT`) and top `test=core_reset,then=reset_events` (events
+  of packets queued before a core reset alone, at the reset values and with the settings written
+  back after the reset).
 - Open: clock trunk wire off the trunk layers at both levels (row `routed_checks`), each level's
   figure left by five attempts: 615.03 um in the slice and 373.88 um at the top in `route-12`,
   against 610.37 and 394.84 um in `route-11`. What remains is the detailed router's
@@ -125,6 +128,13 @@ Each open item has its row in `signoff/pending` with its figure and run.
   the next value of slice 2's sweep index inverted) differs from the RTL only in cycles in which
   nothing reads the index, once reset has run. No test at the ports can observe either, and
   neither argument is a proof that sign-off runs.
+- Weakness: mutants of the count drawn by hand beyond sign-off's draw (the reset value of the
+  older part, no epoch end, no drain on an empty count, events taken from the newer part too early,
+  verdicts not counted, an epoch end one unit late, no restart at a write, a verdict lost in the
+  cycle of an epoch end) are each caught by the benches, but two kinds survive: an event not taken
+  in the cycle of an epoch end, which only delays a release as a lost event does, and the
+  saturation of either part, which takes 65,535 verdicts, beyond the benches' run length. The
+  reference model leaves saturation out as well.
 - Weakness: a context whose recorded packet's event came before the context was reserved, while
   another of the slice's low-latency packets is still in flight, waits for a later event of its
   own service flow, for the count of low-latency verdicts in flight to reach zero, or for its
@@ -132,8 +142,13 @@ Each open item has its row in `signoff/pending` with its figure and run.
   flight have left, no longer for the hold timer. Knowing the latest event of every service flow
   would take 8,192 bits a slice, which the engine's 22 SRAMs and the slice's cell limit do not
   allow (Tavistock-QPS design review, row C1). A lost dequeue event holds the count above zero
-  until an epoch passes in which the slice sends nothing to the low-latency queue (row C2), and
-  events of verdicts taken before a core reset must not reach the engine after it (row C4). A
+  until an epoch passes in which the slice sends nothing to the low-latency queue (row C2). After
+  every reset the count drains nothing until its first epoch ends, because the queue manager may
+  still send events of verdicts taken before a core reset (row C4), and then stands above the
+  packets in flight, as after lost events, until an epoch passes with no verdict to the
+  low-latency queue. Fences then drain on their own events or hold timers, and a stop at the
+  hold-buffer reserve lasts until the timer (row D3). After a reset of the whole pipe, end the
+  first epoch early before traffic (Tavistock-QPS specification, Redirect fence). A
   recorded sequence of a sent packet can still wrap or meet a fresh numbering, and its fence then
   waits in the same way (Tavistock-QPS specification, Redirect fence).
 
