@@ -817,11 +817,11 @@ error.
    * - fence and queue manager
      - 5,541,714
      - 23,752,879
-     - 212 s
+     - 197 s
    * - slice pipeline
      - 427,165
      - 2,133,972
-     - 58 s
+     - 53 s
 
 The broken copies run on one thread, so that each reports the same error on every run. They take
 about eight more minutes, so the whole of ``make model`` takes about thirteen.
