@@ -44,7 +44,7 @@ TOP_CTS_SCRIPTS = $(CTS_SCRIPTS) flow/scripts/clock_balance.tcl flow/scripts/clo
 ROUTE_SCRIPTS = flow/stages/route.mk flow/scripts/routing_layers.tcl flow/scripts/padding.tcl \
   flow/scripts/trunk_preroute.tcl flow/scripts/trunk_wire.tcl
 # The final report's hook runs at the top alone
-FINISH_SCRIPTS = flow/scripts/upper_layer_rc.tcl flow/scripts/supply_cleanup.tcl flow/scripts/slew_eco.tcl
+FINISH_SCRIPTS = flow/scripts/upper_layer_rc.tcl flow/scripts/supply_cleanup.tcl flow/scripts/clock_sink_eco.tcl flow/scripts/slew_eco.tcl
 
 # Refresh a stamp only when the content of its inputs changes, so that a
 # stage reruns on a change of content and never on a change of date. A
