@@ -9,11 +9,11 @@ the west and east edges, and the configuration and counter SRAMs stand in the sp
 columns. Signals are routed on M1 to M7, and M8 and M9 carry power.
 
 What you see at the ports and registers is described in Tavistock-QPS interface. Figures below
-come from the run each row or sentence names, with its run record: the build ``route-12`` (run
-record Route 12), which is the current layout, release 1.1 (``release-1.1``, run record Release
+come from the run each row or sentence names, with its run record: the build ``route-13`` (run
+record Route 13), which is the current layout, release 1.1 (``release-1.1``, run record Release
 1.1), whose layout is the build ``route-10`` of the RTL before the fence changes, or an earlier run.
-``route-12`` ends SIGNOFF PASS at both levels, with hold met at every port and every register (the
-tightest, +2.1 ps at the fast corner, lies between two registers of the configuration lookup). The block is not signed off while the
+``route-13`` ends SIGNOFF PASS at both levels, with hold met at every port and every register (the
+tightest, +2.8 ps at the fast corner, lies between two registers of the merge). The block is not signed off while the
 project's rule report fails on clock trunk wire off the trunk layers.
 
 Outline and placement
@@ -178,15 +178,15 @@ of the slices' insertion. The delays below count from the block's clock pin.
      - 269.5 ps
      - ``release-1.1``, sign-off
    * - the clock pins of the four slices (4 buffers each)
-     - 194.3 to 204.9 ps
+     - 198.7 to 203.1 ps
      - not taken
      - not taken
-     - ``route-12``, clock report of the routed top
+     - ``route-13``, clock report of the routed top
    * - every ``clk_core`` register of the engine
-     - latest 532.6 ps, spread 90.6 ps
+     - latest 524.9 ps, spread 93.1 ps
      - not run
-     - latest 348.9 ps, spread 73.3 ps
-     - ``route-12``, flat timing
+     - latest 341.9 ps, spread 69.7 ps
+     - ``route-13``, flat timing
    * - the ``clk_reg`` port registers, mean
      - 81.3 ps
      - 61.2 ps
@@ -194,13 +194,13 @@ of the slices' insertion. The delays below count from the block's clock pin.
      - ``release-1.1``, sign-off
 
 Across the engine the registers stay within the specification's 590 ps of insertion at both
-corners, and within its 100 ps of skew (``route-12``).
+corners, and within its 100 ps of skew (``route-13``).
 
 The Liberty views give each clock pin a clock-tree path from the earliest to the latest clock
 latency of the top's registers and SRAMs and of each slice's clock pin plus the slice view's own
-path, without derates. For ``clk_core`` that is 383.6 to 487.8 ps at the slow corner, 298.8 to
-383.2 ps at the typical and 244.9 to 322.9 ps at the fast (rising edge), and for ``clk_reg`` 56.1
-to 62.0, 43.6 to 49.0 and 36.7 to 41.6 ps (``route-12``). The paths leave out the drive of your clock net and
+path, without derates. For ``clk_core`` that is 373.8 to 480.7 ps at the slow corner, 287.3 to
+376.3 ps at the typical and 234.7 to 316.3 ps at the fast (rising edge), and for ``clk_reg`` 56.3
+to 62.7, 44.0 to 49.6 and 37.1 to 42.2 ps (``route-13``). The paths leave out the drive of your clock net and
 the OCV derates, which the sign-off figures in the table above include.
 
 Port budgets
@@ -273,9 +273,8 @@ east edge, ``qm_dequeue_sequence[13]`` in with 7.7 ps and ``qm_verdict[0]`` out 
 the slow corner (``top-route-5``). In ``release-1.0`` every port path meets setup at sign-off,
 and every one meets hold except ``scan_in[1]``, which reaches the scan input of
 ``u_slice_access/access_valid[1]`` 4.51 ps early at the fast corner in both modes. Since ``route-7``
-the timing ECO mends that path, and in ``route-12`` every port path meets hold at sign-off (the
-top's worst hold slack, +2.1 ps at the fast corner, lies between two registers of the
-configuration lookup).
+the timing ECO mends that path, and in ``route-13`` every port path meets hold at sign-off (the
+top's worst hold slack, +2.8 ps at the fast corner, lies between two registers of the merge).
 
 Resets
 ------
@@ -471,8 +470,8 @@ Scan
 Each top chain runs from ``scan_in[k]`` through its own segment of top flip-flops, then through
 chain k of ``u_slice0``, ``u_slice1``, ``u_slice2`` and ``u_slice3`` in that order, to
 ``scan_out[k]``. Chain 3 opens with the 89 ``clk_reg`` flip-flops, then a lockup latch, then
-``clk_core`` flip-flops. The kit's scan flip-flop has only an inverted output, so chain 3,
-whose length is odd, inverts the pattern and chains 0 to 2 do not. Only the four reset synchronizer
+``clk_core`` flip-flops. The kit's scan flip-flop has only an inverted output, so chains 0 to 2,
+whose lengths are odd, invert the pattern and chain 3 does not. Only the four reset synchronizer
 flip-flops are left off the chains.
 
 .. list-table::
@@ -483,25 +482,25 @@ flip-flops are left off the chains.
      - Each slice
      - Whole chain
    * - 0
-     - 1,120
-     - 1,133
-     - 5,652
+     - 1,117
+     - 1,134
+     - 5,653
    * - 1
-     - 1,120
+     - 1,121
      - 1,133
-     - 5,652
+     - 5,653
    * - 2
+     - 1,121
+     - 1,133
+     - 5,653
+   * - 3
      - 1,120
      - 1,133
      - 5,652
-   * - 3
-     - 1,119
-     - 1,133
-     - 5,651
 
 Shift with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns in phase. The chain check
 on the routed databases counted these lengths, and a pattern shifted through every chain of both
-final netlists (``route-12``).
+final netlists (``route-13``).
 
 Corners and modes
 -----------------
@@ -565,7 +564,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every level to its views and copies them to ``build/handoff/LEVEL``. Its
-rules are in ``flow/rules.mk``, and the views below come from ``route-12``.
+rules are in ``flow/rules.mk``, and the views below come from ``route-13``.
 
 .. list-table::
    :header-rows: 1
@@ -659,7 +658,7 @@ The slice also has two earlier abstracts, used while the slice was still being b
      - the top's clock tree, routing and threshold-voltage repair with ``TOP_TREE_VIEWS=grt``
        (``top-route-4``, ``top-route-5``)
 
-Checks of the views' databases (``route-12``):
+Checks of the views' databases (``route-13``):
 
 .. list-table::
    :header-rows: 1
@@ -674,14 +673,14 @@ Checks of the views' databases (``route-12``):
      - passes
      - passes
    * - sign-off setup and hold
-     - +2.40 ps and +2.20 ps
-     - +71.53 ps and +2.10 ps
+     - +2.63 ps and +2.73 ps
+     - +68.23 ps and +2.81 ps
    * - gatesim
      - passes, 24 of 24 runs
      - passes, 24 of 24 runs
    * - rule report, clock trunks
-     - 2,118 trunk wires (615.03 of 4,109.81 um) off M5 and M6
-     - 1,363 trunk wires (373.88 of 6,372.44 um) off M6 and M7
+     - 2,094 trunk wires (613.27 of 4,102.03 um) off M5 and M6
+     - 1,303 trunk wires (374.17 of 6,138.14 um) off M6 and M7
 
 Slice abstracts against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

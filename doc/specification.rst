@@ -648,8 +648,8 @@ by an H-tree of their own: a BUFx24 beside the clock port, a trunk down the spin
 midway between the two rows of slice clock pins, a split east and west to the two columns, a split
 north and south, and a BUFx24 beside each pin. Every branch has four buffers at mirrored places on
 M6 and M7, so the four pins are clocked close together. The aim is 10 ps at both corners. The
-routed top of run record Route 12 reaches 10.6 ps at the slow corner, and those of Route 11 and
-Route 10 reached 4.3 and 8.4 ps (7.0 ps at the fast corner in Route 10, where the global router
+routed top of run record Route 13 reaches 4.4 ps at the slow corner, and those of Route 12, Route 11 and
+Route 10 reached 10.6, 4.3 and 8.4 ps (7.0 ps at the fast corner in Route 10, where the global router
 took the east column line 8.5 um off its course). The column
 lines stand clear of the M7 strap groups, because the global router drops a clock run below its
 layer range where a strap group leaves no free track. The top's own tree, with its clock gates on

@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for both levels in
-``route-12``; the tool writes it.
+``route-13``; the tool writes it.
 
 .. list-table::
    :header-rows: 1
@@ -380,4 +380,17 @@ Runs
      - 0 (global route; the slice's M4 to M6 derated by 15%)
      - 0 after iterations 8 (slice) and 5 (top); sign-off's rule check 0
      - slice 4,575 um2 of cells in a 12,830 um2 core, top 3,613 um2 of cells and the macros
+       in a 118,144 um2 core
+   * - ``route-13``
+     - 9ec0e10 (every stage at 62556a5 first, after an attempt stopped in the top's detailed route);
+       ``make signoff SIGNOFF_FLAGS=--record``
+     - both levels to GDS with the timing, clock sink and slew ECOs, views, sign-off runs with
+       ``--record``, routed checks, hand-off views with the SDC check: SIGNOFF PASS qps_slice and
+       qps_top; rule report fails on trunk wire alone (slice 613.27 um, top 374.17 um)
+     - slice +2.6 ps, top +68.2 ps (sign-off, func, SS)
+     - 0
+     - slice +2.7 ps, top +2.8 ps (sign-off, FF)
+     - 0 (global route; the slice's M4 to M6 derated by 15%)
+     - 0 after iterations 8 (slice) and 8 (top); sign-off's rule check 0
+     - slice 4,592 um2 of cells in a 12,830 um2 core, top 3,612 um2 of cells and the macros
        in a 118,144 um2 core

@@ -10,17 +10,17 @@ and placed four times under the top `qps_top`. The target is ASAP7 at 900 MHz.
 
 ![Routed top: four slices at the corners and the spine's two SRAMs between them](runs/qps_top.routed.small.png)
 
-The current layout is the build `route-12` (run record `runs/route-12.rst`), made for the
-in-flight count of the fence: `make signoff SIGNOFF_FLAGS=--record`, started at 90fee17,
-stopped by the slice's global route and started again at 5377409, which changed only that stage.
-Every stage of both levels, their hand-off views, the sign-off run of each level and the project's
-checks of the routed design ran on the inputs of 5377409. Release 1.1 is commit 49d368c (run record `runs/release-1.1.rst`), the
+The current layout is the build `route-13` (run record `runs/route-13.rst`), made for the
+fence's count after reset: every stage of both levels ran on the RTL of 62556a5, and after the
+top's clock slew check failed there, `make signoff SIGNOFF_FLAGS=--record` at 9ec0e10 ran the
+top's final stage again with its clock sink ECO, followed by both levels' hand-off views, the
+sign-off run of each level and the project's checks of the routed design. Release 1.1 is commit 49d368c (run record `runs/release-1.1.rst`), the
 build `route-10` of the RTL before the fence changes. Release 1.0 was commit 66c1359.
 
-**`route-12` passes `signoff` at both levels but is not accepted.** `qps_slice` and `qps_top` end
+**`route-13` passes `signoff` at both levels but is not accepted.** `qps_slice` and `qps_top` end
 SIGNOFF PASS, and the project's rule report fails at both levels on clock trunk wire off the trunk
-layers: 615.03 um in the slice (off M5-M6, of 4,109.81 um of trunk wire) and 373.88 um at the
-top (off M6-M7, of 6,372.44 um). At both levels the cause is the detailed router's short wire round the clock buffers, joins between
+layers: 613.27 um in the slice (off M5-M6, of 4,102.03 um of trunk wire) and 374.17 um at the
+top (off M6-M7, of 6,138.14 um). At both levels the cause is the detailed router's short wire round the clock buffers, joins between
 neighbouring pins of one net below the trunk layers and access jogs at the pins, which five
 attempts at each level have not removed. The design is therefore not signed off. What stays open
 is summed up at the end of this file.
@@ -31,28 +31,28 @@ Each figure comes from the run named beside it (records in `runs/`, table in `ru
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, top | 1 descriptor per cycle (goal 990 per 1,000 cycles) | 1,000 per 1,000 cycles | `route-12` |
-| Throughput, slice | 1 per 2 cycles (goal 495 per 1,000) | 499 per 1,000 cycles | `route-12` |
-| Unfenced latency | at most 20 cycles | 19 cycles | `route-12` |
-| Collision-storm acceptance | at least 0.99 | 0.999 | `route-12` |
-| Coverage, lines and branches | 90% each | slice 100% and 99.6%, top 100% and 99.5% | `route-12` |
-| Mutants caught | 26 of 30, 14 of 20 in control, at each level | slice 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | `route-12` |
-| Setup and hold, slice | met in both modes at SS with OCV, hold also at FF | setup +2.4 ps, hold +2.2 ps | `route-12` |
-| Setup and hold, top | as for the slice | setup +71.5 ps, hold +2.1 ps | `route-12` |
-| Flat timing of the engine | as for the slice | setup +10.0 ps, hold +4.9 ps (slow) and +2.1 ps (fast) | `route-12` |
-| Skew | within 100 ps | engine 90.6 ps (slow) and 73.3 ps (fast); the four slice clock pins within 10.6 ps (slow) | `route-12` |
-| Insertion delay | at most 590 ps | engine 532.6 ps (slow) and 348.9 ps (fast) | `route-12` |
-| Static IR drop per rail | 3%, 0.5% in the slice and 2.5% at the top | slice 0.39%, top 2.08% with bumps as sources and the slices' power, both estimates | `route-12` |
-| SLVT share | at most 28% | slice 2.2% of 32,041 cells, top 0.6% of 24,647 | `route-12` |
-| Starting utilization | 53% slice, 52% top | 53.9% and 52.0% (60.7% and 52.8% routed) | `route-12` |
-| Outline | slice 1:1.3, top 1.5:1; area within the RTL freeze goals | slice 100.518 x 130.349 um (13,102 um2, the frozen outline), top 423.314 x 282.943 um (119,774 um2) | `route-12` |
-| Scan chains | four balanced chains a level | slice 1,133 each, top 5,651 to 5,652, every chain shifts in both netlists | `route-12` |
-| Rule report on the routed DEF | zero for each rule | free feed-through tracks 0 and padding 0 at both levels; trunk wire off its layers **615.03 um** in the slice and **373.88 um** at the top | `route-12` |
-| Cells | about 21,000 a slice, 17,000 at the top | 24,752 and 18,818 synthesized; 32,041 a slice and 24,647 at the top after routing | `route-12` |
-| Global route | no overflow | none at either level | `route-12` |
-| Detailed route | no violation | 0 at both levels | `route-12` |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 groups | `route-12` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 groups | `route-12` |
+| Throughput, top | 1 descriptor per cycle (goal 990 per 1,000 cycles) | 1,000 per 1,000 cycles | `route-13` |
+| Throughput, slice | 1 per 2 cycles (goal 495 per 1,000) | 499 per 1,000 cycles | `route-13` |
+| Unfenced latency | at most 20 cycles | 19 cycles | `route-13` |
+| Collision-storm acceptance | at least 0.99 | 0.999 | `route-13` |
+| Coverage, lines and branches | 90% each | slice 100% and 99.6%, top 100% and 99.5% | `route-13` |
+| Mutants caught | 26 of 30, 14 of 20 in control, at each level | slice 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | `route-13` |
+| Setup and hold, slice | met in both modes at SS with OCV, hold also at FF | setup +2.6 ps, hold +2.7 ps | `route-13` |
+| Setup and hold, top | as for the slice | setup +68.2 ps, hold +2.8 ps | `route-13` |
+| Flat timing of the engine | as for the slice | setup +7.2 ps, hold +15.5 ps (slow) and +2.8 ps (fast) | `route-13` |
+| Skew | within 100 ps | engine 93.1 ps (slow) and 69.7 ps (fast); the four slice clock pins within 4.4 ps (slow) | `route-13` |
+| Insertion delay | at most 590 ps | engine 524.9 ps (slow) and 341.9 ps (fast) | `route-13` |
+| Static IR drop per rail | 3%, 0.5% in the slice and 2.5% at the top | slice 0.39%, top 2.07% with bumps as sources and the slices' power, both estimates | `route-13` |
+| SLVT share | at most 28% | slice 2.0% of 32,261 cells, top 0.6% of 24,600 | `route-13` |
+| Starting utilization | 53% slice, 52% top | 53.9% and 52.0% (60.5% and 52.6% routed) | `route-13` |
+| Outline | slice 1:1.3, top 1.5:1; area within the RTL freeze goals | slice 100.518 x 130.349 um (13,102 um2, the frozen outline), top 423.314 x 282.943 um (119,774 um2) | `route-13` |
+| Scan chains | four balanced chains a level | slice 1,133 to 1,134, top 5,652 to 5,653, every chain shifts in both netlists | `route-13` |
+| Rule report on the routed DEF | zero for each rule | free feed-through tracks 0 and padding 0 at both levels; trunk wire off its layers **613.27 um** in the slice and **374.17 um** at the top | `route-13` |
+| Cells | about 21,000 a slice, 17,000 at the top | 24,753 and 18,818 synthesized; 32,261 a slice and 24,600 at the top after routing | `route-13` |
+| Global route | no overflow | none at either level | `route-13` |
+| Detailed route | no violation | 0 at both levels | `route-13` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 groups | `route-13` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 groups | `route-13` |
 
 ## Using the repository
 
@@ -83,18 +83,18 @@ The project needs these tools:
 | `make model` | The two Murphi model checks of the fence, outside CI |
 
 `build/` holds every result and is rebuilt from the committed files. A stage is redone when the
-content of its inputs changes. `route-12` is `make signoff` on the inputs of 5377409.
+content of its inputs changes. `route-13` is `make signoff` on the inputs of 9ec0e10.
 
 The trunk build trial's scripts (`QPS_TRUNK_BUILD`, with `flow/scripts/trunk_preroute.tcl`) stay
 in the tree outside the flow and CI. Their last trials ran at dbf2642 on copies of release 1.1's
 databases (run record `runs/trunk-build-trial.rst`), the pre-route alone at bc4c564 (run record
-`runs/trunk-preroute-trial.rst`), and none has run on the layout of `route-12`.
+`runs/trunk-preroute-trial.rst`), and none has run on the layout of `route-13`.
 
 ## Closed and open
 
 Each open item has its row in `signoff/pending` with its figure and run.
 
-- Closed: every sign-off group at both levels (`route-12`), hold at the top included; flat timing,
+- Closed: every sign-off group at both levels (`route-13`), hold at the top included; flat timing,
   skew and insertion across the engine; function, coverage, mutants, throughput and latency; scan chains and shifts; utilization, outline, SLVT share, reserved tracks and padding;
   the top's views, and the hand-off `func` SDC of both levels against the project's constraints
   (`make handoff`). The fence's tests at the ports, each failing on the RTL before the change
@@ -108,8 +108,8 @@ Each open item has its row in `signoff/pending` with its figure and run.
   of packets queued before a core reset alone, at the reset values and with the settings written
   back after the reset).
 - Open: clock trunk wire off the trunk layers at both levels (row `routed_checks`), each level's
-  figure left by five attempts: 615.03 um in the slice and 373.88 um at the top in `route-12`,
-  against 610.37 and 394.84 um in `route-11`. What remains is the detailed router's
+  figure left by five attempts: 613.27 um in the slice and 374.17 um at the top in `route-13`,
+  against 615.03 and 373.88 um in `route-12`. What remains is the detailed router's
   short wire round the buffers: access jogs and joins between neighbouring pins
   (`make trunk-census`, run record `runs/trunk-preroute-trial.rst`), mostly in the trees behind the
   clock gates. The fifth attempt, the trunk build trial (`QPS_TRUNK_BUILD`), brought a slice on a
@@ -117,11 +117,11 @@ Each open item has its row in `signoff/pending` with its figure and run.
   (slice trial J) and a top to 30.56 um (top trial I), but no top has run on trial J's views, and
   the trial is not in the flow (run record `runs/trunk-build-trial.rst`).
 - Open: the slice's clock insertion of about 310 ps against the plan's 250 ps, and its spread of
-  76.0 ps over registers and SRAMs against the plan's 60 ps (67.1 ps in `route-11`); the engine's
-  skew stays within the specification's 100 ps, at 90.6 ps (row `slice_clock_skew`, `route-12`).
-  The four slice clock pins lie within 10.6 ps at the slow corner, against the 10 ps that the
-  top's H-tree aims for (4.3 ps in `route-11`).
-- Weakness: one drawn mutant survives at each level, 29 of 30 caught (`route-12`). The slice's
+  89.9 ps over registers and SRAMs against the plan's 60 ps (76.0 ps in `route-12`); the engine's
+  skew stays within the specification's 100 ps, at 93.1 ps (row `slice_clock_skew`, `route-13`).
+  The four slice clock pins lie within 4.4 ps at the slow corner, inside the 10 ps that the top's
+  H-tree aims for (10.6 ps in `route-12`).
+- Weakness: one drawn mutant survives at each level, 29 of 30 caught (`route-13`). The slice's
   (`qps_slice_hold_buffer.sv`, the next-pointer gate of hold-buffer entry 127 stuck enabled) only
   acts once entry 127 is taken, which the last-in first-out free list and the reserve rule
   (Tavistock-QPS specification, Redirect fence, step 7) keep from happening (at most 126 entries are in use). The top's (bit 7 of
